@@ -1,0 +1,152 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. They worked concrete cases through it and reported
+the faults that they could show. A second reading of the plan against the
+requirements added cases R2-1 to R2-4. The table keeps each finding with its
+failing case, the fix now in the specification, and the test or run that
+covers it. A test named here is a run of the slice testbench (``slice:``) or
+of the top testbench (``top:``), by its plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Group 5 on lanes 0 to 3 and group 9 on lanes 4 to 7 for 8 beats, with
+       bank = lane, puts both groups in every beat (16 runs of 4 where 2 runs
+       of 32 are possible). Lane ``l`` carrying group ``l`` gives 64 runs of 1.
+     - high
+     - Ingress stores lane ``l`` of beat ``b`` in bank ``(l+b) mod 8``, and
+       dispatch sends each bank's ``k``-th record in beat ``k``. Both windows
+       then leave in exact group order. A 64-record staging buffer that gives
+       exact order for every window is not taken, since its selection logic
+       would put a slice past the cell count that one level can be signed off
+       at on this machine.
+     - ``slice: test=dr1``, model tests of the dispatch schedule
+   * - DR-2
+     - 1,024 records, then traversal waits for results. A network that steps
+       only on input beats keeps 3 to 5 windows inside, their warps never
+       complete and the unit deadlocks.
+     - high
+     - Windows enter whole from the key buffer, and the network advances on
+       empty windows while it holds a real one. Empty windows are dropped at
+       dispatch.
+     - ``slice: test=flush``, ``top: test=drain``
+   * - DR-3
+     - A result credit returns 8 cycles after it is spent, so a 2-beat buffer
+       caps restore at 2 beats a cycle. After ready drops 6 beats still
+       arrive.
+     - high
+     - 9-beat result buffer, 9 credits minimum on dispatch and writeback, and
+       room for the beats in flight (see R2-1).
+     - ``slice: test=credits``, ``top: test=credits``, the workload runs
+   * - DR-4
+     - One result beat completes warps 3 and 7. The second waits for the read
+       ports and leaves after 14 cycles, against 12.
+     - medium
+     - Bypass of the empty buffer and write stage, and a lone warp in 8
+       cycles. Warps that complete together are read lowest first, and the
+       second leaves in 12.
+     - ``slice: test=latency`` (figure ``restore_latency_cycles``)
+   * - DR-5
+     - Both resets released together: the configuration lands about 10 core
+       cycles after the credit counters loaded it. After a core reset alone the
+       core copy disagrees with the registers, and a counter read during the
+       reset waits forever.
+     - high
+     - The core copy resets to the register defaults and is refreshed after
+       the reset. ``trv_ready`` and the links wait for it. A synchronized
+       core-in-reset flag ends such a read at once with 0.
+     - ``top: test=core_reset``, ``top: test=ahb_in_reset``, four-state
+       reset simulation (not built yet)
+   * - DR-6
+     - Warp 5 holds 32 results and waits for writeback credits. A 33rd result
+       is written over a good one before the counter sees it. A clear from
+       ``hclk`` can also lose an error set during the clear.
+     - medium
+     - The count is checked before the write, the result is dropped, and
+       ``ERR_EXTRA`` or ``ERR_BUSY`` is set. The clear crosses as a toggle
+       and an error in the same cycle wins.
+     - ``slice: test=errors``, ``top: test=errors``
+   * - DR-7
+     - Slice port registers 60 ps later than the stations at FF need about 3
+       hold buffers on each of 6,400 bits, 11% of the top's cell area against
+       7%.
+     - high
+     - Station and slice port registers within 25 ps at SS and FF, station
+       subtrees built like the slice's tree, SRAM clocks ahead of the flops,
+       write masks tied high.
+     - Not built yet: flat timing at FF and the hold-buffer figure at each
+       level come with the clock trees.
+   * - DR-8
+     - 18,000 scan flops and buffers make about 12,500 um2 of cells, which at
+       63% needs 31,000 um2, against 27,200 planned. Upright macros face only
+       east or west, and 24 of them need 806 um of pin frontage.
+     - high
+     - Slice outline from the first synthesis at 63%, macros upright in
+       columns facing logic channels.
+     - First synthesis record in runs, floorplan check
+   * - DR-9
+     - 6,568 east pins on a 280 um spine at 60% of the M4 and M6 tracks give
+       6,125 places, 443 short.
+     - medium
+     - Spine height derived from the east pins (Plan, Floorplan).
+     - Top pin placement, global-route overflow at the east edge
+   * - DR-10
+     - 724 to 770 um from the corner to slice 1's clock pin takes 310 to 350
+       ps in RVT, against 250 ps budgeted.
+     - medium
+     - 330 ps of arrival on M6 and M7 with LVT buffers, 280 ps in the slice,
+       610 ps in all.
+     - Not built yet: the slice's first clock tree fixes the budget.
+   * - DR-11
+     - A slice draws 78 to 118 mW, 3 to 4 W/mm2. The top's drop then comes
+       to 1.5 to 2.3%, against its share of 1.5%.
+     - medium
+     - Slice 0.5%, top 2.0%, M7 straps sized for 160 mA per slice, bumps on
+       a 40 um pitch per rail.
+     - Not built yet: ``signoff`` ir at each level with the bump sources.
+   * - R2-1
+     - At 8 records a cycle the one-window key buffer is full when a window
+       starts to drain. When dispatch stops the network, the 6 beats in flight
+       after ready drops find no room and up to 48 keys are lost. A complete
+       window can also wait 7 cycles for the network's next window slot.
+     - high
+     - The key buffer holds three windows (24 beats), and ``trv_ready`` falls
+       while fewer than 7 beats of room are left.
+     - ``slice: test=workload``, ``slice: test=credits``
+   * - R2-2
+     - The sub-core's dispatch buffer is full and the unit's count is 0.
+       ``core_rst_n`` pulses alone, the count reloads to 9, and 9 beats go
+       into a full buffer. On the result link the sub-core sends during the
+       reset, the result is lost and its credit never returns.
+     - high
+     - Each credit link has an ``up`` signal each way. Counts clear while the
+       link is down, beats and credits in flight are discarded, and the
+       receiver gives its free space again when the link comes up
+       (Interface, Credit links).
+     - ``slice: test=link_reset``, ``top: test=core_reset``, model tests of
+       the credit links
+   * - R2-3
+     - Warp 5 has 31 results written. Its last result waits in bank 0's
+       write queue behind six others, while the warp is already counted
+       complete, so its read returns an older value for lane 0.
+     - high
+     - A second count per warp, advanced at the store write, starts the
+       readout. The early count still catches the 33rd result.
+     - ``slice: test=conflicts``
+   * - R2-4
+     - A write in the first ``hclk`` cycle after ``hresetn`` rises completes
+       with OKAY while the register file is still held in reset by a
+       synchronizer, and is lost.
+     - medium
+     - ``hresetn`` is synchronous to ``hclk``, as AHB requires, and the
+       register file uses it directly, so it leaves reset with the pin.
+     - ``top: test=hclk_reset``

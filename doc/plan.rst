@@ -1,0 +1,231 @@
+Plan
+====
+
+bayberry-hgs is the hit-group sort and restore unit of one shader core of a
+data-center GPU. Traversal hands it up to 32 hit records a cycle. The unit
+sorts each window of 64 records by hit-group ID so that the sub-cores launch
+coherent shader warps, and it puts the shader results back into thread order.
+It is four identical slices, one per sub-core, around a central spine on the
+top level. The process is ASAP7 and the core clock is 1.41 GHz (709 ps) at the
+SS corner, 0.63 V and 100 C.
+
+The ports, links, registers and every outcome that a test can see are given in
+the Interface document. This page covers how the unit is built: the pipeline,
+the floorplan, the clock, the power grid and the budgets behind them.
+
+Levels, clocks and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Name
+   * - top level
+     - ``hgs_top``
+   * - hardened partition, four copies
+     - ``hgs_slice``, instances ``u_slice0`` to ``u_slice3``
+   * - core clock, pin at the southwest corner
+     - ``core_clk``, 709 ps, setup uncertainty 21 ps, hold 8 ps
+   * - register-file clock, asynchronous, top level only
+     - ``hclk``, 2.5 ns
+   * - resets, active low
+     - ``core_rst_n`` with ``core_clk``, ``hresetn`` with ``hclk``
+   * - modes
+     - ``func``, and ``shift`` with every clock at 10 ns and ``scan_en`` = 1
+
+A slice has ``core_clk`` only. Every clock-domain crossing is on the top level,
+so the slice abstract has one clock and no asynchronous input. The slices take
+a synchronous reset ``rst_n`` through their spine stations.
+
+The sizing parameter ``MERGE_WIDTH`` is the number of keys per cycle of the
+merge network and the number of lanes of every slice interface. It is 8, so
+a slice sustains 8 records a cycle in and out, 32 for the unit.
+
+Slice pipeline
+--------------
+
+Every slice input lands in a port register and every output leaves from one.
+Datapath registers have no reset, and control registers have a synchronous
+reset, because the kit's scan flop has no asynchronous reset.
+
+Ingress (``hgs_ingress``)
+   Writes each record into the record store by arrival slot, with the bank
+   rotation ``(l+b) mod 8`` that lets dispatch keep groups together. It builds
+   the 23-bit sort keys ``{empty, hit-group ID, slot}`` into a key buffer of
+   three windows (24 beats). A window must be whole before it enters the
+   merge network, and at 8 records a cycle a complete window can wait up to 7
+   cycles for the network's next window slot, while 6 more beats can still be
+   in flight after ``trv_ready`` falls. That is 8 + 7 + 6 = 21 beats, so one
+   window of keys is not enough.
+
+Merge network (``hgs_merge``)
+   A streaming bitonic sorter of 64 keys, 8 keys a cycle, one window every 8
+   cycles: 21 compare-exchange stages and the stride permutations for strides
+   8, 16 and 32, registered at every stage. It stops as a whole only when
+   dispatch has no room. While it holds a real window and no new window is
+   ready it advances on empty windows, which take no store window and are
+   dropped at dispatch, so the last window of a batch always drains. Clock
+   gates cover stage groups, and the network stops its clocks when it holds
+   nothing.
+
+Record store (``hgs_store``)
+   8 banks of two ``fakeregfile_128x64`` macros (1R1W, 128 x 64) behind the
+   wrapper ``hgs_ram_1r1w_128x64``, 1,024 records in 16 windows. A window is
+   written before it is sorted and read after, so no address is read and
+   written in one cycle. The macro's simulation model asserts this.
+
+Dispatch (``hgs_dispatch``)
+   Sorted keys fill 8 bank queues of 16 entries, each in rank order. Once a
+   window is queued, beat ``k`` takes the ``k``-th record of every bank. Every
+   schedule that sustains 8 records a cycle must read each bank once per beat,
+   and of those this one moves records least from their sorted beat. The lane
+   order of a beat is computed from the queue heads a cycle ahead and
+   registered, so the read path is the SRAM clock-to-output, a registered 8:1
+   crossbar select and the wire to the output register.
+
+Restore (``hgs_restore``)
+   Results enter a 9-beat buffer that returns credits. A scatter stage puts
+   each result into the write register of bank ``thread[2:0]`` (8 banks of
+   ``fakeregfile_128x64``, address ``thread[9:3]``), one a bank a cycle. An
+   accepted count per warp is checked in the scatter stage, before the write,
+   to drop a 33rd result or one for a warp being read. A second count,
+   advanced at the write, starts the readout only once every result of the
+   warp is in the store. A complete warp is read in 4 beats, all 8 banks at
+   address ``{warp, beat}``, bank ``l`` to lane ``l``, with no crossbar.
+
+The restore latency without conflicts, from the beat that completes a warp at
+the slice pins to that warp's last writeback beat, is set by this pipeline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Lone warp
+   * - 0
+     - last result beat at the slice pins
+   * - 1
+     - result port register, scatter select, bank write register
+   * - 2
+     - store write and written count
+   * - 3
+     - readout select, store read address
+   * - 4
+     - store data into the writeback port register
+   * - 5 to 8
+     - beats 0 to 3 at the slice pins
+
+A second warp completing on the same beat is read in cycles 7 to 10 and its
+last beat leaves in cycle 12, the limit.
+
+Top level
+---------
+
+Spine stations (``hgs_station``)
+   Plain register stages, two on every slice path. A port station sits next
+   to the die pins and a slice station next to the slice's pins, so every top
+   pin and every slice pin faces a register. Data registers load only with a
+   valid beat, through clock gates.
+
+Register file (``hgs_regs``) and core copy (``hgs_csr_core``)
+   The AHB-Lite slave on ``hclk`` holds the control registers. A continuous
+   request/acknowledge handshake copies them into the core domain and brings
+   back a snapshot of the counters and error bits. Error clears travel as
+   toggles.
+
+Credit links
+   Dispatch, results and writeback use credits with an ``up`` signal each way
+   (Interface, Credit links). A one-sided reset brings the link down, which
+   clears both ends, and the receiver gives its free space again when it comes
+   back up. This replaces credit reset values in the register file, which would
+   overfill a buffer that still holds beats from before the reset.
+
+Floorplan
+---------
+
+The unit is bound by its I/O, not by its cells. The figures below are the
+plan's, and are recomputed from the first synthesis of each level (runs,
+First synthesis).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Planned
+   * - slice outline
+     - about 195 x 160 um at 63% utilization, pins on the spine-facing edge on
+       M3 and M5
+   * - spine
+     - about 300 um high, the full die width
+   * - channels between slices 0 and 1, and 2 and 3
+     - 12 um
+   * - north and south strips
+     - about 10 um, for the writeback port stations and the register file
+   * - die
+     - about 402 x 640 um (1.6)
+
+Slices 0 (northwest) and 1 (northeast) are placed R0 north of the spine, and
+slices 2 and 3 are placed MX below it, so one abstract with every pin on its
+south edge serves all four. Traversal pins are on the west edge, dispatch and
+result pins on the east, writeback on the north, and AHB-Lite, ``hclk`` and
+scan on the south, with ``core_clk`` and ``core_rst_n`` at its west end.
+
+The spine's height is set by the east pins. Dispatch and results of four
+slices take 6,584 pins on M4 and M6, which together give 36.5 tracks per um.
+At 60% of those tracks the pins need 301 um of edge. About 5,350 wires also
+cross the middle of the die west to east, because the west slices' outputs
+and the east slices' inputs all cross it, and the top can route horizontally
+only in the spine (slices own M1 to M6, and M8 and M9 carry power).
+
+Inside a slice, ingress sits at the west end of the pin edge, dispatch at the
+east end, restore east of centre and the merge network between ingress and
+dispatch. The macros' pins are all on their left edge on M4, so a macro faces
+the logic only when it stands upright. They stand in columns (R0 or MY) with
+their pin edges facing logic channels, the store columns between ingress and
+dispatch and the restore columns beside restore.
+
+Clock
+-----
+
+``core_clk`` enters at the southwest corner, beside the core's clock root,
+so slice 1 is the farthest. The top tree is an H-tree: one trunk from the
+corner to the spine centre, then equal branches to the four slice clock pins
+at the middle of each slice's pin edge, about 770 um of wire to each. Clock
+wires run on M6 and M7 at double width and spacing with LVT buffers. Stations
+hang on the same branches through subtrees of the same cells and wire as the
+slice's tree, so that their arrival tracks the slice port registers at SS and
+at FF. SRAM clock pins are taken off the macro tree and put on the register
+tree about 30 ps ahead of the flops, which helps hold at the SRAM inputs and
+setup on the read path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget at SS
+     - Planned
+   * - arrival at each slice's clock pin
+     - 330 ps
+   * - insertion in the slice, clock pin to flops
+     - 280 ps
+   * - insertion in the slice, clock pin to SRAM clock pins
+     - 250 ps
+   * - corner pin to any flop or SRAM clock pin
+     - 610 ps, against 650 ps allowed
+   * - station registers
+     - 610 ps
+
+The budget is fixed from the slice's first clock tree and the top is built to
+it. Each slice must then measure within 15 ps of it, with skew held to 60 ps
+within a slice and 120 ps across the unit. Hold at FF is affordable only if
+station registers and slice port registers stay within 25 ps of each other at
+SS and at FF, which is the working target.
+
+Power
+-----
+
+The slice grid is M1 and M2 rails with M5 and M6 straps, and its supply pins
+are on M6. The top grid is M7 to M9. Power enters from the chip's bumps,
+modelled as 16 um pads on a 40 um pitch per rail on M9. Each macro is taken
+at 2 mW, so a slice draws about 90 to 120 mW, or 3 to 4 W/mm2. The drops of
+the two levels add, so the 2.5% static limit is shared out as 0.5% for the
+slice and 2.0% for the top.
