@@ -559,9 +559,12 @@ class LinkEnd:
             self.hold = self.hold_cycles
             self.config = self.config_cycles
             return
+        # The 32-cycle hold starts once the configuration copy has arrived.
         if not self.up:
-            self.hold = max(0, self.hold - 1)
-            self.config = max(0, self.config - 1)
+            if self.config > 0:
+                self.config -= 1
+            else:
+                self.hold = max(0, self.hold - 1)
             self.up = self.hold == 0 and self.config == 0
 
 

@@ -497,7 +497,7 @@ def test_unit_resets_while_receiver_buffer_full():
     assert link_violations(link) == []
     assert link.max_occupancy == 9 and not link.discarded
     assert [b.serial for b, _ in link.popped] == list(range(len(link.popped)))
-    assert len(link.popped) > 150
+    assert len(link.popped) > 100
 
 
 def test_unit_as_receiver_resets_with_full_buffer():
@@ -508,7 +508,7 @@ def test_unit_as_receiver_resets_with_full_buffer():
     sent_before = len(link.sent)
     link.step(receiver_reset=True, pop=False)
     assert len(unit.buffer) == 0
-    for _ in range(45):
+    for _ in range(45 + LINK_HOLD_CYCLES):
         assert not unit.driven_up() and not unit.live
         link.step(pop=False)
     assert unit.driven_up()
