@@ -1,0 +1,156 @@
+# bayberry-hgs build: the slice stages here, the top's in flow/top.mk
+#
+# Each stage starts from the database that the stage before it saved, and runs again
+# only when the content of its inputs changes: a stage depends on a file of sums
+# (build/LEVEL/sums/STAGE.sum) that is rewritten only when the sum of its inputs'
+# contents, the tools' versions and its settings differs from the last run.
+
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.DEFAULT_GOAL := help
+
+include tools/tools.mk
+-include flow/top.mk
+
+# kit
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+VTS := LVT RVT SLVT
+
+# $(call corner_libs,SS|FF|TT)
+corner_libs = $(foreach vt,$(VTS),$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+
+SYNTH_LIBS := $(call corner_libs,SS)
+MACRO_LIBS := $(LIB_DIR)/fakeregfile_128x64.lib
+TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEFS := $(LEF_DIR)/fakeregfile_128x64.lef
+
+# The platform bars its smallest cells to ease routing. Flops without a scan twin
+# (DFFHQx4 and DFFLQx4 have Q, the others none) are barred too, and scan flops and clock
+# gates are put in only by the scan swap and by the RTL's wrappers.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1* DHLx* DLLx*
+
+# Layout may size the scan flops once they are in.
+LAYOUT_DONT_USE := $(filter-out SDF*,$(DONT_USE))
+
+# $(call update_sum,FILES,SETTINGS): rewrite $@ only when the sum of the files' contents
+# and the settings changes
+update_sum = mkdir -p $(@D); \
+  { sha256sum $(1); echo '$(TOOL_VERSIONS) $(subst ',,$(2))'; } | sha256sum > $@.new; \
+  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE help
+FORCE:
+
+help:
+	@echo 'slice: synth-slice floorplan-slice place-slice views-slice early-slice picture-slice'
+
+# ---------------------------------------------------------------------------
+# slice
+
+SLICE := build/slice
+SLICE_FLOW := flow/slice
+SLICE_TOP := hgs_slice
+
+# Every RTL file but the top level's own; the package goes first.
+TOP_ONLY_RTL := rtl/hgs_top.sv rtl/hgs_station.sv rtl/hgs_regs.sv rtl/hgs_csr_core.sv
+SLICE_RTL = rtl/hgs_pkg.sv $(sort $(filter-out rtl/hgs_pkg.sv $(TOP_ONLY_RTL),$(wildcard rtl/*.sv)))
+SLICE_SDC := constraints/hgs_slice_func.sdc
+SLICE_SDC_ALL := constraints/hgs_slice_common.sdc constraints/hgs_slice_func.sdc constraints/hgs_slice_shift.sdc
+
+# settings of the layout stages, read by the scripts from the environment
+SLICE_LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) \
+  CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(MACRO_LEFS)' DONT_USE='$(LAYOUT_DONT_USE)' \
+  SDC=$(SLICE_SDC) HGS_SCAN_FREE=1 DESIGN=$(SLICE_TOP) FLOW=$(SLICE_FLOW)
+
+.PHONY: synth-slice floorplan-slice place-slice views-slice early-slice picture-slice
+
+# synthesis
+synth-slice: $(SLICE)/1_synth.v
+
+$(SLICE)/sums/synth.sum: FORCE
+	@$(call update_sum,$(SLICE_RTL) $(SLICE_SDC_ALL) $(SYNTH_SCRIPT),$(SYNTH_SETTINGS))
+
+$(SLICE)/1_synth.v: $(SLICE)/sums/synth.sum
+	@echo 'synthesis: $@'
+	@$(call synthesize,$(SLICE_TOP),$(SLICE_RTL),$(SLICE_SDC),$@,$(SLICE)/1_synth,rst_n)
+	@python3 $(SLICE_FLOW)/synth_figures.py $(SLICE)/1_synth > $(SLICE)/1_synth/figures.txt
+
+# floorplan: outline, macros, pins, taps, power grid, scan flops
+floorplan-slice: $(SLICE)/2_floorplan.odb
+
+SLICE_FLOORPLAN_SCRIPTS := $(addprefix $(SLICE_FLOW)/,common.tcl floorplan.tcl macros.tcl pins.tcl pdn.tcl scan.tcl)
+
+$(SLICE)/sums/floorplan.sum: FORCE $(SLICE)/1_synth.v
+	@$(call update_sum,$(SLICE)/1_synth.v $(SLICE_SDC_ALL) $(SLICE_FLOORPLAN_SCRIPTS) $(LAYOUT_HOOK_FILES),$(LAYOUT_SETTINGS) $(SLICE_LAYOUT_ENV))
+
+$(SLICE)/2_floorplan.odb: $(SLICE)/sums/floorplan.sum
+	@echo 'floorplan: $@'
+	@mkdir -p $(SLICE)/2_floorplan
+	@$(SLICE_LAYOUT_ENV) LIBS='$(SYNTH_LIBS) $(MACRO_LIBS)' IN=$(SLICE)/1_synth.v OUT=$@ REPORTS=$(SLICE)/2_floorplan \
+	  $(call layout,$(SLICE_FLOW)/floorplan.tcl,$(SLICE)/2_floorplan/floorplan.log)
+
+# placement: timing-driven global placement, scan chains, design repair, legal placement
+place-slice: $(SLICE)/3_place.odb
+
+SLICE_PLACE_SCRIPTS := $(addprefix $(SLICE_FLOW)/,common.tcl place.tcl scan.tcl)
+
+$(SLICE)/sums/place.sum: FORCE $(SLICE)/2_floorplan.odb
+	@$(call update_sum,$(SLICE)/2_floorplan.odb $(SLICE_SDC_ALL) $(SLICE_PLACE_SCRIPTS) $(LAYOUT_HOOK_FILES),$(LAYOUT_SETTINGS) $(SLICE_LAYOUT_ENV))
+
+$(SLICE)/3_place.odb: $(SLICE)/sums/place.sum
+	@echo 'placement: $@'
+	@mkdir -p $(SLICE)/3_place
+	@$(SLICE_LAYOUT_ENV) LIBS='$(SYNTH_LIBS) $(MACRO_LIBS)' IN=$(SLICE)/2_floorplan.odb OUT=$@ REPORTS=$(SLICE)/3_place \
+	  $(call layout,$(SLICE_FLOW)/place.tcl,$(SLICE)/3_place/place.log)
+
+# abstract for the top level: LEF, and a timing view for each corner from a session of its own
+views-slice: $(SLICE)/views/hgs_slice.lef $(SLICE)/views/hgs_slice_ss.lib $(SLICE)/views/hgs_slice_ff.lib
+
+SLICE_VIEWS_DB := $(SLICE)/3_place.odb
+
+$(SLICE)/sums/views.sum: FORCE $(SLICE_VIEWS_DB)
+	@$(call update_sum,$(SLICE_VIEWS_DB) $(SLICE_SDC_ALL) $(SLICE_FLOW)/common.tcl $(SLICE_FLOW)/views.tcl $(LAYOUT_HOOK_FILES),$(LAYOUT_SETTINGS) $(SLICE_LAYOUT_ENV))
+
+$(SLICE)/views/hgs_slice.lef $(SLICE)/views/hgs_slice_ss.lib &: $(SLICE)/sums/views.sum
+	@echo 'views: $@'
+	@mkdir -p $(SLICE)/views
+	@$(SLICE_LAYOUT_ENV) LIBS='$(call corner_libs,SS) $(MACRO_LIBS)' CORNER=ss IN=$(SLICE_VIEWS_DB) \
+	  OUT=$(SLICE)/views/hgs_slice_ss.lib LEF_OUT=$(SLICE)/views/hgs_slice.lef \
+	  $(call layout,$(SLICE_FLOW)/views.tcl,$(SLICE)/views/views_ss.log)
+
+$(SLICE)/views/hgs_slice_ff.lib: $(SLICE)/sums/views.sum
+	@echo 'views: $@'
+	@mkdir -p $(SLICE)/views
+	@$(SLICE_LAYOUT_ENV) LIBS='$(call corner_libs,FF) $(MACRO_LIBS)' CORNER=ff IN=$(SLICE_VIEWS_DB) OUT=$@ \
+	  $(call layout,$(SLICE_FLOW)/views.tcl,$(SLICE)/views/views_ff.log)
+
+# constraints and taps before routing, on the placed DEF
+early-slice: $(SLICE)/early/report.json
+
+$(SLICE)/sums/early.sum: FORCE $(SLICE)/3_place.odb
+	@$(call update_sum,$(SLICE)/3_place.def signoff/hgs_slice.toml $(wildcard signoff/*.toml) $(SLICE_SDC_ALL),)
+
+$(SLICE)/early/report.json: $(SLICE)/sums/early.sum
+	signoff run signoff/hgs_slice.toml --early $(SLICE)/3_place.def --out $(SLICE)/early > $(SLICE)/early.log 2>&1 \
+	  || { tail -n 40 $(SLICE)/early.log; exit 1; }
+	tail -n 3 $(SLICE)/early.log
+
+# layout picture, drawn by OpenROAD from the placed DEF
+picture-slice: $(SLICE)/3_place.png
+
+$(SLICE)/sums/picture.sum: FORCE $(SLICE)/3_place.odb
+	@$(call update_sum,$(SLICE)/3_place.def $(SLICE_FLOW)/picture.tcl,)
+
+$(SLICE)/3_place.png: $(SLICE)/sums/picture.sum
+	@echo 'picture: $@'
+	@TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(MACRO_LEFS)' DEF=$(SLICE)/3_place.def OUT=$@ \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(SLICE_FLOW)/picture.tcl > $(SLICE)/picture.log 2>&1
