@@ -111,6 +111,7 @@ $(SLICE)/3_place.odb: $(SLICE)/sums/place.sum
 	@mkdir -p $(SLICE)/3_place
 	@$(SLICE_LAYOUT_ENV) LIBS='$(SYNTH_LIBS) $(MACRO_LIBS)' IN=$(SLICE)/2_floorplan.odb OUT=$@ REPORTS=$(SLICE)/3_place \
 	  $(call layout,$(SLICE_FLOW)/place.tcl,$(SLICE)/3_place/place.log)
+	@sed -n '/GRT-0096/,/GRT-0018/p' $(SLICE)/3_place/place.log > $(SLICE)/3_place/congestion.txt
 
 # abstract for the top level: LEF, and a timing view for each corner from a session of its own
 views-slice: $(SLICE)/views/hgs_slice.lef $(SLICE)/views/hgs_slice_ss.lib $(SLICE)/views/hgs_slice_ff.lib
@@ -152,5 +153,5 @@ $(SLICE)/sums/picture.sum: FORCE $(SLICE)/3_place.odb
 
 $(SLICE)/3_place.png: $(SLICE)/sums/picture.sum
 	@echo 'picture: $@'
-	@TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(MACRO_LEFS)' DEF=$(SLICE)/3_place.def OUT=$@ \
+	@TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(MACRO_LEFS)' DEF=$(SLICE)/3_place.def OUT=$@ WIDTH=600 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(SLICE_FLOW)/picture.tcl > $(SLICE)/picture.log 2>&1

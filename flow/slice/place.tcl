@@ -38,6 +38,6 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > [file joi
 report_design_area >> [file join $reports summary.txt]
 
 # congestion estimate from a global route
-global_route -allow_congestion -congestion_report_file [file join $reports congestion.rpt]
+global_route -allow_congestion -verbose -congestion_report_file [file join $reports congestion.rpt]
 
 save_stage
