@@ -1,0 +1,140 @@
+// Core-domain copy of the register file, counters and error bits
+//
+// Each rise of the synchronized copy_req is one capture: the configuration copy is
+// loaded, the error clears in that copy are applied, the counters and error bits are
+// put into the hold register, and copy_ack rises. copy_ack follows copy_req through
+// the synchronizer and is not reset, so a core reset never cuts a handshake short and
+// the hold register only changes while hclk is not sampling it. After a core reset the
+// configuration returns to its reset values and cfg_valid stays low until the next
+// capture.
+module hgs_csr_core (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // configuration copy from hclk
+  input  logic         copy_req,
+  output logic         copy_ack,
+  input  logic [3:0]   copy_enable,
+  input  logic [63:0]  copy_flush_cycles,
+  input  logic [15:0]  copy_res_credits,
+  input  logic [7:0]   copy_error_clear,
+
+  // snapshot to hclk
+  output logic [127:0] hold_rec_in,
+  output logic [127:0] hold_rec_out,
+  output logic [127:0] hold_wb_warps,
+  output logic [7:0]   hold_error,
+  output logic         core_in_reset,
+
+  // configuration of the slices
+  output logic         cfg_valid,
+  output logic [3:0]   cfg_enable,
+  output logic [63:0]  cfg_flush_cycles,
+  output logic [15:0]  cfg_res_credits,
+
+  // slice events
+  input  logic [15:0]  ev_rec_in,
+  input  logic [15:0]  ev_rec_out,
+  input  logic [3:0]   ev_wb_warp,
+  input  logic [3:0]   ev_err_extra,
+  input  logic [3:0]   ev_err_busy
+);
+
+  localparam int SLICES = 4;
+
+  localparam logic [15:0] FLUSH_RESET       = 16'h0040;
+  localparam logic [3:0]  RES_CREDITS_RESET = 4'd9;
+
+  logic                    req_sync;
+  logic                    capture;
+
+  logic [SLICES-1:0][31:0] rec_in_q;
+  logic [SLICES-1:0][31:0] rec_out_q;
+  logic [SLICES-1:0][31:0] wb_warps_q;
+  logic [SLICES-1:0][1:0]  error_q;
+  logic [SLICES-1:0][1:0]  clear_arrived;
+  logic [SLICES-1:0][1:0]  error_next;
+
+  // copy_req from hclk crosses through this synchronizer (2 stages). It has no reset so
+  // that the handshake keeps running through a core reset.
+  hgs_sync #(
+    .WIDTH (1)
+  ) u_req_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (copy_req),
+    .q     (req_sync)
+  );
+
+  // handshake
+  always_ff @(posedge clk) begin
+    copy_ack <= req_sync;
+  end
+
+  assign capture = req_sync & ~copy_ack;
+
+  // core-in-reset flag for hclk
+  always_ff @(posedge clk) begin
+    core_in_reset <= ~rst_n;
+  end
+
+  // Configuration copy: the copy_* inputs are held on hclk while copy_req is high, and
+  // are loaded here qualified by the synchronized copy_req (capture).
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cfg_valid        <= 1'b0;
+      cfg_enable       <= '1;
+      cfg_flush_cycles <= {SLICES{FLUSH_RESET}};
+      cfg_res_credits  <= {SLICES{RES_CREDITS_RESET}};
+    end else if (capture) begin
+      cfg_valid        <= 1'b1;
+      cfg_enable       <= copy_enable;
+      cfg_flush_cycles <= copy_flush_cycles;
+      cfg_res_credits  <= copy_res_credits;
+    end
+  end
+
+  // counters
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rec_in_q   <= '0;
+      rec_out_q  <= '0;
+      wb_warps_q <= '0;
+    end else begin
+      for (int s = 0; s < SLICES; s++) begin
+        rec_in_q[s]   <= rec_in_q[s] + 32'(ev_rec_in[4*s +: 4]);
+        rec_out_q[s]  <= rec_out_q[s] + 32'(ev_rec_out[4*s +: 4]);
+        wb_warps_q[s] <= wb_warps_q[s] + 32'(ev_wb_warp[s]);
+      end
+    end
+  end
+
+  // Error bits: copy_error_clear is applied qualified by capture, and an error in the
+  // same cycle leaves its bit set.
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      clear_arrived[s] = copy_error_clear[2*s +: 2] & {2{capture}};
+      error_next[s]    = (error_q[s] & ~clear_arrived[s]) | {ev_err_busy[s], ev_err_extra[s]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      error_q <= '0;
+    end else begin
+      error_q <= error_next;
+    end
+  end
+
+  // Hold register, sampled on hclk qualified by the synchronized copy_ack. It takes the
+  // error bits after this cycle's clear and events, so that the snapshot shows the clear.
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      hold_rec_in   <= rec_in_q;
+      hold_rec_out  <= rec_out_q;
+      hold_wb_warps <= wb_warps_q;
+      hold_error    <= error_next;
+    end
+  end
+
+endmodule
