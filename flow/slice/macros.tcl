@@ -94,3 +94,19 @@ for {set index 0} {$index < 24} {incr index} {
   place_macro -macro_name [lindex $order $index] -location [list $x $y] -orientation $orient -exact
   [$block findInst [lindex $order $index]] setPlacementStatus FIRM
 }
+
+# Keep-outs: the taps below cut the rows 2 um around every macro, and a strip 4 um wide
+# beyond that and the row's end cap, on each column's pin edge, holds cells to half
+# density, so that the 142 M4 pins of every macro can leave it.
+set bottom [expr {$top - ($column_size - 1) * $pitch}]
+foreach column $columns {
+  lassign $column x orient
+  if {$orient eq "R0"} {
+    set strip [list [expr {$x - 6.3}] [expr {$x - 2.3}]]
+  } else {
+    set strip [list [expr {$x + $macro_width + 2.3}] [expr {$x + $macro_width + 6.3}]]
+  }
+  set blockage [odb::dbBlockage_create $block [dbu [lindex $strip 0]] [dbu [expr {$bottom - 2.0}]] \
+    [dbu [lindex $strip 1]] [dbu [expr {min($height, $top + $macro_height + 2.0)}]]]
+  $blockage setMaxDensity 50
+}

@@ -25,3 +25,5 @@ define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo {2.0 2.
 add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS

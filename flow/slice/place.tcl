@@ -22,6 +22,11 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
 detailed_placement
+
+# setup repair on the placement, with ideal clocks
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
 check_placement -verbose
 hook placed
 
