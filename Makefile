@@ -60,9 +60,10 @@ SLICE := build/slice
 SLICE_FLOW := flow/slice
 SLICE_TOP := hgs_slice
 
-# Every RTL file but the top level's own; the package goes first.
+# The RTL files, in the order of the slice's design description.
+SLICE_DESIGN := designs/hgs_slice.json
+SLICE_RTL := $(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' $(SLICE_DESIGN))
 TOP_ONLY_RTL := rtl/hgs_top.sv rtl/hgs_station.sv rtl/hgs_regs.sv rtl/hgs_csr_core.sv
-SLICE_RTL = rtl/hgs_pkg.sv $(sort $(filter-out rtl/hgs_pkg.sv $(TOP_ONLY_RTL),$(wildcard rtl/*.sv)))
 SLICE_SDC := constraints/hgs_slice_func.sdc
 SLICE_SDC_ALL := constraints/hgs_slice_common.sdc constraints/hgs_slice_func.sdc constraints/hgs_slice_shift.sdc
 
@@ -77,7 +78,7 @@ SLICE_LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) \
 synth-slice: $(SLICE)/1_synth.v
 
 $(SLICE)/sums/synth.sum: FORCE
-	@$(call update_sum,$(SLICE_RTL) $(SLICE_SDC_ALL) $(SYNTH_SCRIPT),$(SYNTH_SETTINGS))
+	@$(call update_sum,$(SLICE_DESIGN) $(SLICE_RTL) $(SLICE_SDC_ALL) $(SYNTH_SCRIPT),$(SYNTH_SETTINGS))
 
 $(SLICE)/1_synth.v: $(SLICE)/sums/synth.sum
 	@echo 'synthesis: $@'
