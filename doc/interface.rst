@@ -7,8 +7,9 @@ hit-group ID, sends them to the sub-core in coherent groups, and puts the
 shader results back into thread order. The top level ``hgs_top`` holds four
 identical slices ``u_slice0`` to ``u_slice3``, one per sub-core, the spine
 stations and the register file. This page gives what is seen at the ports and
-registers of both levels, fully enough to verify the unit from it. Every rule
-here is also implemented by the reference model in ``model/``.
+registers of both levels, fully enough to verify the unit from it. The reference
+model in ``model/`` implements the order and content rules of ingress,
+dispatch, restore, the credit links and the register file.
 
 Clocks and resets
 -----------------
@@ -247,9 +248,9 @@ are high. The unit is the sender on dispatch and writeback, and the receiver
 on results. The rules, which both ends obey:
 
 1. An end drives ``up`` low while it is in reset, and holds it low for at
-   least 32 cycles after its reset ends. The unit also holds its ``up`` signals
-   low until its configuration copy has arrived. Once high, an end's ``up``
-   falls only at its reset.
+   least 32 cycles after its reset ends. The unit counts those 32 cycles from
+   the cycle in which its configuration copy arrives after the reset. Once
+   high, an end's ``up`` falls only at its reset.
 2. The sender counts a credit pulse only in a cycle in which both its own
    ``up`` and the ``peer_up`` that it receives are high. Otherwise it clears
    its count. It sends a beat only while both are high and its count is above
@@ -287,8 +288,10 @@ A window is 64 slots, nominally two warps. Beat ``b`` (0 to 7) of a window puts
 lane ``l`` in slot ``8b+l``. A lane without valid leaves its slot empty. A
 window opens at its first beat and closes after its eighth beat, or when
 ``FLUSH_CYCLES`` consecutive cycles pass without a beat (a value of 0 acts as
-1). Its remaining slots are then empty. Window order is the order in which
-windows open.
+1). Its remaining slots are then empty. A cycle counts as one without a beat
+whatever the cause, ``trv_ready`` low included, so a beat that arrives after
+exactly ``FLUSH_CYCLES`` idle cycles opens a new window, and one after fewer
+joins the open window. Window order is the order in which windows open.
 
 The record in slot ``8b+l`` is stored in bank ``(l+b) mod 8`` of the record
 store at address ``{window, b}``. The store holds 16 windows. A window is free
@@ -316,7 +319,8 @@ every bank that holds more than ``k`` records of the window, its ``k``-th record
 in rank order. The records of a beat are placed in lanes ``0`` to ``n-1`` in
 ascending rank, and ``dsp_valid`` is high on exactly those lanes.
 ``dsp_first[l]`` is high on a valid lane whose hit-group ID differs from that
-of lane ``l-1``, and always on lane 0 of a beat. Windows are sent in window
+of lane ``l-1``, and always on lane 0 of a beat. On lanes without valid
+``dsp_first`` is low and ``dsp_rec`` has no meaning. Windows are sent in window
 order, and no beat holds records of two windows. A full window, with a record
 in every slot, has 8 records in each bank and leaves in 8 beats of 8.
 
@@ -372,7 +376,8 @@ The register file is an AHB-Lite slave with a 4 KB window. Every register is
 32 bits wide and every transfer completes with no wait state and an OKAY
 response. Word transfers (``ahb_hsize`` = 2) read and write the register at
 ``ahb_haddr[11:2]``. Narrower writes are ignored and narrower reads return the
-whole word. Addresses that hold no register read 0 and ignore writes.
+whole word. Addresses that hold no register, and the unused bits of every register,
+read 0 and ignore writes.
 ``ahb_hburst`` and ``ahb_hprot`` are not used.
 
 .. list-table::
@@ -403,7 +408,7 @@ whole word. Addresses that hold no register read 0 and ignore writes.
      - RW
      - 0x9
      - bits [3:0]: credit limit of the result link. Values above 9 are
-       stored as 9
+       stored as 9, and 0 stops the result link from giving credits
    * - 0x10C + 0x100*s
      - ``ERROR``
      - W1C
@@ -434,9 +439,10 @@ register can be changed while traffic runs. A smaller ``RES_CREDITS`` takes
 effect as credits are used, and no beat is lost.
 
 An error bit is set in the core domain and cleared by writing 1 to it. The
-clear travels to the core domain, and an error of that kind that occurs in the
-same cycle as the clear arrives leaves the bit set. After a clear, reads return
-0 for that bit until an error occurs after the clear arrived.
+clear travels to the core domain. After the write, reads return 0 for that bit
+until an error of that kind occurs in or after the core cycle in which the
+clear arrives, so an error in that same cycle leaves the bit set. Two clears
+of one bit before the first has arrived act as one.
 
 Resets of one domain
 --------------------
@@ -449,11 +455,13 @@ sent and every ``up`` output is low. After the reset the core domain takes a
 fresh copy of the control registers, and only then does ``trv_ready`` rise and
 do the ``up`` outputs start their 32-cycle hold. During a core reset
 ``STATUS.CORE_RESET`` reads 1, and reads of counters and error bits end at
-once and return 0. Writes to control registers still take effect and reach
+once and return 0, as they do after the reset until the first snapshot that
+follows it. Writes to control registers still take effect and reach
 the core domain after the reset.
 
-``hresetn`` alone returns every control register to its reset value and clears
-the pending error clears. The core domain keeps its copy until the next
+``hresetn`` alone returns every control register to its reset value, clears
+the pending error clears and the snapshot, so counters and error bits read 0
+until the next snapshot. The core domain keeps its copy until the next
 refresh, which brings it the reset values. Traffic is not stopped. While
 ``hresetn`` is low the register file ignores transfers and holds
 ``ahb_hreadyout`` high. A transfer whose address phase is in the first cycle
