@@ -48,9 +48,15 @@ module hgs_csr_core (
   logic                    req_sync;
   logic                    capture;
 
-  logic [SLICES-1:0][31:0] rec_in_q;
-  logic [SLICES-1:0][31:0] rec_out_q;
-  logic [SLICES-1:0][31:0] wb_warps_q;
+  logic [SLICES-1:0][15:0] rec_in_low_q;
+  logic [SLICES-1:0]       rec_in_carry_q;
+  logic [SLICES-1:0][15:0] rec_in_high_q;
+  logic [SLICES-1:0][15:0] rec_out_low_q;
+  logic [SLICES-1:0]       rec_out_carry_q;
+  logic [SLICES-1:0][15:0] rec_out_high_q;
+  logic [SLICES-1:0][15:0] wb_warps_low_q;
+  logic [SLICES-1:0]       wb_warps_carry_q;
+  logic [SLICES-1:0][15:0] wb_warps_high_q;
   logic [SLICES-1:0][1:0]  error_q;
   logic [SLICES-1:0][1:0]  clear_arrived;
   logic [SLICES-1:0][1:0]  error_next;
@@ -94,17 +100,27 @@ module hgs_csr_core (
     end
   end
 
-  // counters
+  // Counters are split at bit 16 with the carry between the halves registered, to
+  // keep each adder within the cycle. A count is {high + carry, low}.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rec_in_q   <= '0;
-      rec_out_q  <= '0;
-      wb_warps_q <= '0;
+      rec_in_low_q     <= '0;
+      rec_in_carry_q   <= '0;
+      rec_in_high_q    <= '0;
+      rec_out_low_q    <= '0;
+      rec_out_carry_q  <= '0;
+      rec_out_high_q   <= '0;
+      wb_warps_low_q   <= '0;
+      wb_warps_carry_q <= '0;
+      wb_warps_high_q  <= '0;
     end else begin
       for (int s = 0; s < SLICES; s++) begin
-        rec_in_q[s]   <= rec_in_q[s] + 32'(ev_rec_in[4*s +: 4]);
-        rec_out_q[s]  <= rec_out_q[s] + 32'(ev_rec_out[4*s +: 4]);
-        wb_warps_q[s] <= wb_warps_q[s] + 32'(ev_wb_warp[s]);
+        {rec_in_carry_q[s], rec_in_low_q[s]}     <= 17'(rec_in_low_q[s]) + 17'(ev_rec_in[4*s +: 4]);
+        rec_in_high_q[s]                         <= rec_in_high_q[s] + 16'(rec_in_carry_q[s]);
+        {rec_out_carry_q[s], rec_out_low_q[s]}   <= 17'(rec_out_low_q[s]) + 17'(ev_rec_out[4*s +: 4]);
+        rec_out_high_q[s]                        <= rec_out_high_q[s] + 16'(rec_out_carry_q[s]);
+        {wb_warps_carry_q[s], wb_warps_low_q[s]} <= 17'(wb_warps_low_q[s]) + 17'(ev_wb_warp[s]);
+        wb_warps_high_q[s]                       <= wb_warps_high_q[s] + 16'(wb_warps_carry_q[s]);
       end
     end
   end
@@ -130,10 +146,12 @@ module hgs_csr_core (
   // error bits after this cycle's clear and events, so that the snapshot shows the clear.
   always_ff @(posedge clk) begin
     if (capture) begin
-      hold_rec_in   <= rec_in_q;
-      hold_rec_out  <= rec_out_q;
-      hold_wb_warps <= wb_warps_q;
-      hold_error    <= error_next;
+      for (int s = 0; s < SLICES; s++) begin
+        hold_rec_in[32*s +: 32]   <= {rec_in_high_q[s] + 16'(rec_in_carry_q[s]), rec_in_low_q[s]};
+        hold_rec_out[32*s +: 32]  <= {rec_out_high_q[s] + 16'(rec_out_carry_q[s]), rec_out_low_q[s]};
+        hold_wb_warps[32*s +: 32] <= {wb_warps_high_q[s] + 16'(wb_warps_carry_q[s]), wb_warps_low_q[s]};
+      end
+      hold_error <= error_next;
     end
   end
 

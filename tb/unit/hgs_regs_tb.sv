@@ -123,6 +123,14 @@ module hgs_regs_tb;
   // core side: events and the model of the counters
 
   logic        traffic_on = 1'b0;
+  logic        traffic_full = 1'b0;
+
+  // Counter carry test: slice 0's REC_IN is brought to 0xFFF8 in its low half and then
+  // wraps it in the cycle before a capture, which then sees the carry still pending.
+  logic        wrap_test = 1'b0;
+  logic        wrap_armed = 1'b0;
+  logic        wrap_done = 1'b0;
+  int unsigned wrap_floor;
   int unsigned total_rec_in [SLICES];
   int unsigned total_rec_out [SLICES];
   int unsigned total_wb_warps [SLICES];
@@ -162,7 +170,11 @@ module hgs_regs_tb;
     logic clear_in_copy;
     logic fire;
 
-    if (traffic_on) begin
+    if (traffic_full) begin
+      ev_rec_in  = {SLICES{4'd8}};
+      ev_rec_out = {SLICES{4'd7}};
+      ev_wb_warp = '1;
+    end else if (traffic_on) begin
       for (int s = 0; s < SLICES; s++) begin
         ev_rec_in[4*s +: 4]  = 4'($urandom % 9);
         ev_rec_out[4*s +: 4] = 4'($urandom % 9);
@@ -172,6 +184,17 @@ module hgs_regs_tb;
       ev_rec_in  = '0;
       ev_rec_out = '0;
       ev_wb_warp = '0;
+    end
+    if (wrap_test && !wrap_done) begin
+      if (total_rec_in[0][15:0] < 16'hFFF8) begin
+        ev_rec_in[3:0] = (16'hFFF8 - total_rec_in[0][15:0] >= 16'd8) ? 4'd8 : 4'(16'hFFF8 - total_rec_in[0][15:0]);
+      end else if (wrap_armed && req_seen_1 && !req_seen_2) begin
+        ev_rec_in[3:0] = 4'd8;
+        wrap_floor     = total_rec_in[0];
+        wrap_done      = 1'b1;
+      end else begin
+        ev_rec_in[3:0] = 4'd0;
+      end
     end
 
     capture_now   = req_seen_2 & ~copy_ack;
@@ -557,6 +580,33 @@ module hgs_regs_tb;
     check_counters_quiet("counters");
     age_test(40);
     check_counters_quiet("counters after age test");
+
+    // every counter past 2^16
+    traffic_full = 1'b1;
+    wait_core(66000);
+    traffic_full = 1'b0;
+    check_counters_quiet("counters past 2^16");
+    age_test(20);
+    traffic_on = 1'b0;
+    wrap_test  = 1'b1;
+    while (total_rec_in[0][15:0] != 16'hFFF8) begin
+      @(posedge core_clk);
+    end
+    wait_hclk(AGE_LIMIT + 2);
+    wrap_armed = 1'b1;
+    while (!wrap_done) begin
+      @(posedge core_clk);
+    end
+    for (int run = 0; run < 2; run++) begin
+      read_run(slice_reg(REC_IN, 0), 16);
+      for (int i = 0; i < 16; i++) begin
+        if (seq_rdata[i] < wrap_floor) begin
+          mismatch($sformatf("REC_IN %h after a carry at capture, below %h", seq_rdata[i], wrap_floor));
+        end
+      end
+    end
+    wrap_test = 1'b0;
+    check_counters_quiet("counters after the carry test");
 
     // error bits, set, W1C, and errors around the clear's arrival
     for (int s = 0; s < SLICES; s++) begin
