@@ -43,9 +43,9 @@ LAYOUT_DONT_USE := $(filter-out SDF*,$(DONT_USE))
 
 # $(call update_sum,FILES,SETTINGS): rewrite $@ only when the sum of the files' contents
 # and the settings changes
-update_sum = mkdir -p $(@D); \
-  { sha256sum $(1); echo '$(TOOL_VERSIONS) $(subst ',,$(2))'; } | sha256sum > $@.new; \
-  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+update_sum = mkdir -p $(@D); new=$$(mktemp $@.XXXXXX); \
+  { sha256sum $(1); echo '$(TOOL_VERSIONS) $(subst ',,$(2))'; } | sha256sum > $$new; \
+  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 .PHONY: FORCE help
 FORCE:
@@ -146,13 +146,17 @@ $(SLICE)/early/report.json: $(SLICE)/sums/early.sum
 	  || { tail -n 40 $(SLICE)/early.log; exit 1; }
 	tail -n 3 $(SLICE)/early.log
 
-# layout picture, drawn by OpenROAD from the placed DEF
+# layout picture, drawn by OpenROAD from the placed DEF; 800 pixels is the least width
+# at which it draws the cells, and the colours are then cut down to keep the file small
 picture-slice: $(SLICE)/3_place.png
 
+PICTURE_SETTINGS := width 800, quality 40-70
+
 $(SLICE)/sums/picture.sum: FORCE $(SLICE)/3_place.odb
-	@$(call update_sum,$(SLICE)/3_place.def $(SLICE_FLOW)/picture.tcl,)
+	@$(call update_sum,$(SLICE)/3_place.def $(SLICE_FLOW)/picture.tcl,$(PICTURE_SETTINGS))
 
 $(SLICE)/3_place.png: $(SLICE)/sums/picture.sum
 	@echo 'picture: $@'
-	@TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(MACRO_LEFS)' DEF=$(SLICE)/3_place.def OUT=$@ WIDTH=600 \
+	@TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(MACRO_LEFS)' DEF=$(SLICE)/3_place.def OUT=$(@:.png=_full.png) WIDTH=800 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(SLICE_FLOW)/picture.tcl > $(SLICE)/picture.log 2>&1
+	@pngquant --force --quality 40-70 --output $@ $(@:.png=_full.png)
