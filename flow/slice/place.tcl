@@ -42,6 +42,12 @@ report_worst_slack -min -digits 1 >> [file join $reports summary.txt]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $reports electrical.txt]
 report_design_area >> [file join $reports summary.txt]
 
+# scan enable tree
+lassign [scan_enable_tree] sinks levels widest
+set scan [open [file join $reports scan.txt] w]
+puts $scan "scan_en: $sinks sinks behind $levels levels of buffers, at most $widest loads on a net"
+close $scan
+
 # congestion estimate from a global route
 global_route -allow_congestion -verbose -congestion_report_file [file join $reports congestion.rpt]
 

@@ -164,3 +164,39 @@ proc scan_stitch {chains band} {
     puts "scan: chain $chain has [llength $members] flops, from [[lindex $members 0] getName] to [[lindex $members end] getName]"
   }
 }
+
+# The scan enable's tree: its sinks, levels of buffers and largest fan-out of a net.
+proc scan_enable_tree {} {
+  set nets [list [port_net scan_en]]
+  set levels 0
+  set sinks 0
+  set widest 0
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        incr loads
+        set master [[$iterm getInst] getMaster]
+        if {[regexp {^(BUF|INV|HB|CKINV)} [$master getName]]} {
+          foreach out [[$iterm getInst] getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+              lappend next [$out getNet]
+            }
+          }
+        } else {
+          incr sinks
+        }
+      }
+      set widest [expr {max($widest, $loads)}]
+    }
+    set nets $next
+    if {[llength $next]} {
+      incr levels
+    }
+  }
+  return [list $sinks $levels $widest]
+}
