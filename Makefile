@@ -119,20 +119,26 @@ views-slice: $(SLICE)/views/hgs_slice.lef $(SLICE)/views/hgs_slice_ss.lib $(SLIC
 
 SLICE_VIEWS_DB := $(SLICE)/3_place.odb
 
+# The placed slice has no clock tree yet, so the views take the plan's insertion budget
+# to the flops, 280 ps at SS (Plan, Clock). At FF it is 160 ps: a chain of LVT BUFx12f
+# at 25 fF a stage takes 0.56 of its SS delay there.
+SLICE_VIEWS_SS_ENV := CLOCK_BUDGET_PS=280
+SLICE_VIEWS_FF_ENV := CLOCK_BUDGET_PS=160
+
 $(SLICE)/sums/views.sum: FORCE $(SLICE_VIEWS_DB)
-	@$(call update_sum,$(SLICE_VIEWS_DB) $(SLICE_SDC_ALL) $(SLICE_FLOW)/common.tcl $(SLICE_FLOW)/views.tcl $(LAYOUT_HOOK_FILES),$(LAYOUT_SETTINGS) $(SLICE_LAYOUT_ENV))
+	@$(call update_sum,$(SLICE_VIEWS_DB) $(SLICE_SDC_ALL) $(SLICE_FLOW)/common.tcl $(SLICE_FLOW)/views.tcl $(LAYOUT_HOOK_FILES),$(LAYOUT_SETTINGS) $(SLICE_LAYOUT_ENV) $(SLICE_VIEWS_SS_ENV) $(SLICE_VIEWS_FF_ENV))
 
 $(SLICE)/views/hgs_slice.lef $(SLICE)/views/hgs_slice_ss.lib &: $(SLICE)/sums/views.sum
 	@echo 'views: $@'
 	@mkdir -p $(SLICE)/views
-	@$(SLICE_LAYOUT_ENV) LIBS='$(call corner_libs,SS) $(MACRO_LIBS)' CORNER=ss IN=$(SLICE_VIEWS_DB) \
+	@$(SLICE_LAYOUT_ENV) $(SLICE_VIEWS_SS_ENV) LIBS='$(call corner_libs,SS) $(MACRO_LIBS)' CORNER=ss IN=$(SLICE_VIEWS_DB) \
 	  OUT=$(SLICE)/views/hgs_slice_ss.lib LEF_OUT=$(SLICE)/views/hgs_slice.lef \
 	  $(call layout,$(SLICE_FLOW)/views.tcl,$(SLICE)/views/views_ss.log)
 
 $(SLICE)/views/hgs_slice_ff.lib: $(SLICE)/sums/views.sum
 	@echo 'views: $@'
 	@mkdir -p $(SLICE)/views
-	@$(SLICE_LAYOUT_ENV) LIBS='$(call corner_libs,FF) $(MACRO_LIBS)' CORNER=ff IN=$(SLICE_VIEWS_DB) OUT=$@ \
+	@$(SLICE_LAYOUT_ENV) $(SLICE_VIEWS_FF_ENV) LIBS='$(call corner_libs,FF) $(MACRO_LIBS)' CORNER=ff IN=$(SLICE_VIEWS_DB) OUT=$@ \
 	  $(call layout,$(SLICE_FLOW)/views.tcl,$(SLICE)/views/views_ff.log)
 
 # constraints and taps before routing, on the placed DEF
