@@ -42,24 +42,29 @@ module hgs_csr_core (
 
   localparam int SLICES = 4;
 
+  // counters REC_IN, REC_OUT and WB_WARPS of each slice, counter 3*s + kind
+  localparam int COUNTERS = 3 * SLICES;
+  localparam int REC_IN   = 0;
+  localparam int REC_OUT  = 1;
+  localparam int WB_WARPS = 2;
+
   localparam logic [15:0] FLUSH_RESET       = 16'h0040;
   localparam logic [3:0]  RES_CREDITS_RESET = 4'd9;
 
-  logic                    req_sync;
-  logic                    capture;
+  logic                      req_sync;
+  logic                      carry_pending;
+  logic                      capture;
 
-  logic [SLICES-1:0][15:0] rec_in_low_q;
-  logic [SLICES-1:0]       rec_in_carry_q;
-  logic [SLICES-1:0][15:0] rec_in_high_q;
-  logic [SLICES-1:0][15:0] rec_out_low_q;
-  logic [SLICES-1:0]       rec_out_carry_q;
-  logic [SLICES-1:0][15:0] rec_out_high_q;
-  logic [SLICES-1:0][15:0] wb_warps_low_q;
-  logic [SLICES-1:0]       wb_warps_carry_q;
-  logic [SLICES-1:0][15:0] wb_warps_high_q;
-  logic [SLICES-1:0][1:0]  error_q;
-  logic [SLICES-1:0][1:0]  clear_arrived;
-  logic [SLICES-1:0][1:0]  error_next;
+  logic [COUNTERS-1:0][3:0]  count_event;
+  logic [COUNTERS-1:0][9:0]  count_low_q;
+  logic [COUNTERS-1:0][10:0] count_mid_q;
+  logic [COUNTERS-1:0][10:0] count_high_q;
+  logic [COUNTERS-1:0]       carry_low_q;
+  logic [COUNTERS-1:0]       carry_mid_q;
+
+  logic [SLICES-1:0][1:0]    error_q;
+  logic [SLICES-1:0][1:0]    clear_arrived;
+  logic [SLICES-1:0][1:0]    error_next;
 
   // copy_req from hclk crosses through this synchronizer (2 stages). It has no reset so
   // that the handshake keeps running through a core reset.
@@ -72,12 +77,19 @@ module hgs_csr_core (
     .q     (req_sync)
   );
 
-  // handshake
-  always_ff @(posedge clk) begin
-    copy_ack <= req_sync;
-  end
+  // A capture waits while a counter has a carry between its parts, so that the hold
+  // register takes whole counts. A carry is pending for one cycle at a time, at most
+  // once in 128 cycles for each counter.
+  assign carry_pending = (|carry_low_q) | (|carry_mid_q);
+  assign capture       = req_sync & ~copy_ack & ~carry_pending;
 
-  assign capture = req_sync & ~copy_ack;
+  always_ff @(posedge clk) begin
+    if (!req_sync) begin
+      copy_ack <= 1'b0;
+    end else if (capture) begin
+      copy_ack <= 1'b1;
+    end
+  end
 
   // core-in-reset flag for hclk
   always_ff @(posedge clk) begin
@@ -100,27 +112,28 @@ module hgs_csr_core (
     end
   end
 
-  // Counters are split at bit 16 with the carry between the halves registered, to
-  // keep each adder within the cycle. A count is {high + carry, low}.
+  // Counters in three parts of 10, 11 and 11 bits, with the carries between the parts
+  // registered, so that no adder is longer than 11 bits.
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      count_event[3*s + REC_IN]   = ev_rec_in[4*s +: 4];
+      count_event[3*s + REC_OUT]  = ev_rec_out[4*s +: 4];
+      count_event[3*s + WB_WARPS] = {3'b000, ev_wb_warp[s]};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rec_in_low_q     <= '0;
-      rec_in_carry_q   <= '0;
-      rec_in_high_q    <= '0;
-      rec_out_low_q    <= '0;
-      rec_out_carry_q  <= '0;
-      rec_out_high_q   <= '0;
-      wb_warps_low_q   <= '0;
-      wb_warps_carry_q <= '0;
-      wb_warps_high_q  <= '0;
+      count_low_q  <= '0;
+      count_mid_q  <= '0;
+      count_high_q <= '0;
+      carry_low_q  <= '0;
+      carry_mid_q  <= '0;
     end else begin
-      for (int s = 0; s < SLICES; s++) begin
-        {rec_in_carry_q[s], rec_in_low_q[s]}     <= 17'(rec_in_low_q[s]) + 17'(ev_rec_in[4*s +: 4]);
-        rec_in_high_q[s]                         <= rec_in_high_q[s] + 16'(rec_in_carry_q[s]);
-        {rec_out_carry_q[s], rec_out_low_q[s]}   <= 17'(rec_out_low_q[s]) + 17'(ev_rec_out[4*s +: 4]);
-        rec_out_high_q[s]                        <= rec_out_high_q[s] + 16'(rec_out_carry_q[s]);
-        {wb_warps_carry_q[s], wb_warps_low_q[s]} <= 17'(wb_warps_low_q[s]) + 17'(ev_wb_warp[s]);
-        wb_warps_high_q[s]                       <= wb_warps_high_q[s] + 16'(wb_warps_carry_q[s]);
+      for (int c = 0; c < COUNTERS; c++) begin
+        {carry_low_q[c], count_low_q[c]} <= 11'(count_low_q[c]) + 11'(count_event[c]);
+        {carry_mid_q[c], count_mid_q[c]} <= 12'(count_mid_q[c]) + 12'(carry_low_q[c]);
+        count_high_q[c]                  <= count_high_q[c] + 11'(carry_mid_q[c]);
       end
     end
   end
@@ -147,9 +160,12 @@ module hgs_csr_core (
   always_ff @(posedge clk) begin
     if (capture) begin
       for (int s = 0; s < SLICES; s++) begin
-        hold_rec_in[32*s +: 32]   <= {rec_in_high_q[s] + 16'(rec_in_carry_q[s]), rec_in_low_q[s]};
-        hold_rec_out[32*s +: 32]  <= {rec_out_high_q[s] + 16'(rec_out_carry_q[s]), rec_out_low_q[s]};
-        hold_wb_warps[32*s +: 32] <= {wb_warps_high_q[s] + 16'(wb_warps_carry_q[s]), wb_warps_low_q[s]};
+        hold_rec_in[32*s +: 32]   <= {count_high_q[3*s + REC_IN], count_mid_q[3*s + REC_IN],
+                                      count_low_q[3*s + REC_IN]};
+        hold_rec_out[32*s +: 32]  <= {count_high_q[3*s + REC_OUT], count_mid_q[3*s + REC_OUT],
+                                      count_low_q[3*s + REC_OUT]};
+        hold_wb_warps[32*s +: 32] <= {count_high_q[3*s + WB_WARPS], count_mid_q[3*s + WB_WARPS],
+                                      count_low_q[3*s + WB_WARPS]};
       end
       hold_error <= error_next;
     end

@@ -171,6 +171,7 @@ module hgs_top (
   logic          core_in_reset;
 
   logic          cfg_valid;
+  logic          cfg_load;
   logic [3:0]    cfg_enable;
   logic [63:0]   cfg_flush_cycles;
   logic [15:0]   cfg_res_credits;
@@ -244,6 +245,11 @@ module hgs_top (
     .ev_err_busy       (ev_err_busy)
   );
 
+  // The configuration stations load the copy while it is valid, and also in a core
+  // reset, so that a slice sees the reset values rather than unknown data until the
+  // first copy arrives.
+  assign cfg_load = cfg_valid | core_in_reset;
+
   // slice 0
 
   logic [7:0]    trv0_take;
@@ -273,6 +279,7 @@ module hgs_top (
   logic          wb0_port_peer_up;
 
   logic [20:0]   cfg0_port_payload;
+  logic          cfg0_port_load;
   logic          cfg0_port_valid;
   logic [10:0]   cfg0_port_events;
   logic [10:0]   cfg0_slice_events;
@@ -448,16 +455,16 @@ module hgs_top (
   hgs_station #(
     .DATA_WIDTH    (21),
     .LANES         (1),
-    .CONTROL_WIDTH (13)
+    .CONTROL_WIDTH (14)
   ) u_cfg0_port_station (
     .clk         (core_clk),
     .rst_n       (core_rst_n_q),
     .test_enable (scan_en),
-    .load        (cfg_valid),
+    .load        (cfg_load),
     .data_in     ({cfg_enable[0], cfg_flush_cycles[16*0 +: 16], cfg_res_credits[4*0 +: 4]}),
     .data_out    (cfg0_port_payload),
-    .control_in  ({cfg0_slice_events, cfg_valid, core_rst_n_q}),
-    .control_out ({cfg0_port_events, cfg0_port_valid, slice0_station_rst_n})
+    .control_in  ({cfg0_slice_events, cfg_load, cfg_valid, core_rst_n_q}),
+    .control_out ({cfg0_port_events, cfg0_port_load, cfg0_port_valid, slice0_station_rst_n})
   );
 
   hgs_station #(
@@ -468,7 +475,7 @@ module hgs_top (
     .clk         (core_clk),
     .rst_n       (slice0_station_rst_n),
     .test_enable (scan_en),
-    .load        (cfg0_port_valid),
+    .load        (cfg0_port_load),
     .data_in     (cfg0_port_payload),
     .data_out    ({slice0_cfg_enable, slice0_cfg_flush_cycles, slice0_cfg_res_credits}),
     .control_in  ({slice0_ev_err_busy, slice0_ev_err_extra, slice0_ev_wb_warp, slice0_ev_rec_out, slice0_ev_rec_in, cfg0_port_valid, slice0_station_rst_n}),
@@ -549,6 +556,7 @@ module hgs_top (
   logic          wb1_port_peer_up;
 
   logic [20:0]   cfg1_port_payload;
+  logic          cfg1_port_load;
   logic          cfg1_port_valid;
   logic [10:0]   cfg1_port_events;
   logic [10:0]   cfg1_slice_events;
@@ -724,16 +732,16 @@ module hgs_top (
   hgs_station #(
     .DATA_WIDTH    (21),
     .LANES         (1),
-    .CONTROL_WIDTH (13)
+    .CONTROL_WIDTH (14)
   ) u_cfg1_port_station (
     .clk         (core_clk),
     .rst_n       (core_rst_n_q),
     .test_enable (scan_en),
-    .load        (cfg_valid),
+    .load        (cfg_load),
     .data_in     ({cfg_enable[1], cfg_flush_cycles[16*1 +: 16], cfg_res_credits[4*1 +: 4]}),
     .data_out    (cfg1_port_payload),
-    .control_in  ({cfg1_slice_events, cfg_valid, core_rst_n_q}),
-    .control_out ({cfg1_port_events, cfg1_port_valid, slice1_station_rst_n})
+    .control_in  ({cfg1_slice_events, cfg_load, cfg_valid, core_rst_n_q}),
+    .control_out ({cfg1_port_events, cfg1_port_load, cfg1_port_valid, slice1_station_rst_n})
   );
 
   hgs_station #(
@@ -744,7 +752,7 @@ module hgs_top (
     .clk         (core_clk),
     .rst_n       (slice1_station_rst_n),
     .test_enable (scan_en),
-    .load        (cfg1_port_valid),
+    .load        (cfg1_port_load),
     .data_in     (cfg1_port_payload),
     .data_out    ({slice1_cfg_enable, slice1_cfg_flush_cycles, slice1_cfg_res_credits}),
     .control_in  ({slice1_ev_err_busy, slice1_ev_err_extra, slice1_ev_wb_warp, slice1_ev_rec_out, slice1_ev_rec_in, cfg1_port_valid, slice1_station_rst_n}),
@@ -825,6 +833,7 @@ module hgs_top (
   logic          wb2_port_peer_up;
 
   logic [20:0]   cfg2_port_payload;
+  logic          cfg2_port_load;
   logic          cfg2_port_valid;
   logic [10:0]   cfg2_port_events;
   logic [10:0]   cfg2_slice_events;
@@ -1000,16 +1009,16 @@ module hgs_top (
   hgs_station #(
     .DATA_WIDTH    (21),
     .LANES         (1),
-    .CONTROL_WIDTH (13)
+    .CONTROL_WIDTH (14)
   ) u_cfg2_port_station (
     .clk         (core_clk),
     .rst_n       (core_rst_n_q),
     .test_enable (scan_en),
-    .load        (cfg_valid),
+    .load        (cfg_load),
     .data_in     ({cfg_enable[2], cfg_flush_cycles[16*2 +: 16], cfg_res_credits[4*2 +: 4]}),
     .data_out    (cfg2_port_payload),
-    .control_in  ({cfg2_slice_events, cfg_valid, core_rst_n_q}),
-    .control_out ({cfg2_port_events, cfg2_port_valid, slice2_station_rst_n})
+    .control_in  ({cfg2_slice_events, cfg_load, cfg_valid, core_rst_n_q}),
+    .control_out ({cfg2_port_events, cfg2_port_load, cfg2_port_valid, slice2_station_rst_n})
   );
 
   hgs_station #(
@@ -1020,7 +1029,7 @@ module hgs_top (
     .clk         (core_clk),
     .rst_n       (slice2_station_rst_n),
     .test_enable (scan_en),
-    .load        (cfg2_port_valid),
+    .load        (cfg2_port_load),
     .data_in     (cfg2_port_payload),
     .data_out    ({slice2_cfg_enable, slice2_cfg_flush_cycles, slice2_cfg_res_credits}),
     .control_in  ({slice2_ev_err_busy, slice2_ev_err_extra, slice2_ev_wb_warp, slice2_ev_rec_out, slice2_ev_rec_in, cfg2_port_valid, slice2_station_rst_n}),
@@ -1101,6 +1110,7 @@ module hgs_top (
   logic          wb3_port_peer_up;
 
   logic [20:0]   cfg3_port_payload;
+  logic          cfg3_port_load;
   logic          cfg3_port_valid;
   logic [10:0]   cfg3_port_events;
   logic [10:0]   cfg3_slice_events;
@@ -1276,16 +1286,16 @@ module hgs_top (
   hgs_station #(
     .DATA_WIDTH    (21),
     .LANES         (1),
-    .CONTROL_WIDTH (13)
+    .CONTROL_WIDTH (14)
   ) u_cfg3_port_station (
     .clk         (core_clk),
     .rst_n       (core_rst_n_q),
     .test_enable (scan_en),
-    .load        (cfg_valid),
+    .load        (cfg_load),
     .data_in     ({cfg_enable[3], cfg_flush_cycles[16*3 +: 16], cfg_res_credits[4*3 +: 4]}),
     .data_out    (cfg3_port_payload),
-    .control_in  ({cfg3_slice_events, cfg_valid, core_rst_n_q}),
-    .control_out ({cfg3_port_events, cfg3_port_valid, slice3_station_rst_n})
+    .control_in  ({cfg3_slice_events, cfg_load, cfg_valid, core_rst_n_q}),
+    .control_out ({cfg3_port_events, cfg3_port_load, cfg3_port_valid, slice3_station_rst_n})
   );
 
   hgs_station #(
@@ -1296,7 +1306,7 @@ module hgs_top (
     .clk         (core_clk),
     .rst_n       (slice3_station_rst_n),
     .test_enable (scan_en),
-    .load        (cfg3_port_valid),
+    .load        (cfg3_port_load),
     .data_in     (cfg3_port_payload),
     .data_out    ({slice3_cfg_enable, slice3_cfg_flush_cycles, slice3_cfg_res_credits}),
     .control_in  ({slice3_ev_err_busy, slice3_ev_err_extra, slice3_ev_wb_warp, slice3_ev_rec_out, slice3_ev_rec_in, cfg3_port_valid, slice3_station_rst_n}),

@@ -125,12 +125,17 @@ module hgs_regs_tb;
   logic        traffic_on = 1'b0;
   logic        traffic_full = 1'b0;
 
-  // Counter carry test: slice 0's REC_IN is brought to 0xFFF8 in its low half and then
-  // wraps it in the cycle before a capture, which then sees the carry still pending.
+  // Counter carry test: slice 0's REC_IN is brought to 2^N - 8 modulo 2^N and then
+  // passes 2^N in the cycle before a capture, while its carries are still on their way.
   logic        wrap_test = 1'b0;
   logic        wrap_armed = 1'b0;
   logic        wrap_done = 1'b0;
+  int unsigned wrap_mask;
   int unsigned wrap_floor;
+
+  function automatic int unsigned wrap_distance();
+    return ((wrap_mask - 32'd7) - (total_rec_in[0] & wrap_mask)) & wrap_mask;
+  endfunction
   int unsigned total_rec_in [SLICES];
   int unsigned total_rec_out [SLICES];
   int unsigned total_wb_warps [SLICES];
@@ -172,7 +177,7 @@ module hgs_regs_tb;
 
     if (traffic_full) begin
       ev_rec_in  = {SLICES{4'd8}};
-      ev_rec_out = {SLICES{4'd7}};
+      ev_rec_out = {SLICES{4'd8}};
       ev_wb_warp = '1;
     end else if (traffic_on) begin
       for (int s = 0; s < SLICES; s++) begin
@@ -186,8 +191,8 @@ module hgs_regs_tb;
       ev_wb_warp = '0;
     end
     if (wrap_test && !wrap_done) begin
-      if (total_rec_in[0][15:0] < 16'hFFF8) begin
-        ev_rec_in[3:0] = (16'hFFF8 - total_rec_in[0][15:0] >= 16'd8) ? 4'd8 : 4'(16'hFFF8 - total_rec_in[0][15:0]);
+      if (wrap_distance() != 0) begin
+        ev_rec_in[3:0] = (wrap_distance() >= 8) ? 4'd8 : 4'(wrap_distance());
       end else if (wrap_armed && req_seen_1 && !req_seen_2) begin
         ev_rec_in[3:0] = 4'd8;
         wrap_floor     = total_rec_in[0];
@@ -435,6 +440,34 @@ module hgs_regs_tb;
     end
   endtask
 
+  task automatic carry_test(input int bits);
+    traffic_on   = 1'b0;
+    traffic_full = 1'b1;
+    wrap_mask    = (32'd1 << bits) - 32'd1;
+    wrap_armed   = 1'b0;
+    wrap_done    = 1'b0;
+    wrap_test    = 1'b1;
+    while (wrap_distance() != 0) begin
+      @(posedge core_clk);
+    end
+    traffic_full = 1'b0;
+    wait_hclk(AGE_LIMIT + 2);
+    wrap_armed = 1'b1;
+    while (!wrap_done) begin
+      @(posedge core_clk);
+    end
+    for (int run = 0; run < 2; run++) begin
+      read_run(slice_reg(REC_IN, 0), 16);
+      for (int i = 0; i < 16; i++) begin
+        if (seq_rdata[i] < wrap_floor) begin
+          mismatch($sformatf("REC_IN %h after a carry at 2^%0d, below %h", seq_rdata[i], bits, wrap_floor));
+        end
+      end
+    end
+    wrap_test = 1'b0;
+    check_counters_quiet($sformatf("counters after the carry at 2^%0d", bits));
+  endtask
+
   // reads while traffic runs must give a snapshot at most AGE_LIMIT hclk cycles old
   task automatic age_test(input int reads);
     logic [31:0] data;
@@ -581,32 +614,12 @@ module hgs_regs_tb;
     age_test(40);
     check_counters_quiet("counters after age test");
 
-    // every counter past 2^16
-    traffic_full = 1'b1;
-    wait_core(66000);
-    traffic_full = 1'b0;
-    check_counters_quiet("counters past 2^16");
+    // carries between the counter parts at 2^10 and 2^21, the other counters at full rate
+    carry_test(10);
+    carry_test(21);
+    $display("REC_IN of slice 0 at %h, REC_OUT of slice 3 at %h", total_rec_in[0], total_rec_out[3]);
     age_test(20);
-    traffic_on = 1'b0;
-    wrap_test  = 1'b1;
-    while (total_rec_in[0][15:0] != 16'hFFF8) begin
-      @(posedge core_clk);
-    end
-    wait_hclk(AGE_LIMIT + 2);
-    wrap_armed = 1'b1;
-    while (!wrap_done) begin
-      @(posedge core_clk);
-    end
-    for (int run = 0; run < 2; run++) begin
-      read_run(slice_reg(REC_IN, 0), 16);
-      for (int i = 0; i < 16; i++) begin
-        if (seq_rdata[i] < wrap_floor) begin
-          mismatch($sformatf("REC_IN %h after a carry at capture, below %h", seq_rdata[i], wrap_floor));
-        end
-      end
-    end
-    wrap_test = 1'b0;
-    check_counters_quiet("counters after the carry test");
+    check_counters_quiet("counters after the carry tests");
 
     // error bits, set, W1C, and errors around the clear's arrival
     for (int s = 0; s < SLICES; s++) begin
