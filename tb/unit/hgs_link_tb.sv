@@ -135,7 +135,13 @@ module hgs_link_tb #(
       relink <= 1'b0;
       received++;
     end
-    if (rx_beat && !rx_live) dropped_down++;
+    if (rx_beat && !(rx_up && rx_peer_up)) begin
+      dropped_down++;
+      if (rx_accept) begin
+        $display("BENCH FAIL cycle %0d: beat accepted while the link was down", cycle);
+        errors++;
+      end
+    end
   end
 
   // up must stay low for 32 cycles after the configuration copy arrives

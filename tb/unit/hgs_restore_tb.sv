@@ -605,6 +605,25 @@ module hgs_restore_tb;
     if (busy_events != 3 || extra_events != 3) fail("new trace after readout flagged");
     wait_idle();
 
+    // a repeated thread: the later result wins, and the lane left out keeps
+    // the value of the earlier trace
+    $display("repeated thread");
+    for (int w = 0; w < WARPS; w++) wb_base[w] = written_back[w];
+    begin
+      int threads[$];
+      for (int m = 0; m < 4; m++) begin
+        threads.delete();
+        for (int i = 0; i < LANES; i++) begin
+          if (m == 0 && i == 1) threads.push_back(32 * 23 + 0);
+          else threads.push_back(32 * 23 + 8 * m + i);
+        end
+        queue_beat(threads, 15, 1'b1, tag_x);
+      end
+    end
+    wait_written_back(23, wb_base[23] + 1);
+    if (expected[32 * 23 + 1][63:48] == 16'd15) fail("left-out lane was given a new value by the bench");
+    wait_idle();
+
     // completing result stuck behind queued writes on its bank
     $display("completing result behind queued writes");
     for (int w = 0; w < WARPS; w++) wb_base[w] = written_back[w];
