@@ -461,7 +461,7 @@ module hgs_top (
     .rst_n       (core_rst_n_q),
     .test_enable (scan_en),
     .load        (cfg_load),
-    .data_in     ({cfg_enable[0], cfg_flush_cycles[16*0 +: 16], cfg_res_credits[4*0 +: 4]}),
+    .data_in     ({cfg_enable[0], cfg_flush_cycles[15:0], cfg_res_credits[3:0]}),
     .data_out    (cfg0_port_payload),
     .control_in  ({cfg0_slice_events, cfg_load, cfg_valid, core_rst_n_q}),
     .control_out ({cfg0_port_events, cfg0_port_load, cfg0_port_valid, slice0_station_rst_n})
@@ -482,11 +482,11 @@ module hgs_top (
     .control_out ({cfg0_slice_events, slice0_cfg_valid, slice0_rst_n})
   );
 
-  assign ev_rec_in[4*0 +: 4]  = cfg0_port_events[3:0];
-  assign ev_rec_out[4*0 +: 4] = cfg0_port_events[7:4];
-  assign ev_wb_warp[0]        = cfg0_port_events[8];
-  assign ev_err_extra[0]      = cfg0_port_events[9];
-  assign ev_err_busy[0]       = cfg0_port_events[10];
+  assign ev_rec_in[3:0]  = cfg0_port_events[3:0];
+  assign ev_rec_out[3:0] = cfg0_port_events[7:4];
+  assign ev_wb_warp[0]   = cfg0_port_events[8];
+  assign ev_err_extra[0] = cfg0_port_events[9];
+  assign ev_err_busy[0]  = cfg0_port_events[10];
 
   hgs_slice u_slice0 (
     .core_clk         (core_clk),
@@ -738,7 +738,7 @@ module hgs_top (
     .rst_n       (core_rst_n_q),
     .test_enable (scan_en),
     .load        (cfg_load),
-    .data_in     ({cfg_enable[1], cfg_flush_cycles[16*1 +: 16], cfg_res_credits[4*1 +: 4]}),
+    .data_in     ({cfg_enable[1], cfg_flush_cycles[31:16], cfg_res_credits[7:4]}),
     .data_out    (cfg1_port_payload),
     .control_in  ({cfg1_slice_events, cfg_load, cfg_valid, core_rst_n_q}),
     .control_out ({cfg1_port_events, cfg1_port_load, cfg1_port_valid, slice1_station_rst_n})
@@ -759,11 +759,11 @@ module hgs_top (
     .control_out ({cfg1_slice_events, slice1_cfg_valid, slice1_rst_n})
   );
 
-  assign ev_rec_in[4*1 +: 4]  = cfg1_port_events[3:0];
-  assign ev_rec_out[4*1 +: 4] = cfg1_port_events[7:4];
-  assign ev_wb_warp[1]        = cfg1_port_events[8];
-  assign ev_err_extra[1]      = cfg1_port_events[9];
-  assign ev_err_busy[1]       = cfg1_port_events[10];
+  assign ev_rec_in[7:4]  = cfg1_port_events[3:0];
+  assign ev_rec_out[7:4] = cfg1_port_events[7:4];
+  assign ev_wb_warp[1]   = cfg1_port_events[8];
+  assign ev_err_extra[1] = cfg1_port_events[9];
+  assign ev_err_busy[1]  = cfg1_port_events[10];
 
   hgs_slice u_slice1 (
     .core_clk         (core_clk),
@@ -1015,7 +1015,7 @@ module hgs_top (
     .rst_n       (core_rst_n_q),
     .test_enable (scan_en),
     .load        (cfg_load),
-    .data_in     ({cfg_enable[2], cfg_flush_cycles[16*2 +: 16], cfg_res_credits[4*2 +: 4]}),
+    .data_in     ({cfg_enable[2], cfg_flush_cycles[47:32], cfg_res_credits[11:8]}),
     .data_out    (cfg2_port_payload),
     .control_in  ({cfg2_slice_events, cfg_load, cfg_valid, core_rst_n_q}),
     .control_out ({cfg2_port_events, cfg2_port_load, cfg2_port_valid, slice2_station_rst_n})
@@ -1036,11 +1036,11 @@ module hgs_top (
     .control_out ({cfg2_slice_events, slice2_cfg_valid, slice2_rst_n})
   );
 
-  assign ev_rec_in[4*2 +: 4]  = cfg2_port_events[3:0];
-  assign ev_rec_out[4*2 +: 4] = cfg2_port_events[7:4];
-  assign ev_wb_warp[2]        = cfg2_port_events[8];
-  assign ev_err_extra[2]      = cfg2_port_events[9];
-  assign ev_err_busy[2]       = cfg2_port_events[10];
+  assign ev_rec_in[11:8]  = cfg2_port_events[3:0];
+  assign ev_rec_out[11:8] = cfg2_port_events[7:4];
+  assign ev_wb_warp[2]    = cfg2_port_events[8];
+  assign ev_err_extra[2]  = cfg2_port_events[9];
+  assign ev_err_busy[2]   = cfg2_port_events[10];
 
   hgs_slice u_slice2 (
     .core_clk         (core_clk),
@@ -1292,7 +1292,7 @@ module hgs_top (
     .rst_n       (core_rst_n_q),
     .test_enable (scan_en),
     .load        (cfg_load),
-    .data_in     ({cfg_enable[3], cfg_flush_cycles[16*3 +: 16], cfg_res_credits[4*3 +: 4]}),
+    .data_in     ({cfg_enable[3], cfg_flush_cycles[63:48], cfg_res_credits[15:12]}),
     .data_out    (cfg3_port_payload),
     .control_in  ({cfg3_slice_events, cfg_load, cfg_valid, core_rst_n_q}),
     .control_out ({cfg3_port_events, cfg3_port_load, cfg3_port_valid, slice3_station_rst_n})
@@ -1313,11 +1313,11 @@ module hgs_top (
     .control_out ({cfg3_slice_events, slice3_cfg_valid, slice3_rst_n})
   );
 
-  assign ev_rec_in[4*3 +: 4]  = cfg3_port_events[3:0];
-  assign ev_rec_out[4*3 +: 4] = cfg3_port_events[7:4];
-  assign ev_wb_warp[3]        = cfg3_port_events[8];
-  assign ev_err_extra[3]      = cfg3_port_events[9];
-  assign ev_err_busy[3]       = cfg3_port_events[10];
+  assign ev_rec_in[15:12]  = cfg3_port_events[3:0];
+  assign ev_rec_out[15:12] = cfg3_port_events[7:4];
+  assign ev_wb_warp[3]     = cfg3_port_events[8];
+  assign ev_err_extra[3]   = cfg3_port_events[9];
+  assign ev_err_busy[3]    = cfg3_port_events[10];
 
   hgs_slice u_slice3 (
     .core_clk         (core_clk),
