@@ -267,6 +267,7 @@ module hgs_restore
   logic [LANES*RESULT_WIDTH-1:0] queue_data [QUEUE_DEPTH];
   logic [LANES-1:0]              queue_valid [QUEUE_DEPTH];
   logic [LANES-1:0]              queue_keep [QUEUE_DEPTH];
+  logic [PAIRS-1:0]              queue_same_bank [QUEUE_DEPTH];
   logic [QUEUE_DEPTH-1:0]        queue_read;
   logic [QUEUE_DEPTH-1:0]        queue_write;
   logic [3:0]                    queue_count;
@@ -371,36 +372,27 @@ module hgs_restore
   logic [LANES*RESULT_WIDTH-1:0] queue_head_data;
   logic [LANES-1:0]              queue_head_valid;
   logic [LANES-1:0]              queue_head_keep;
-  logic [LANES*THREAD_WIDTH-1:0] head_thread_next;
-  logic [PAIRS-1:0]              head_same_bank_next;
+  logic [PAIRS-1:0]              queue_head_same_bank;
 
   always_comb begin
     queue_head_thread = '0;
     queue_head_data   = '0;
     queue_head_valid  = '0;
     queue_head_keep   = '0;
+    queue_head_same_bank = '0;
     for (int k = 0; k < QUEUE_DEPTH; k++) begin
       queue_head_thread = queue_head_thread | ({LANES*THREAD_WIDTH{queue_read[k]}} & queue_thread[k]);
       queue_head_data   = queue_head_data | ({LANES*RESULT_WIDTH{queue_read[k]}} & queue_data[k]);
       queue_head_valid  = queue_head_valid | ({LANES{queue_read[k]}} & queue_valid[k]);
       queue_head_keep   = queue_head_keep | ({LANES{queue_read[k]}} & queue_keep[k]);
+      queue_head_same_bank = queue_head_same_bank | ({PAIRS{queue_read[k]}} & queue_same_bank[k]);
     end
   end
 
   // An empty head loads every arriving beat; only a beat with a conflict
   // makes it valid.
-  assign head_load        = (res_accept && bypass) || pop;
-  assign head_from_input  = bypass || queue_empty;
-  assign head_thread_next = head_from_input ? in_thread : queue_head_thread;
-
-  always_comb begin
-    for (int i = 1; i < LANES; i++) begin
-      for (int j = 0; j < i; j++) begin
-        head_same_bank_next[pair(i, j)] = (head_thread_next[THREAD_WIDTH*i +: BANK_WIDTH]
-                                           == head_thread_next[THREAD_WIDTH*j +: BANK_WIDTH]);
-      end
-    end
-  end
+  assign head_load       = (res_accept && bypass) || pop;
+  assign head_from_input = bypass || queue_empty;
 
   hgs_clock_gate u_head_gate (
     .clk         (clk),
@@ -410,9 +402,9 @@ module hgs_restore
   );
 
   always_ff @(posedge head_clk) begin
-    head_thread    <= head_thread_next;
+    head_thread    <= head_from_input ? in_thread : queue_head_thread;
     head_data      <= head_from_input ? in_data : queue_head_data;
-    head_same_bank <= head_same_bank_next;
+    head_same_bank <= head_from_input ? in_same_bank : queue_head_same_bank;
   end
 
   always_ff @(posedge clk) begin
@@ -453,9 +445,14 @@ module hgs_restore
       .gated_clk   (queue_clk[k])
     );
 
+    logic [PAIRS-1:0]              stored_same_bank;
+
+    assign queue_same_bank[k] = stored_same_bank;
+
     always_ff @(posedge queue_clk[k]) begin
-      stored_thread <= in_thread;
-      stored_data   <= in_data;
+      stored_thread    <= in_thread;
+      stored_data      <= in_data;
+      stored_same_bank <= in_same_bank;
     end
 
     always_ff @(posedge clk) begin
