@@ -1,8 +1,8 @@
 // Restore: scatters shader results into eight banks by thread and writes each
 // warp back in thread order. A result beat goes straight from its port register
 // to the per-bank write registers when the buffer is empty and no two lanes share
-// a bank; otherwise it waits in a nine-beat buffer whose space is given out as
-// result credits. Each warp counts accepted results before the write and written
+// a bank; otherwise it waits in a nine-beat buffer (a head register and an
+// eight-entry queue) whose space is given out as result credits. Each warp counts accepted results before the write and written
 // results at the write, and a warp whose 32 results are all written is read from
 // all eight banks in four beats, bank l to lane l.
 module hgs_restore
@@ -46,7 +46,7 @@ module hgs_restore
   localparam int COUNT_WIDTH = 6;
   localparam int WARP_RESULTS = 32;
   localparam logic [COUNT_WIDTH-1:0] FULL_COUNT = COUNT_WIDTH'(WARP_RESULTS);
-  localparam logic [3:0] BUFFER_LAST = 4'(RESULT_BEATS);
+  localparam logic [3:0] BUFFER_BEATS = 4'(RESULT_BEATS);
 
   // input port registers
   logic [LANES-1:0]              in_valid;
@@ -91,8 +91,8 @@ module hgs_restore
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       res_limit <= '0;
-    end else if (cfg_res_credits_q > BUFFER_LAST) begin
-      res_limit <= BUFFER_LAST;
+    end else if (cfg_res_credits_q > BUFFER_BEATS) begin
+      res_limit <= BUFFER_BEATS;
     end else begin
       res_limit <= cfg_res_credits_q;
     end
@@ -309,9 +309,9 @@ module hgs_restore
         candidate_result[i]   = in_result[i];
         candidate_keep[i]     = keep[i];
       end else begin
-        candidate[i]        = head_left[i];
-        candidate_bank[i]   = head_thread[THREAD_WIDTH*i +: BANK_WIDTH];
-        candidate_addr[i]   = head_thread[THREAD_WIDTH*i + BANK_WIDTH +: BANK_ADDR_WIDTH];
+        candidate[i]      = head_left[i];
+        candidate_bank[i] = head_thread[THREAD_WIDTH*i +: BANK_WIDTH];
+        candidate_addr[i] = head_thread[THREAD_WIDTH*i + BANK_WIDTH +: BANK_ADDR_WIDTH];
         for (int w = 0; w < WARPS; w++) begin
           candidate_warp_hot[i][w] = (head_warp == WARP_WIDTH'(w));
         end
@@ -375,16 +375,16 @@ module hgs_restore
   logic [PAIRS-1:0]              queue_head_same_bank;
 
   always_comb begin
-    queue_head_thread = '0;
-    queue_head_data   = '0;
-    queue_head_valid  = '0;
-    queue_head_keep   = '0;
+    queue_head_thread    = '0;
+    queue_head_data      = '0;
+    queue_head_valid     = '0;
+    queue_head_keep      = '0;
     queue_head_same_bank = '0;
     for (int k = 0; k < QUEUE_DEPTH; k++) begin
-      queue_head_thread = queue_head_thread | ({LANES*THREAD_WIDTH{queue_read[k]}} & queue_thread[k]);
-      queue_head_data   = queue_head_data | ({LANES*RESULT_WIDTH{queue_read[k]}} & queue_data[k]);
-      queue_head_valid  = queue_head_valid | ({LANES{queue_read[k]}} & queue_valid[k]);
-      queue_head_keep   = queue_head_keep | ({LANES{queue_read[k]}} & queue_keep[k]);
+      queue_head_thread    = queue_head_thread | ({LANES*THREAD_WIDTH{queue_read[k]}} & queue_thread[k]);
+      queue_head_data      = queue_head_data | ({LANES*RESULT_WIDTH{queue_read[k]}} & queue_data[k]);
+      queue_head_valid     = queue_head_valid | ({LANES{queue_read[k]}} & queue_valid[k]);
+      queue_head_keep      = queue_head_keep | ({LANES{queue_read[k]}} & queue_keep[k]);
       queue_head_same_bank = queue_head_same_bank | ({PAIRS{queue_read[k]}} & queue_same_bank[k]);
     end
   end
@@ -434,9 +434,11 @@ module hgs_restore
   for (genvar k = 0; k < QUEUE_DEPTH; k++) begin : g_queue
     logic [LANES*THREAD_WIDTH-1:0] stored_thread;
     logic [LANES*RESULT_WIDTH-1:0] stored_data;
+    logic [PAIRS-1:0]              stored_same_bank;
 
-    assign queue_thread[k] = stored_thread;
-    assign queue_data[k]   = stored_data;
+    assign queue_thread[k]    = stored_thread;
+    assign queue_data[k]      = stored_data;
+    assign queue_same_bank[k] = stored_same_bank;
 
     hgs_clock_gate u_gate (
       .clk         (clk),
@@ -444,10 +446,6 @@ module hgs_restore
       .test_enable (scan_en),
       .gated_clk   (queue_clk[k])
     );
-
-    logic [PAIRS-1:0]              stored_same_bank;
-
-    assign queue_same_bank[k] = stored_same_bank;
 
     always_ff @(posedge queue_clk[k]) begin
       stored_thread    <= in_thread;
@@ -606,6 +604,8 @@ module hgs_restore
     end
   end
 
+  // A readout whose link goes down runs on without sending, so the warp is
+  // still released after its fourth read.
   assign readout_start = !reading && (complete != '0) && wb_live && (wb_count >= 4'd4);
   assign read_en       = readout_start || reading;
   assign read_addr     = reading ? {read_warp, read_beat} : {select_warp, 2'b00};
