@@ -1,0 +1,88 @@
+# Top-level stages of bayberry-hgs, included by the Makefile
+
+TOP := build/top
+TOP_FLOW := flow/top
+TOP_DESIGN := hgs_top
+
+TOP_RTL = rtl/hgs_pkg.sv rtl/hgs_sync.sv rtl/hgs_clock_gate.sv $(TOP_ONLY_RTL)
+TOP_SDC := constraints/hgs_top_func.sdc
+TOP_SDC_ALL := constraints/hgs_top_func.sdc constraints/hgs_top_shift.sdc
+
+# the slice as a hardened block
+TOP_SLICE_VIEWS ?= build/slice/views
+TOP_SLICE_LEF = $(TOP_SLICE_VIEWS)/hgs_slice.lef
+TOP_SLICE_SS = $(TOP_SLICE_VIEWS)/hgs_slice_ss.lib
+TOP_SLICE_FF = $(TOP_SLICE_VIEWS)/hgs_slice_ff.lib
+
+# settings of the layout stages, read by the scripts from the environment
+TOP_LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) \
+  CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(TOP_SLICE_LEF)' DONT_USE='$(DONT_USE)' \
+  SDC=$(TOP_SDC) HGS_SCAN_FREE=1 FLOW=$(TOP_FLOW)
+
+.PHONY: synth-top floorplan-top place-top early-top picture-top check-floorplan
+
+# synthesis, with the slice as a block of its SS view
+synth-top: $(TOP)/1_synth.v
+
+$(TOP)/sums/synth.sum $(TOP)/1_synth.v: MACRO_LIBS = $(TOP_SLICE_SS)
+
+$(TOP)/sums/synth.sum: FORCE
+	@$(call update_sum,$(TOP_RTL) $(TOP_SDC_ALL) $(SYNTH_SCRIPT) $(TOP_SLICE_SS),$(SYNTH_SETTINGS))
+
+$(TOP)/1_synth.v: $(TOP)/sums/synth.sum
+	$(call synthesize,$(TOP_DESIGN),$(TOP_RTL),$(TOP_SDC),$@,$(TOP)/1_synth)
+
+# floorplan: die, slices, pins and regions from floorplan.py, then taps, grid and scan flops
+floorplan-top: $(TOP)/2_floorplan.odb
+
+TOP_FLOORPLAN_SCRIPTS := $(addprefix $(TOP_FLOW)/,floorplan.py common.tcl floorplan.tcl pdn.tcl scan.tcl)
+
+$(TOP)/sums/floorplan.sum: FORCE $(TOP)/1_synth.v
+	@$(call update_sum,$(TOP)/1_synth.v $(TOP_SLICE_LEF) $(TOP_SDC_ALL) $(TOP_FLOORPLAN_SCRIPTS) $(LAYOUT_HOOK_FILES),$(LAYOUT_SETTINGS) $(TOP_LAYOUT_ENV))
+
+$(TOP)/2_floorplan.odb: $(TOP)/sums/floorplan.sum
+	mkdir -p $(TOP)/2_floorplan
+	python3 $(TOP_FLOW)/floorplan.py --lef $(TOP_SLICE_LEF) --netlist $(TOP)/1_synth.v --out $(TOP)/2_floorplan \
+	  > $(TOP)/2_floorplan/plan.log
+	$(TOP_LAYOUT_ENV) LIBS='$(SYNTH_LIBS) $(TOP_SLICE_SS)' IN=$(TOP)/1_synth.v PLAN=$(TOP)/2_floorplan/floorplan.tcl \
+	  OUT=$@ REPORTS=$(TOP)/2_floorplan $(call layout,$(TOP_FLOW)/floorplan.tcl,$(TOP)/2_floorplan/floorplan.log)
+
+# placement: global placement, scan chains by location, timing-driven placement, repair,
+# legal placement and the placed timing at SS
+place-top: $(TOP)/3_place.odb
+
+TOP_PLACE_SCRIPTS := $(addprefix $(TOP_FLOW)/,common.tcl place.tcl scan.tcl)
+
+$(TOP)/sums/place.sum: FORCE $(TOP)/2_floorplan.odb
+	@$(call update_sum,$(TOP)/2_floorplan.odb $(TOP_SDC_ALL) $(TOP_PLACE_SCRIPTS) $(LAYOUT_HOOK_FILES),$(LAYOUT_SETTINGS) $(TOP_LAYOUT_ENV))
+
+$(TOP)/3_place.odb: $(TOP)/sums/place.sum
+	mkdir -p $(TOP)/3_place
+	$(TOP_LAYOUT_ENV) LIBS='$(SYNTH_LIBS) $(TOP_SLICE_SS)' IN=$(TOP)/2_floorplan.odb OUT=$@ REPORTS=$(TOP)/3_place \
+	  $(call layout,$(TOP_FLOW)/place.tcl,$(TOP)/3_place/place.log)
+
+# constraints and taps before routing, on the placed DEF
+early-top: $(TOP)/early/report.json
+
+$(TOP)/sums/early.sum: FORCE $(TOP)/3_place.odb
+	@$(call update_sum,$(TOP)/3_place.def $(wildcard signoff/*.toml) $(TOP_SDC_ALL),)
+
+$(TOP)/early/report.json: $(TOP)/sums/early.sum
+	signoff run signoff/hgs_top.toml --early $(TOP)/3_place.def --out $(TOP)/early > $(TOP)/early.log 2>&1 \
+	  || { tail -n 40 $(TOP)/early.log; exit 1; }
+	tail -n 3 $(TOP)/early.log
+
+# layout picture, drawn by OpenROAD from the placed DEF
+picture-top: $(TOP)/3_place.png
+
+$(TOP)/sums/picture.sum: FORCE $(TOP)/3_place.odb
+	@$(call update_sum,$(TOP)/3_place.def $(TOP_FLOW)/picture.tcl,)
+
+$(TOP)/3_place.png: $(TOP)/sums/picture.sum
+	TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(TOP_SLICE_LEF)' DEF=$(TOP)/3_place.def OUT=$@ \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(TOP_FLOW)/picture.tcl > $(TOP)/picture.log 2>&1
+
+# floorplan and scan targets of both levels, on the placed DEFs and the flows' settings
+check-floorplan:
+	python3 scripts/check_floorplan.py --top-def $(TOP)/3_place.def --top-plan $(TOP)/2_floorplan/floorplan.json \
+	  --slice-def $(SLICE)/3_place.def --slice-lef $(TOP_SLICE_LEF)

@@ -1,0 +1,76 @@
+# Kit, constraints and hooks, read alike by every stage of the top
+
+# The layout tool's own settings stand in hook files beside its command (tools/hooks),
+# so that these scripts keep to OpenROAD's commands.
+proc hook {name} {
+  if {![info exists ::env(LAYOUT_HOOKS)]} {
+    return
+  }
+  set file [file join $::env(LAYOUT_HOOKS) $name.tcl]
+  if {[file exists $file]} {
+    uplevel #0 [list source $file]
+  }
+}
+
+proc read_kit {} {
+  read_lef $::env(TECH_LEF)
+  foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+  }
+  foreach lib $::env(LIBS) {
+    read_liberty $lib
+  }
+}
+
+# The platform leaves M8 and M9 without resistance, which stops the grid analysis. They
+# get the extraction rules' values.
+proc read_constraints {} {
+  read_sdc $::env(SDC)
+  source [file join $::env(PLATFORM_DIR) setRC.tcl]
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+  set_dont_use $::env(DONT_USE)
+  hook constraints
+}
+
+# The top routes signals up to M7; the slices own M1 to M6 inside their outlines.
+proc routing_layers {} {
+  set_routing_layers -signal M2-M7 -clock M4-M7
+}
+
+proc um {dbu} {
+  expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+proc dbu {um} {
+  expr {round($um * [[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+# Writes the stage's database, and a DEF for the open tools and the sign-off command.
+proc save_stage {} {
+  write_db $::env(OUT)
+  write_def [file rootname $::env(OUT)].def
+}
+
+# Instances whose names match any of the glob patterns.
+proc insts_named {patterns} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        lappend found $inst
+        break
+      }
+    }
+  }
+  return $found
+}
+
+proc cell_area {insts} {
+  set area 0.0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+  return $area
+}

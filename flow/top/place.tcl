@@ -1,0 +1,107 @@
+# Top placement: scan chains by location, timing-driven placement, repair, legal placement
+source [file join $::env(FLOW) common.tcl]
+source [file join $::env(FLOW) scan.tcl]
+read_kit
+read_db $::env(IN)
+read_constraints
+routing_layers
+set block [ord::get_db_block]
+set reports $::env(REPORTS)
+hook place
+
+# first placement, which only orders the chains
+global_placement -density 0.45 -skip_nesterov_place
+
+# chains 32 to 40 on core_clk and 41 on hclk, each a serpentine over bands of four rows
+set core_chains {}
+for {set chain 32} {$chain <= 40} {incr chain} {
+  lappend core_chains $chain
+}
+scan_stitch [dict create core_clk $core_chains hclk {41}] 1.08 [file join $reports scan_chains.tsv]
+scan_through_slices [file join $reports scan_chains.tsv]
+
+# a buffer at every port that switches
+buffer_ports -buffer_cell BUFx4_ASAP7_75t_R
+
+# The buffers and inverters between a pin and its station's register join that register's
+# region, or the density beside a slice pushes them across it into the spine.
+proc station_behind {bterm} {
+  set net [$bterm getNet]
+  set path {}
+  for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+    set others {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {$inst ni $path && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+        lappend others $inst
+      }
+    }
+    foreach inst $others {
+      if {[$inst getGroup] ne "NULL"} {
+        return [list [$inst getGroup] $path]
+      }
+    }
+    set inst [lindex $others 0]
+    if {[llength $others] != 1 || [[$inst getMaster] isBlock]} {
+      return {}
+    }
+    set signals {}
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+        lappend signals $iterm
+      }
+    }
+    if {[llength $signals] != 2} {
+      return {}
+    }
+    lappend path $inst
+    foreach iterm $signals {
+      if {[$iterm getNet] ne $net} {
+        set next [$iterm getNet]
+      }
+    }
+    set net $next
+  }
+  return {}
+}
+
+set joined 0
+foreach bterm [$block getBTerms] {
+  set found [station_behind $bterm]
+  if {[llength $found]} {
+    lassign $found group path
+    foreach inst $path {
+      $group addInst $inst
+      incr joined
+    }
+  }
+}
+puts "place: $joined port buffers and inverters joined their stations' regions"
+
+# Placement again from there, then repair on the placed wires. The repeaters that the repairs
+# put on wires over a slice are spread off it by another incremental placement, which moves
+# them out along the slice's edges; the legalizer alone would carry them far.
+global_placement -incremental -density 0.45 -bin_grid_count 256
+estimate_parasitics -placement
+repair_design
+global_placement -incremental -density 0.45 -bin_grid_count 256
+estimate_parasitics -placement
+repair_timing -setup
+repair_design
+global_placement -incremental -density 0.45 -bin_grid_count 256
+detailed_placement
+check_placement -verbose
+
+# placed timing at SS
+estimate_parasitics -placement
+report_worst_slack -max -digits 1 > [file join $reports wns.txt]
+report_tns -digits 1 >> [file join $reports wns.txt]
+report_worst_slack -min -digits 1 >> [file join $reports wns.txt]
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} \
+  -digits 1 > [file join $reports setup_paths.txt]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $reports electrical.txt]
+report_design_area
+save_stage
+
+# congestion estimate from a global route
+global_route -allow_congestion -verbose -congestion_report_file [file join $reports congestion.rpt]
