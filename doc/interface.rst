@@ -273,7 +273,9 @@ starts from zero. A reset of either end therefore loses no beat that was
 given a credit by the other end after the link came up, and never overfills a
 buffer.
 
-Full rate needs at least 9 credits on dispatch and on writeback, because the
+A warp's readout needs 4 writeback credits at once, so the writeback
+receiver must be able to give at least 4. Full rate needs at least 9 credits
+on dispatch and on writeback, because the
 credit loop through the stations and the sub-core is about 8 cycles. The
 result buffer holds 9 beats, and ``RES_CREDITS`` (default 9) sets the result
 link's credit limit. Fewer credits lower the rate and never lose a beat.
@@ -355,6 +357,15 @@ beat has been read.
 * The unit counts results and does not check that they are for 32 distinct
   lanes. A repeated thread is written again, the later result wins, and a
   lane that received no result reads the value left by an earlier warp.
+
+A result is counted in the cycle after it reaches the slice pins, before it
+is written, whether or not it waits in the result buffer. For a warp that is
+read out at once, with the result beat that completes it at the slice pins in
+cycle ``c``, a later result of that warp that reaches the pins in cycles ``c``
+(a later lane) to ``c+2`` is dropped with ``ERR_EXTRA``, one in cycles ``c+3``
+to ``c+5`` is dropped with ``ERR_BUSY``, and one from ``c+6`` on is counted for
+the warp's next round. While the readout waits for credits the warp stays
+full.
 
 A full warp is read out only once all of its 32 results have been written to
 the store. When the readout is idle and the unit holds at least 4 writeback
