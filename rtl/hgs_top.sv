@@ -156,6 +156,7 @@ module hgs_top (
   output logic [41:0]   scan_out
 );
 
+  logic          core_rst_n_pin;
   logic          core_rst_n_q;
 
   logic          copy_req;
@@ -188,9 +189,13 @@ module hgs_top (
 
   assign scan_out = '0;
 
-  // core reset register
+  // Core reset, held for at least two cycles. A slice takes its reset two cycles after
+  // the stations, so its outputs are still live for two cycles after they are reset. A
+  // station reset of two cycles or more drops every beat that the slice sends in those
+  // cycles, which a one-cycle reset would let through.
   always_ff @(posedge core_clk) begin
-    core_rst_n_q <= core_rst_n;
+    core_rst_n_pin <= core_rst_n;
+    core_rst_n_q   <= core_rst_n & core_rst_n_pin;
   end
 
   // register file and its core copy
