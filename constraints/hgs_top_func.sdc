@@ -86,6 +86,11 @@ set_input_delay {*}$fabric -min 0 [get_ports {scan_in[41]}]
 set_output_delay {*}$fabric -max 1250 [get_ports {scan_out[41]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[41]}]
 
+# Scan inputs have no function while scan_en is low either: a top chain's input reaches only
+# the scan multiplexer of its first flop, and a slice's the same inside the slice, whose view
+# has no condition on scan_en. Setup from these pins is checked in shift mode only. Hold stays.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+
 # Scan outputs have no function while scan_en is low. A slice's chain leaves its last scan flop
 # behind the slice's own clock insertion and crosses the die to the south edge, which cannot
 # meet the core output budget, so setup to these pins is checked in shift mode only. Hold stays.

@@ -303,6 +303,11 @@ def main():
     copy_low = spine_low + SLICE_DEPTH
     regions.append({'name': 'core_copy', 'kind': 'core copy', 'bus': 'cfg',
                     'box': [centre - COPY_SIZE[0] / 2, copy_low, centre + COPY_SIZE[0] / 2, copy_low + COPY_SIZE[1]]})
+    # The core reset register feeds every port station and the core copy, so it stands at the
+    # middle of the spine, about as far from the core_rst_n pin as from the farthest station.
+    middle = (spine_low + spine_high) / 2
+    regions.append({'name': 'reset', 'kind': 'reset register', 'bus': 'core_rst_n',
+                    'box': [centre - 10, middle - 5, centre + 10, middle + 5]})
     regions.append({'name': 'regs', 'kind': 'register file', 'bus': 'ahb',
                     'box': [centre - REGS_WIDTH / 2, core[1], centre + REGS_WIDTH / 2, south_y]})
     for region in regions:

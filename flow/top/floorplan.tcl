@@ -40,11 +40,11 @@ scan_swap
 # power grid
 source [file join $::env(FLOW) pdn.tcl]
 
-# Station regions. Each region holds the registers and clock gates of one station, found by
-# name, and lets other cells in too. The inverters between two stations stay free, so that they
-# can serve as repeaters anywhere on the wire; the register file and the core copy keep all their
-# cells.
-set station_cells [dict create regs {u_regs.*} core_copy {u_csr_core.* u_cfg?_port_station.*}]
+# Station regions. Each region holds the cells of one station, found by name, and lets other
+# cells in too. A station's lone inverters and buffers stay free, since most of them sit on the
+# wire to the other station and serve as repeaters anywhere along it.
+set station_cells [dict create regs {u_regs.*} core_copy {u_csr_core.* u_cfg?_port_station.*} \
+  reset {core_rst_n_q*}]
 foreach s {0 1 2 3} {
   foreach bus {trv dsp res wb} {
     dict set station_cells ${bus}${s}_port [list "u_${bus}${s}_port_station.*"]
@@ -57,7 +57,7 @@ set figures [open [file join $reports figures.txt] w]
 foreach {name box} $station_regions {
   set insts [insts_named [dict get $station_cells $name]]
   if {[string match *_port $name] || [string match *_slice $name]} {
-    set insts [lmap inst $insts {expr {[[$inst getMaster] isSequential] ? $inst : [continue]}}]
+    set insts [lmap inst $insts {expr {[regexp {^(INV|BUF)} [[$inst getMaster] getName]] ? [continue] : $inst}}]
   }
   if {![llength $insts]} {
     puts "floorplan: no instances for region $name"

@@ -78,17 +78,13 @@ foreach bterm [$block getBTerms] {
 }
 puts "place: $joined port buffers and inverters joined their stations' regions"
 
-# Placement again from there, then repair on the placed wires. The repeaters that the repairs
-# put on wires over a slice are spread off it by another incremental placement, which moves
-# them out along the slice's edges; the legalizer alone would carry them far.
+# placement again from there, then repair on the legal placement
 global_placement -incremental -density 0.45 -bin_grid_count 256
 estimate_parasitics -placement
 repair_design
-global_placement -incremental -density 0.45 -bin_grid_count 256
+detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
-repair_design
-global_placement -incremental -density 0.45 -bin_grid_count 256
 detailed_placement
 check_placement -verbose
 
