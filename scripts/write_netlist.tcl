@@ -1,0 +1,3 @@
+# Verilog netlist of a stage's database
+read_db $::env(IN)
+write_verilog $::env(OUT)
