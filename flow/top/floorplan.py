@@ -303,11 +303,16 @@ def main():
     copy_low = spine_low + SLICE_DEPTH
     regions.append({'name': 'core_copy', 'kind': 'core copy', 'bus': 'cfg',
                     'box': [centre - COPY_SIZE[0] / 2, copy_low, centre + COPY_SIZE[0] / 2, copy_low + COPY_SIZE[1]]})
-    # The core reset register feeds every port station and the core copy, so it stands at the
-    # middle of the spine, about as far from the core_rst_n pin as from the farthest station.
-    middle = (spine_low + spine_high) / 2
+    # The core reset register feeds every port station and the core copy. It stands on the way
+    # from the core_rst_n pin to the farthest station, the north strip's east end, where the two
+    # wires' shares match their budgets: 709 - 320 - 21 ps in, 709 - 21 ps out. It keeps west of
+    # the core copy.
+    pin_x, pin_y = placement['core_rst_n'][1:]
+    share = (709 - 320 - 21) / ((709 - 320 - 21) + (709 - 21))
+    reset_x = min(pin_x + share * (die_width - pin_x), centre - COPY_SIZE[0] / 2 - 11)
+    reset_y = max(pin_y + share * (die_height - pin_y), spine_low + SLICE_DEPTH + 5)
     regions.append({'name': 'reset', 'kind': 'reset register', 'bus': 'core_rst_n',
-                    'box': [centre - 10, middle - 5, centre + 10, middle + 5]})
+                    'box': [reset_x - 10, reset_y - 5, reset_x + 10, reset_y + 5]})
     regions.append({'name': 'regs', 'kind': 'register file', 'bus': 'ahb',
                     'box': [centre - REGS_WIDTH / 2, core[1], centre + REGS_WIDTH / 2, south_y]})
     for region in regions:

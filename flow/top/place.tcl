@@ -78,13 +78,80 @@ foreach bterm [$block getBTerms] {
 }
 puts "place: $joined port buffers and inverters joined their stations' regions"
 
+# Repeaters that a repair puts on a wire over the slices are moved straight out to the nearer
+# edge of the slices' band before legalizing; the legalizer alone carries some of them hundreds
+# of microns off.
+proc off_slices {} {
+  set block [ord::get_db_block]
+  set bands {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      dict set bands [$box yMin] [$box yMax]
+    }
+  }
+  set margin [dbu 1.08]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ni {PLACED SUGGESTED}} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict for {low high} $bands {
+      if {[$box yMax] > $low && [$box yMin] < $high} {
+        if {[$box yMax] - $low < $high - [$box yMin]} {
+          $inst setLocation [$box xMin] [expr {$low - $margin - [$box getDY]}]
+        } else {
+          $inst setLocation [$box xMin] [expr {$high + $margin}]
+        }
+        incr moved
+      }
+    }
+  }
+  puts "off_slices: $moved cells moved off the slices"
+}
+
+# The legalizer keeps every cell that belongs to no group out of all regions. The cells that a
+# repair leaves inside a region therefore join its group before each legalization.
+proc join_regions {} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [lindex [$region getGroups] 0]]
+    }
+  }
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst getPlacementStatus] ni {PLACED SUGGESTED}} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach region $boxes {
+      lassign $region x0 y0 x1 y1 group
+      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+        $group addInst $inst
+        incr joined
+        break
+      }
+    }
+  }
+  puts "join_regions: $joined cells joined the region they stand in"
+}
+
 # placement again from there, then repair on the legal placement
 global_placement -incremental -density 0.45 -bin_grid_count 256
 estimate_parasitics -placement
 repair_design
+off_slices
+join_regions
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
+off_slices
+join_regions
 detailed_placement
 check_placement -verbose
 
