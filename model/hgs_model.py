@@ -3,7 +3,7 @@
 from __future__ import annotations
 
 from collections import deque
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 
 # sizes
 LANES = 8
@@ -275,18 +275,20 @@ class ResultBeat:
 
 @dataclass(frozen=True)
 class RestoreTiming:
-    """Internal offsets, in slice cycles, that the Interface leaves open.
+    """Internal offsets of restore, in slice cycles.
 
-    Every choice keeps the stated conflict-free latencies: a readout picked
-    `decide` cycles after the completing beat reached the slice puts its
-    fourth beat on the slice pins 8 cycles after that beat.
+    check, decide, reading_from and filling_from are the design's. Together
+    they give the drop boundaries and latencies that Interface, Restore states
+    for a warp read out at once. Two things are still open there: how long
+    writes take once beats meet on a bank (conflicts), and how soon a
+    writeback credit at the slice pin counts towards a readout (credit).
     """
-    check: int = 1             # slice pin to count check
-    decide: int = 3            # slice pin to readout pick, without conflicts
-    reading_from: int = 0      # pick to the first check that sees reading
-    filling_from: int = 4      # pick to the first check that sees filling
-    credit: int = 1            # credit pulse at the slice pin to first use
-    conflicts: str = "queue"   # queue: per-bank write queues; stall: a beat waits for the one ahead
+    check: int = 1                # slice pin to count check
+    decide: int = 3               # slice pin to readout pick, without conflicts
+    reading_from: int = 1         # pick to the first check that sees reading
+    filling_from: int = 4         # pick to the first check that sees filling
+    credit: int = 2               # credit pulse at the slice pin to first use
+    conflicts: str = "beat_order"
 
     @property
     def first_beat(self):
@@ -294,15 +296,21 @@ class RestoreTiming:
         return RESTORE_LONE_LATENCY - (WARP_BEATS - 1) - self.decide
 
 
+# Write order under bank conflicts. beat_order: a beat's lanes, dropped ones
+# included, take their banks one a cycle, and the next beat writes only after
+# the last of them (the design). bank_queues: each bank writes its own queue
+# of accepted results, so later beats can pass a conflicted one.
+CONFLICT_MODES = ("beat_order", "bank_queues")
+
 MODEL_TIMING = RestoreTiming()
 
+# Only the open choices vary. The Interface gives no bound on the credit
+# delay, so we take 1, the earliest that the port register allows, and 2, the
+# design's.
 RESTORE_TIMINGS = tuple(
-    RestoreTiming(check, decide, reading, filling, credit, conflicts)
-    for check, decide in ((1, 2), (1, 3), (2, 3))
-    for reading in (0, 1)
-    for filling in (4, 5)
+    RestoreTiming(credit=credit, conflicts=conflicts)
     for credit in (1, 2)
-    for conflicts in ("queue", "stall"))
+    for conflicts in CONFLICT_MODES)
 
 
 @dataclass(frozen=True)
@@ -352,6 +360,7 @@ def _restore_run(beats, credit_cycles, timing):
     check = timing.check
     settle = timing.decide - timing.check
     first_beat = timing.first_beat
+    beat_order = timing.conflicts == "beat_order"
 
     count = [0] * WARPS
     rounds = [0] * WARPS
@@ -361,6 +370,7 @@ def _restore_run(beats, credit_cycles, timing):
     start = [None] * WARPS
     store = {}
     queues = [deque() for _ in range(BANKS)]
+    write_beats = deque()
     kinds = {}
     readouts = []
     states = []
@@ -370,8 +380,14 @@ def _restore_run(beats, credit_cycles, timing):
     next_credit = 0
     credits = 0
     readout_free = None
-    stage_free = None
     waiting = deque(range(len(beats)))
+
+    def write(t, thread, data):
+        store[thread] = data
+        w = thread >> 5
+        in_flight[w] -= 1
+        if full[w] and in_flight[w] == 0 and start[w] is None:
+            eligible[w] = t + settle
 
     starts = [b.cycle for b in beats] + credit_cycles
     t = min(starts) if starts else 0
@@ -405,16 +421,11 @@ def _restore_run(beats, credit_cycles, timing):
                                         [None] * WARP_BEATS))
                 states.append((t + timing.reading_from, w, "reading"))
 
-        # count check
-        due = []
-        if timing.conflicts == "queue":
-            while waiting and beats[waiting[0]].cycle + check <= t:
-                due.append(waiting.popleft())
-        elif waiting and beats[waiting[0]].cycle + check <= t and (stage_free is None or t >= stage_free):
-            due.append(waiting.popleft())
-        for index in due:
+        # count check, whether or not the beat waits for its writes
+        while waiting and beats[waiting[0]].cycle + check <= t:
+            index = waiting.popleft()
             beat = beats[index]
-            per_bank = [0] * BANKS
+            lanes = []
             for lane in range(LANES):
                 if not beat.valid[lane]:
                     continue
@@ -428,23 +439,33 @@ def _restore_run(beats, credit_cycles, timing):
                     kind = "accepted"
                     count[w] += 1
                     in_flight[w] += 1
-                    per_bank[thread & 7] += 1
-                    queues[thread & 7].append((t, thread, beat.data[lane] & RESULT_MASK))
                     if count[w] == WARP_LANES:
                         full[w] = True
                         states.append((t, w, "full"))
                 kinds[(index, lane)] = kind
-            stage_free = t + max(1, max(per_bank))
+                lanes.append((thread, beat.data[lane] & RESULT_MASK, kind == "accepted"))
+            if beat_order and lanes:
+                write_beats.append(lanes)
+            else:
+                for thread, data, kept in lanes:
+                    if kept:
+                        queues[thread & 7].append((thread, data))
 
-        # bank writes, one a cycle
+        # bank writes, one a bank and cycle
+        if beat_order and write_beats:
+            lanes = write_beats[0]
+            for bank in range(BANKS):
+                for i, (thread, data, kept) in enumerate(lanes):
+                    if thread & 7 == bank:
+                        if kept:
+                            write(t, thread, data)
+                        del lanes[i]
+                        break
+            if not lanes:
+                write_beats.popleft()
         for bank in range(BANKS):
-            if queues[bank] and queues[bank][0][0] <= t:
-                _, thread, data = queues[bank].popleft()
-                store[thread] = data
-                w = thread >> 5
-                in_flight[w] -= 1
-                if full[w] and in_flight[w] == 0 and start[w] is None:
-                    eligible[w] = t + settle
+            if queues[bank]:
+                write(t, *queues[bank].popleft())
 
         # bank reads, all banks at {warp, beat}
         for readout in readouts[-1:]:
@@ -453,7 +474,7 @@ def _restore_run(beats, credit_cycles, timing):
                 readout.data[m] = [store.get(readout.lane_thread(m, i)) for i in range(LANES)]
 
         t += 1
-        busy = (waiting or any(queues)
+        busy = (waiting or write_beats or any(queues)
                 or any(s is not None for s in start)
                 or any(full[w] and (unlimited or credits >= WARP_BEATS or next_credit < len(credit_cycles))
                        for w in range(WARPS)))
@@ -477,12 +498,16 @@ def run_restore(beats, wb_credits=None, at_top_pins=False):
 
     beats are in cycle order, one per cycle at most. wb_credits lists the
     cycles of writeback credit pulses on a live link (None for unlimited).
-    Cycles are at the slice pins, or at the top pins with at_top_pins.
+    Cycles are at the slice pins, or at the top pins with at_top_pins
+    (states, being internal, stay in slice cycles).
 
-    The result is computed under MODEL_TIMING and also under every timing in
-    RESTORE_TIMINGS. A result outcome whose `possible` set has more than one
-    member, and the readout order or cycles when `order_fixed` or
-    `timing_fixed` is false, are not fixed by the Interface.
+    The result is computed under MODEL_TIMING, the design's, and under every
+    timing in RESTORE_TIMINGS. A result whose `possible` set has more than one
+    member, and the readout order or cycles where `order_fixed` or
+    `timing_fixed` is false, are left open by the Interface. Without bank
+    conflicts, and with the credits in hand when a warp is ready, every timing
+    agrees. With bank conflicts the Interface bounds no cycle, and the two
+    write orders are only examples of what it allows.
     """
     beats = sorted(beats, key=lambda b: b.cycle)
     credits = None if wb_credits is None else list(wb_credits)
@@ -517,6 +542,7 @@ def run_restore(beats, wb_credits=None, at_top_pins=False):
     timing_fixed = order_fixed and all(cycles(run) == cycles(reference) for run in runs.values())
 
     if at_top_pins:
+        outcomes = [replace(o, cycle=o.cycle - STATION_CYCLES) for o in outcomes]
         for r in readouts:
             r.cycles = [c + STATION_CYCLES for c in r.cycles]
 

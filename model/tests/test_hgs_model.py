@@ -248,7 +248,11 @@ def test_lone_warp_latency():
     assert not result.errors()
 
     top = run_restore(beats, at_top_pins=True)
-    assert top.readouts[0].cycles[-1] - beats[-1].cycle == 12
+    assert top.timing_fixed and top.readouts[0].cycles == [22, 23, 24, 25]
+    assert [o.cycle for o in top.outcomes] == [o.cycle for o in result.outcomes]
+
+    early = run_restore(beats, wb_credits=range(4))
+    assert early.timing_fixed and early.readouts[0].cycles == [18, 19, 20, 21]
 
 
 def test_two_warps_complete_on_one_beat():
@@ -261,7 +265,8 @@ def test_two_warps_complete_on_one_beat():
         result = run_restore(beats, at_top_pins=at_top)
         assert result.conflict_free and result.timing_fixed
         assert [r.warp for r in result.readouts] == [3, 7]
-        assert [r.cycles[-1] - 20 for r in result.readouts] == [8 + offset, 12 + offset]
+        assert [r.cycles for r in result.readouts] == [[c + offset for c in range(25, 29)],
+                                                       [c + offset for c in range(29, 33)]]
 
 
 def test_lowest_warp_first_when_credits_come_late():
@@ -315,17 +320,93 @@ def test_busy_result_is_dropped():
     check_contents(result.readouts[1], {t: 2 << 32 | t for t in range(32, 64)})
 
 
-def test_results_near_readout_are_flagged():
+# Kinds of a later result of a warp read out at once, by cycle after its completing beat
+DROP_BOUNDARIES = {1: "extra", 2: "extra", 3: "busy", 4: "busy", 5: "busy", 6: "accepted", 7: "accepted"}
+
+
+def outcome_at(result, cycle, lane=0):
+    (outcome,) = [o for o in result.outcomes if o.cycle == cycle and o.lane == lane]
+    return outcome
+
+
+@pytest.mark.parametrize("delay", sorted(DROP_BOUNDARIES))
+def test_drop_boundary(delay):
+    beats = warp_beats(1, 0, tag=1)
+    c = beats[-1].cycle
+    late = ResultBeat.of(c + delay, [(33, 0x5A)])
+    rest = [ResultBeat.of(c + 20 + m, [(32 + 8 * m + i, 2 << 32 | 8 * m + i) for i in range(8)
+                                       if 8 * m + i != 1])
+            for m in range(4)]
+    result = run_restore(beats + [late] + rest)
+    assert result.conflict_free and result.timing_fixed
+
+    outcome = outcome_at(result, c + delay)
+    assert outcome.kind == DROP_BOUNDARIES[delay]
+    assert outcome.possible == {outcome.kind}
+    assert result.readouts[0].cycles == [c + 5, c + 6, c + 7, c + 8]
+    check_contents(result.readouts[0], {t: 1 << 32 | t for t in range(32, 64)})
+
+    # Only a counted result completes the next round with the other 31.
+    if outcome.kind == "accepted":
+        second = result.readouts[1]
+        assert second.round == 1 and second.data[0][1] == 0x5A
+    else:
+        assert len(result.readouts) == 1 and result.waiting == []
+
+
+def test_later_lane_of_completing_beat_is_extra():
+    w = 2
+    beats = [ResultBeat.of(m, [(32 * w + 8 * m + i, 8 * m + i) for i in range(8)]) for m in range(3)]
+    beats.append(ResultBeat.of(3, [(32 * w + 24, 24)]))
+    beats.append(ResultBeat.of(4, [(32 * w + 24 + i, 24 + i) for i in range(1, 8)] + [(32 * w + 8, 0xBAD)]))
+    result = run_restore(beats)
+    assert result.conflict_free and result.timing_fixed
+    kinds = [(o.lane, o.kind, o.possible) for o in result.outcomes if o.cycle == 4]
+    assert kinds == [(i, "accepted", {"accepted"}) for i in range(7)] + [(7, "extra", {"extra"})]
+    assert result.readouts[0].cycles == [9, 10, 11, 12]
+    check_contents(result.readouts[0], {32 * w + t: t for t in range(32)})
+
+
+def test_drop_boundaries_hold_behind_a_conflicted_beat():
     beats = warp_beats(1, 0)
-    last = beats[-1].cycle
-    seen = {}
-    for delay in range(1, 12):
-        result = run_restore(beats + [ResultBeat.of(last + delay, [(33, 0)])])
-        (outcome,) = [o for o in result.outcomes if o.cycle == last + delay]
-        seen[delay] = outcome.possible
-    assert seen[4] == {"busy"}
-    assert all(seen[d] == {"accepted"} for d in range(7, 12))
-    assert any(len(seen[d]) > 1 for d in range(1, 7))
+    c = beats[-1].cycle
+    for delay in range(1, 8):
+        other = [(64 + 2 + 8 * (delay % 4), delay), (64 + 2 + 8 * ((delay + 1) % 4), delay)]
+        beats.append(ResultBeat.of(c + delay, [(33, delay)] + other))
+    result = run_restore(beats)
+    assert not result.conflict_free and result.timing_fixed
+    for delay, kind in DROP_BOUNDARIES.items():
+        outcome = outcome_at(result, c + delay)
+        assert outcome.kind == kind and outcome.possible == {kind}
+    assert result.readouts[0].cycles == [c + 5, c + 6, c + 7, c + 8]
+
+
+def test_readout_waiting_for_credits():
+    beats = warp_beats(1, 0)
+    late = [ResultBeat.of(p, [(33, p)]) for p in range(4, 27)]
+    result = run_restore(beats + late, wb_credits=range(17, 21))
+    assert not result.timing_fixed and result.readouts[0].cycles == [24, 25, 26, 27]
+    expected = {p: {"extra"} for p in range(4, 21)}
+    expected.update({21: {"extra", "busy"}, 22: {"busy"}, 23: {"busy"},
+                     24: {"busy", "accepted"}, 25: {"accepted"}, 26: {"accepted"}})
+    assert {p: outcome_at(result, p).possible for p in range(4, 27)} == expected
+    assert outcome_at(result, 21).kind == "extra" and outcome_at(result, 24).kind == "busy"
+
+
+def test_conflict_free_traces_are_exact():
+    for seed in range(10):
+        rng = random.Random(seed)
+        beats, cycle = [], 40
+        for _ in range(150):
+            cycle += rng.choice((1, 1, 1, 2, 4))
+            banks = rng.sample(range(8), rng.randint(1, 8))
+            beats.append(ResultBeat.of(cycle, [(32 * rng.randrange(3) + 8 * rng.randrange(4) + bank,
+                                                rng.getrandbits(64)) for bank in banks]))
+        for credits in (None, range(cycle + 40)):
+            result = run_restore(beats, wb_credits=credits)
+            assert result.conflict_free and result.timing_fixed
+            assert result.unsettled() == []
+            assert {"extra", "busy"} <= result.errors() and len(result.readouts) > 5
 
 
 def test_repeated_thread_and_unwritten_lane():
@@ -363,6 +444,20 @@ def test_bank_conflicts_keep_order_and_content():
     for r in result.readouts:
         check_contents(r, expected)
     assert not result.timing_fixed
+
+
+def test_conflicted_beat_holds_later_beats():
+    beats = [ResultBeat.of(m, [(32 + 8 * m + i, 8 * m + i) for i in range(8)]) for m in range(3)]
+    beats.append(ResultBeat.of(3, [(58, 26), (2, 0), (10, 0)]))
+    beats.append(ResultBeat.of(4, [(32 + 24 + i, 24 + i) for i in range(8) if i != 2]))
+    result = run_restore(beats)
+    assert not result.conflict_free and result.order_fixed and not result.timing_fixed
+    assert not result.errors()
+
+    # The design writes the completing beat after the conflicted one, 2 cycles late.
+    (readout,) = result.readouts
+    assert readout.warp == 1 and readout.cycles == [11, 12, 13, 14]
+    check_contents(readout, {32 + t: t for t in range(32)})
 
 
 def expected_rounds(result):
