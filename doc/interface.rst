@@ -359,13 +359,15 @@ beat has been read.
   lane that received no result reads the value left by an earlier warp.
 
 A result is counted in the cycle after it reaches the slice pins, before it
-is written, whether or not it waits in the result buffer. For a warp that is
-read out at once, with the result beat that completes it at the slice pins in
-cycle ``c``, a later result of that warp that reaches the pins in cycles ``c``
-(a later lane) to ``c+2`` is dropped with ``ERR_EXTRA``, one in cycles ``c+3``
-to ``c+5`` is dropped with ``ERR_BUSY``, and one from ``c+6`` on is counted for
-the warp's next round. While the readout waits for credits the warp stays
-full.
+is written, whether or not it waits in the result buffer. Measured at the slice
+pins, a later result of a full warp is dropped with ``ERR_EXTRA`` up to 3
+cycles before the warp's first writeback beat leaves, with ``ERR_BUSY`` from 2
+cycles before its first beat up to 3 cycles before its last, and counted for
+the warp's next round from 2 cycles before its last beat on. For a warp read
+out at once, whose completing result beat reaches the pins in cycle ``c``,
+that is ``ERR_EXTRA`` for a later lane of that beat and for cycles ``c+1`` to
+``c+2``, ``ERR_BUSY`` for ``c+3`` to ``c+5``, and the next round from ``c+6``.
+A warp that waits for credits or for another warp's readout stays full.
 
 A full warp is read out only once all of its 32 results have been written to
 the store. When the readout is idle and the unit holds at least 4 writeback
