@@ -36,8 +36,8 @@ module hgs_tb_agent #(
 );
 
   localparam int HIST = 64;
-  // The slice's rst_n lands in a port register, so its outputs follow a cycle later
-  localparam int RESET_LAG = TOP ? 0 : 1;
+  // The reset input lands in a port register like every other, so the outputs follow a cycle later
+  localparam int RESET_LAG = 1;
   localparam int HOLD_MIN = 32;
 
   typedef struct packed {
@@ -89,7 +89,7 @@ module hgs_tb_agent #(
   bit  check_wb_order = 1'b0;
   bit  wb_cut_allowed = 1'b0;
   bit  amb_mode       = 1'b0;
-  bit  quiet          = 1'b0;
+  int  flush_guard    = 0;
 
   // bench ends of the links, in reset while set
   bit  dsp_peer_reset = 1'b1;
@@ -310,6 +310,14 @@ module hgs_tb_agent #(
       trv_queue[i].gap = g[$urandom_range(3, 0)];
   endfunction
 
+  function automatic void cap_gaps(int most);
+    foreach (trv_queue[i])
+      if (trv_queue[i].gap > most)
+        trv_queue[i].gap = most;
+    if (trv_gap_left > most)
+      trv_gap_left = most;
+  endfunction
+
   // Two warps as one full window, hit group chosen per slot by pattern:
   // 0: group 5 on lanes 0 to 3 and group 9 on lanes 4 to 7; 1: group l on lane l;
   // 2: group (l + b) mod 8 in beat b
@@ -461,6 +469,8 @@ module hgs_tb_agent #(
         close_window();
     end else if (win_open) begin
       win_idle++;
+      if (flush_guard > 0 && win_idle >= flush_guard)
+        fail($sformatf("bench: an open window idled %0d cycles while the flush timeout was changing", win_idle));
       if (win_idle >= ((flush_cycles == 0) ? 1 : flush_cycles))
         close_window();
     end
@@ -753,9 +763,11 @@ module hgs_tb_agent #(
     h_res_peer[mod(c)] = res_peer_up;
     h_res_beat[mod(c)] = (res_valid != 0);
 
-    rec_in_at.push_back(rec_in_life);
-    rec_out_at.push_back(rec_out_life);
-    wb_warps_at.push_back(wb_warps_life);
+    if (TOP) begin
+      rec_in_at.push_back(rec_in);
+      rec_out_at.push_back(rec_out);
+      wb_warps_at.push_back(wb_warps);
+    end
     cycle++;
   endfunction
 
