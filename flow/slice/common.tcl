@@ -61,3 +61,47 @@ proc unit_areas {} {
     expr {$area / pow([[ord::get_db_block] getDbUnitsPerMicron], 2)}
   }
 }
+
+# Cells, taps, areas and utilization (cells, taps and macros over the core), as the
+# placement check counts them.
+proc stage_figures {file} {
+  set block [ord::get_db_block]
+  set cells 0
+  set taps 0
+  set macros 0
+  set flavours {}
+  set cell_area 0.0
+  set tap_area 0.0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+      incr macros
+      set macro_area [expr {$macro_area + $area}]
+    } elseif {[string match TAPCELL* [$master getName]]} {
+      incr taps
+      set tap_area [expr {$tap_area + $area}]
+    } else {
+      incr cells
+      set cell_area [expr {$cell_area + $area}]
+      regexp {_ASAP7_75t_(\w+)$} [$master getName] -> flavour
+      dict incr flavours $flavour
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+  set out [open $file w]
+  puts $out "cells $cells"
+  puts $out "taps $taps"
+  puts $out "macros $macros"
+  puts $out [format "cell_area_um2 %.1f" $cell_area]
+  puts $out [format "tap_area_um2 %.1f" $tap_area]
+  puts $out [format "macro_area_um2 %.1f" $macro_area]
+  puts $out [format "core_um %.3f x %.3f" [um [$core dx]] [um [$core dy]]]
+  puts $out [format "utilization_pct %.1f" [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]]
+  dict for {flavour count} $flavours {
+    puts $out [format "vt_%s_pct %.1f" $flavour [expr {100.0 * $count / $cells}]]
+  }
+  close $out
+}

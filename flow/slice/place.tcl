@@ -39,8 +39,11 @@ report_tns -digits 1 > [file join $reports summary.txt]
 report_wns -digits 1 >> [file join $reports summary.txt]
 report_worst_slack -max -digits 1 >> [file join $reports summary.txt]
 report_worst_slack -min -digits 1 >> [file join $reports summary.txt]
+report_checks -path_delay max -to [get_pins */ENA] -group_path_count 5 -digits 1 > [file join $reports gating.txt]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $reports electrical.txt]
 report_design_area >> [file join $reports summary.txt]
+
+stage_figures [file join $reports figures.txt]
 
 # scan enable tree
 lassign [scan_enable_tree] sinks levels widest
