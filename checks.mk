@@ -5,6 +5,10 @@ include tools/checks.mk
 CHECKS := build/checks
 CHECK_MODELS := sim/fakeregfile_128x64.sv sim/ICGx1_ASAP7_75t_R.sv
 
+# the top's RTL with its slices, in the order of its design description
+TOP_DESIGN_JSON := designs/hgs_top.json
+TOP_FULL_RTL := $(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' $(TOP_DESIGN_JSON))
+
 .PHONY: checks xcheck-slice xcheck-top eq-slice eq-top scan-sim-slice scan-sim-top
 
 checks: xcheck-slice xcheck-top eq-slice eq-top scan-sim-slice scan-sim-top
@@ -16,7 +20,7 @@ expect_pass = grep '^$(2) ' $(1) | grep -v '^$(2) at ' | tail -n 60; grep -qx '$
 # four-state reset simulation on the RTL
 
 XCHECK_SLICE_RTL ?= $(SLICE_RTL)
-XCHECK_TOP_RTL ?= $(SLICE_RTL) $(TOP_ONLY_RTL)
+XCHECK_TOP_RTL ?= $(TOP_FULL_RTL)
 
 xcheck-slice: $(XCHECK_SLICE_RTL) $(CHECK_MODELS) tb/xcheck/hgs_slice_xcheck_tb.sv
 	@mkdir -p $(CHECKS)/xcheck
@@ -25,10 +29,10 @@ xcheck-slice: $(XCHECK_SLICE_RTL) $(CHECK_MODELS) tb/xcheck/hgs_slice_xcheck_tb.
 	  || { grep -v '^XCHECK at ' $(CHECKS)/xcheck/slice.log | tail -n 30; exit 1; }
 	@$(call expect_pass,$(CHECKS)/xcheck/slice.log,XCHECK)
 
-xcheck-top: $(XCHECK_TOP_RTL) $(CHECK_MODELS) tb/xcheck/hgs_top_xcheck_tb.sv
+xcheck-top: $(TOP_DESIGN_JSON) $(XCHECK_TOP_RTL) $(CHECK_MODELS) tb/xcheck/hgs_top_xcheck_tb.sv
 	@mkdir -p $(CHECKS)/xcheck
 	@echo 'four-state reset: top'
-	@$(call check_simulate,hgs_top_xcheck_tb,$^,$(CHECKS)/xcheck/top.log) \
+	@$(call check_simulate,hgs_top_xcheck_tb,$(filter-out $<,$^),$(CHECKS)/xcheck/top.log) \
 	  || { grep -v '^XCHECK at ' $(CHECKS)/xcheck/top.log | tail -n 30; exit 1; }
 	@$(call expect_pass,$(CHECKS)/xcheck/top.log,XCHECK)
 
@@ -58,11 +62,11 @@ eq-slice: $(EQ_SLICE_NETLIST) $(SLICE_RTL)
 	  $(call check_equivalence_verdict,$(CHECKS)/eq/slice); exit $$status
 
 # The slices are black boxes, compared at their pins.
-eq-top: $(EQ_TOP_NETLIST) $(SLICE_RTL) $(TOP_ONLY_RTL)
+eq-top: $(EQ_TOP_NETLIST) $(TOP_DESIGN_JSON) $(TOP_FULL_RTL)
 	@echo 'equivalence: $(EQ_TOP_NETLIST) against the top RTL, slices as black boxes'
 	@test -d $(EQ_TOP_HINTS) || { echo 'no synthesis stages in $(EQ_TOP_HINTS)'; exit 1; }
 	@$(call equivalence_inputs,$(CHECKS)/eq/top,$(TOP_DESIGN),$(EQ_TOP_NETLIST),$(EQ_TOP_HINTS))
-	@$(call check_reference,$(TOP_DESIGN),$(SYNTH_LIBS),$(SLICE_RTL) $(TOP_ONLY_RTL),$(CHECKS)/eq/top,$(SLICE_TOP)) \
+	@$(call check_reference,$(TOP_DESIGN),$(SYNTH_LIBS),$(TOP_FULL_RTL),$(CHECKS)/eq/top,$(SLICE_TOP)) \
 	  || { tail -n 20 $(CHECKS)/eq/top/reference.log; exit 1; }
 	@status=0; $(call check_equivalence,$(CHECKS)/eq/top,$(TOP_DESIGN),$(SYNTH_LIBS),core_clk hclk) || status=$$?; \
 	  $(call check_equivalence_verdict,$(CHECKS)/eq/top); exit $$status

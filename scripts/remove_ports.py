@@ -19,6 +19,8 @@ def main():
     if not header:
         sys.exit(f"remove_ports: no module {args.top} in {args.netlist}")
     end = text.find("endmodule", header.end())
+    if end < 0:
+        sys.exit(f"remove_ports: module {args.top} in {args.netlist} has no end")
     body = text[header.end():end]
 
     ports = [name.strip() for name in header.group(1).split(",")]
