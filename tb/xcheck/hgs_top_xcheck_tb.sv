@@ -8,8 +8,9 @@ module hgs_top_xcheck_tb;
 
   // The core reset passes the top's reset register and then the port stations' control
   // registers, which drive every core output, so core outputs are checked from the
-  // third rising edge of the reset on. The register file resets in one hclk edge. The
-  // core reset outlasts hresetn, so that the first reads meet a core in reset.
+  // third rising edge of the reset on. The register file resets in one hclk edge, and
+  // its outputs are checked from the second. The core reset outlasts hresetn, so that the
+  // first reads meet a core in reset.
   localparam int CORE_RESET_CYCLES = 48;
   localparam int CORE_RESET_DEPTH  = 3;
   localparam int HCLK_RESET_CYCLES = 6;
