@@ -32,12 +32,12 @@ COPY_SIZE = (120.0, 24.0)  # core copy of the register file and the configuratio
 SLICE_BUSES = {'trv': r'trv_', 'dsp': r'dsp_', 'res': r'res_', 'wb': r'wb_', 'cfg': r'(cfg_|ev_|rst_n$)'}
 REGS_WIDTH = 120.0      # register file region, centred below the south channel
 
-# Power straps: width, pitch of each net's straps and offset of the first (power) strap from the
-# core's corner. M5 and M6 feed the spine's cells only. M7 to M9 are sized for the slices (see the
+# Power straps: width, pitch of each net's straps and offset of the first (power) strap's centre
+# from the core's corner. M5 and M6 feed the spine's cells only. M7 to M9 are sized for the slices (see the
 # derivation in the plan), and M9 runs under each rail's bumps.
 STRAPS = {
     'M5': (0.12, 10.8, 2.0), 'M6': (0.288, 21.6, 4.0),
-    'M7': (1.0, 10.0, 1.0), 'M8': (2.0, 10.0, 1.0), 'M9': (2.0, 40.0, 0.0),
+    'M7': (1.0, 10.0, 1.0), 'M8': (2.0, 10.0, 1.0), 'M9': (2.0, 40.0, 20.0),
 }
 BUMP_PITCH, BUMP_SIZE = 40.0, 16.0
 
@@ -322,13 +322,14 @@ def main():
 
     # Bump feed points. Each rail's bumps stand on a 40 um grid, the ground grid offset by half a
     # pitch both ways; a bump feeds the M9 strap of its rail under its 16 um pad at five points.
+    # Pads keep a pad's width inside the core, where the straps end.
     bumps = {'VDD': [], 'VSS': []}
     for net, shift in (('VDD', 0.0), ('VSS', BUMP_PITCH / 2)):
         m9_width, _, m9_offset = STRAPS['M9']
-        x = core[0] + m9_offset + m9_width / 2 + shift
-        while x < core[2]:
-            y = core[1] + BUMP_SIZE / 2 + shift
-            while y + BUMP_SIZE / 2 < core[3]:
+        x = core[0] + m9_offset + shift
+        while x + m9_width / 2 < core[2]:
+            y = core[1] + BUMP_SIZE + shift
+            while y + BUMP_SIZE < core[3]:
                 for step in (-0.5, -0.25, 0.0, 0.25, 0.5):
                     bumps[net].append(['M9', round(x, 3), round(y + step * (BUMP_SIZE - 1), 3)])
                 y += BUMP_PITCH
