@@ -9,7 +9,7 @@ save_image -width 640 -display_option {Nets/Power false} -display_option {Nets/G
 
 set die [[ord::get_db_block] getDieArea]
 set right [expr {[$die xMax] / 1000.0}]
-set top [expr {[[[ord::get_db_block] findInst u_slice1] getBBox] yMin] / 1000.0}]
+set top [expr {[[[[ord::get_db_block] findInst u_slice1] getBBox] yMin] / 1000.0}]
 save_image -area [list [expr {$right - 100}] [expr {$top - 100}] $right $top] -width 480 \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   [file rootname $::env(OUT)]_corner.png
