@@ -39,14 +39,14 @@ set_input_delay {*}$core -min 0 [get_ports {trv?_valid* trv?_rec*}]
 set_output_delay {*}$core -max 355 [get_ports trv?_ready]
 set_output_delay {*}$core -min 0 [get_ports trv?_ready]
 
-# dispatch, east edge
+# dispatch, east edge; in this mode every input takes the common 320 ps
 set_output_delay {*}$core -max 355 [get_ports {dsp?_valid* dsp?_rec* dsp?_first* dsp?_up}]
 set_output_delay {*}$core -min 0 [get_ports {dsp?_valid* dsp?_rec* dsp?_first* dsp?_up}]
-set_input_delay {*}$core -max 280 [get_ports {dsp?_credit dsp?_peer_up}]
+set_input_delay {*}$core -max 320 [get_ports {dsp?_credit dsp?_peer_up}]
 set_input_delay {*}$core -min 0 [get_ports {dsp?_credit dsp?_peer_up}]
 
 # results, east edge
-set_input_delay {*}$core -max 280 [get_ports {res?_valid* res?_thread* res?_data* res?_peer_up}]
+set_input_delay {*}$core -max 320 [get_ports {res?_valid* res?_thread* res?_data* res?_peer_up}]
 set_input_delay {*}$core -min 0 [get_ports {res?_valid* res?_thread* res?_data* res?_peer_up}]
 set_output_delay {*}$core -max 355 [get_ports {res?_credit res?_up}]
 set_output_delay {*}$core -min 0 [get_ports {res?_credit res?_up}]
