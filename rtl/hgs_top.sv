@@ -157,7 +157,9 @@ module hgs_top (
 );
 
   logic          core_rst_n_pin;
+  logic          core_rst_n_hold;
   logic          core_rst_n_q;
+  logic          port_rst_n;
 
   logic          copy_req;
   logic          copy_ack;
@@ -189,14 +191,21 @@ module hgs_top (
 
   assign scan_out = '0;
 
-  // Core reset, held for at least two cycles. A slice takes its reset two cycles after
-  // the stations, so its outputs are still live for two cycles after they are reset. A
-  // station reset of two cycles or more drops every beat that the slice sends in those
-  // cycles, which a one-cycle reset would let through.
+  // Core reset, held for at least three cycles. A slice acts on its reset three cycles
+  // after the stations (two stations and its own port register), so its outputs are still
+  // live for three cycles after the stations are reset. A station reset of three cycles
+  // or more drops all that the slice sends in those cycles, which a shorter reset would
+  // let through to the pins.
   always_ff @(posedge core_clk) begin
-    core_rst_n_pin <= core_rst_n;
-    core_rst_n_q   <= core_rst_n & core_rst_n_pin;
+    core_rst_n_pin  <= core_rst_n;
+    core_rst_n_hold <= core_rst_n_pin;
+    core_rst_n_q    <= core_rst_n & core_rst_n_pin & core_rst_n_hold;
   end
+
+  // The port stations also take the reset pin itself, so that every output is idle from
+  // the first cycle of a reset, even one that lasts a single cycle: trv_ready is low, so
+  // no lane is taken that the reset would drop, and no beat, credit or up leaves.
+  assign port_rst_n = core_rst_n & core_rst_n_q;
 
   // register file and its core copy
   hgs_regs u_regs (
@@ -332,7 +341,7 @@ module hgs_top (
     .CONTROL_WIDTH (9)
   ) u_trv0_port_station (
     .clk         (core_clk),
-    .rst_n       (core_rst_n_q),
+    .rst_n       (port_rst_n),
     .test_enable (scan_en),
     .load        (trv0_take),
     .data_in     (trv0_rec),
@@ -378,7 +387,7 @@ module hgs_top (
     .CONTROL_WIDTH (19)
   ) u_dsp0_port_station (
     .clk         (core_clk),
-    .rst_n       (core_rst_n_q),
+    .rst_n       (port_rst_n),
     .test_enable (scan_en),
     .load        (dsp0_slice_valid),
     .data_in     (dsp0_slice_rec),
@@ -400,7 +409,7 @@ module hgs_top (
     .CONTROL_WIDTH (11)
   ) u_res0_port_station (
     .clk         (core_clk),
-    .rst_n       (core_rst_n_q),
+    .rst_n       (port_rst_n),
     .test_enable (scan_en),
     .load        (res0_valid),
     .data_in     (res0_lanes),
@@ -446,7 +455,7 @@ module hgs_top (
     .CONTROL_WIDTH (4)
   ) u_wb0_port_station (
     .clk         (core_clk),
-    .rst_n       (core_rst_n_q),
+    .rst_n       (port_rst_n),
     .test_enable (scan_en),
     .load        (wb0_slice_valid),
     .data_in     (wb0_slice_payload),
@@ -609,7 +618,7 @@ module hgs_top (
     .CONTROL_WIDTH (9)
   ) u_trv1_port_station (
     .clk         (core_clk),
-    .rst_n       (core_rst_n_q),
+    .rst_n       (port_rst_n),
     .test_enable (scan_en),
     .load        (trv1_take),
     .data_in     (trv1_rec),
@@ -655,7 +664,7 @@ module hgs_top (
     .CONTROL_WIDTH (19)
   ) u_dsp1_port_station (
     .clk         (core_clk),
-    .rst_n       (core_rst_n_q),
+    .rst_n       (port_rst_n),
     .test_enable (scan_en),
     .load        (dsp1_slice_valid),
     .data_in     (dsp1_slice_rec),
@@ -677,7 +686,7 @@ module hgs_top (
     .CONTROL_WIDTH (11)
   ) u_res1_port_station (
     .clk         (core_clk),
-    .rst_n       (core_rst_n_q),
+    .rst_n       (port_rst_n),
     .test_enable (scan_en),
     .load        (res1_valid),
     .data_in     (res1_lanes),
@@ -723,7 +732,7 @@ module hgs_top (
     .CONTROL_WIDTH (4)
   ) u_wb1_port_station (
     .clk         (core_clk),
-    .rst_n       (core_rst_n_q),
+    .rst_n       (port_rst_n),
     .test_enable (scan_en),
     .load        (wb1_slice_valid),
     .data_in     (wb1_slice_payload),
@@ -886,7 +895,7 @@ module hgs_top (
     .CONTROL_WIDTH (9)
   ) u_trv2_port_station (
     .clk         (core_clk),
-    .rst_n       (core_rst_n_q),
+    .rst_n       (port_rst_n),
     .test_enable (scan_en),
     .load        (trv2_take),
     .data_in     (trv2_rec),
@@ -932,7 +941,7 @@ module hgs_top (
     .CONTROL_WIDTH (19)
   ) u_dsp2_port_station (
     .clk         (core_clk),
-    .rst_n       (core_rst_n_q),
+    .rst_n       (port_rst_n),
     .test_enable (scan_en),
     .load        (dsp2_slice_valid),
     .data_in     (dsp2_slice_rec),
@@ -954,7 +963,7 @@ module hgs_top (
     .CONTROL_WIDTH (11)
   ) u_res2_port_station (
     .clk         (core_clk),
-    .rst_n       (core_rst_n_q),
+    .rst_n       (port_rst_n),
     .test_enable (scan_en),
     .load        (res2_valid),
     .data_in     (res2_lanes),
@@ -1000,7 +1009,7 @@ module hgs_top (
     .CONTROL_WIDTH (4)
   ) u_wb2_port_station (
     .clk         (core_clk),
-    .rst_n       (core_rst_n_q),
+    .rst_n       (port_rst_n),
     .test_enable (scan_en),
     .load        (wb2_slice_valid),
     .data_in     (wb2_slice_payload),
@@ -1163,7 +1172,7 @@ module hgs_top (
     .CONTROL_WIDTH (9)
   ) u_trv3_port_station (
     .clk         (core_clk),
-    .rst_n       (core_rst_n_q),
+    .rst_n       (port_rst_n),
     .test_enable (scan_en),
     .load        (trv3_take),
     .data_in     (trv3_rec),
@@ -1209,7 +1218,7 @@ module hgs_top (
     .CONTROL_WIDTH (19)
   ) u_dsp3_port_station (
     .clk         (core_clk),
-    .rst_n       (core_rst_n_q),
+    .rst_n       (port_rst_n),
     .test_enable (scan_en),
     .load        (dsp3_slice_valid),
     .data_in     (dsp3_slice_rec),
@@ -1231,7 +1240,7 @@ module hgs_top (
     .CONTROL_WIDTH (11)
   ) u_res3_port_station (
     .clk         (core_clk),
-    .rst_n       (core_rst_n_q),
+    .rst_n       (port_rst_n),
     .test_enable (scan_en),
     .load        (res3_valid),
     .data_in     (res3_lanes),
@@ -1277,7 +1286,7 @@ module hgs_top (
     .CONTROL_WIDTH (4)
   ) u_wb3_port_station (
     .clk         (core_clk),
-    .rst_n       (core_rst_n_q),
+    .rst_n       (port_rst_n),
     .test_enable (scan_en),
     .load        (wb3_slice_valid),
     .data_in     (wb3_slice_payload),
