@@ -1,0 +1,103 @@
+Top placement at full size
+==========================
+
+The top was placed with its four slices from the slice engineer's placed views
+(``hgs_slice.lef`` of 195.696 x 164.16 um, SS Liberty), at commit ``bcf2031`` from a
+clean checkout, with ``make place-top``. Timing is the placed estimate at SS with ideal
+clocks. Nothing was routed, so there is no DRC count, and hold before the clock tree
+says nothing.
+
+.. image:: top_place.png
+
+The die is 403.38 x 650.16 um (aspect 1.61). The corner view below shows the northeast
+of the spine: the slice stations of slice 1 along its pin edge at the top, the dispatch
+and result port stations of slices 1 and 0 along the east pins at the right.
+
+.. image:: top_place_corner.png
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup WNS / TNS at SS
+     - -166.7 ps / -1,878.5 ps
+   * - the same without the paths of the core reset register
+     - +41.2 ps / 0
+   * - global-route overflow
+     - 0 (usage 24 to 35% per layer)
+   * - instances, of which taps
+     - 111,816, 11,728
+   * - top cell area (without the slices)
+     - 16,440 um2
+   * - scan flops, chains
+     - 27,423 flops; chains 32 to 40 of 2,976 or 2,977 flops on core_clk, chain 41 of 632 on hclk
+
+Every failing endpoint is a station control register whose synchronous reset comes
+from ``core_rst_n_q``, the one core reset register of the top. Its tree reaches all
+port stations, the farthest in the north strip about 1,000 um (Manhattan) from the
+``core_rst_n`` pin. The worst path, from ``report_checks``::
+
+    core_rst_n_q$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)            73.9
+    load_slew19569/Y (BUFx12f_ASAP7_75t_SL)     26 loads   132.6
+    ...  eleven more buffers along the spine and up over slice 0 ...
+    u_wb0_port_station._1047_/Y (NOR2x2_ASAP7_75t_SL)     815.5
+    u_wb0_port_station.control_out[1]$_DFF_P_/D           816.3   required 649.6   slack -166.7
+
+The congestion estimate is a global route of the placed top (``global_route -verbose``)::
+
+    Layer   Resource   Demand    Usage   Overflow
+    M2      4926977    1197212   24.3%   0
+    M3      6317111    1639854   26.0%   0
+    M4      4766645    1673270   35.1%   0
+    M5      4602618    1109270   24.1%   0
+    M6      3493370    1208675   34.6%   0
+    M7      5498461    1313757   23.9%   0
+
+The register stands at the point on the way from the pin to the north strip's east end
+where the two wires' budgets match, so neither side has a cycle to spare. A reset
+register for each group of port stations, as the configuration stations already give
+the slices, takes the miss away; that is an RTL change and is not made here.
+
+How the figures came about
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - WNS
+     - TNS
+     - Overflow
+   * - stand-in abstract, chains ordered by x first (a sort bug)
+     - -1,385 ps
+     - -243,000 ps
+     - 5,597
+   * - slice views, repair on the legal placement
+     - -325 ps
+     - -14,632 ps
+     - 2,042
+   * - station inverters left free, reset register placed
+     - -227 ps
+     - -5,231 ps
+     - 67
+   * - repeaters joined to the region they stand in
+     - -58 ps
+     - -144 ps
+     - 0
+   * - recorded run, newer slice views and RTL
+     - -166.7 ps
+     - -1,878.5 ps
+     - 0
+
+The step that decided the placement was the last fix. The legalizer keeps every cell
+without a group out of all regions, and the regions cover the strips and both station
+bands, so it carried about 31,000 repair buffers up to 500 um out of them. Cells that
+stand in a region now join its group before each legalization.
+
+Not checked here: the clock tree, hold, routing, and the sign-off timing with
+extracted parasitics. The reset miss moves by about 100 ps between runs with the
+slice views and the RTL, which both changed during this work.
