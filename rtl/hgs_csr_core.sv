@@ -57,8 +57,8 @@ module hgs_csr_core (
 
   logic [COUNTERS-1:0][3:0]  count_event;
   logic [COUNTERS-1:0][9:0]  count_low_q;
-  logic [COUNTERS-1:0][10:0] count_mid_q;
-  logic [COUNTERS-1:0][10:0] count_high_q;
+  logic [COUNTERS-1:0][9:0]  count_mid_q;
+  logic [COUNTERS-1:0][11:0] count_high_q;
   logic [COUNTERS-1:0]       carry_low_q;
   logic [COUNTERS-1:0]       carry_mid_q;
 
@@ -112,8 +112,8 @@ module hgs_csr_core (
     end
   end
 
-  // Counters in three parts of 10, 11 and 11 bits, with the carries between the parts
-  // registered, so that no adder is longer than 11 bits.
+  // Counters in three parts of 10, 10 and 12 bits, with the carries between the parts
+  // registered, so that no adder is longer than 12 bits.
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
       count_event[3*s + REC_IN]   = ev_rec_in[4*s +: 4];
@@ -132,8 +132,8 @@ module hgs_csr_core (
     end else begin
       for (int c = 0; c < COUNTERS; c++) begin
         {carry_low_q[c], count_low_q[c]} <= 11'(count_low_q[c]) + 11'(count_event[c]);
-        {carry_mid_q[c], count_mid_q[c]} <= 12'(count_mid_q[c]) + 12'(carry_low_q[c]);
-        count_high_q[c]                  <= count_high_q[c] + 11'(carry_mid_q[c]);
+        {carry_mid_q[c], count_mid_q[c]} <= 11'(count_mid_q[c]) + 11'(carry_low_q[c]);
+        count_high_q[c]                  <= count_high_q[c] + 12'(carry_mid_q[c]);
       end
     end
   end

@@ -614,9 +614,9 @@ module hgs_regs_tb;
     age_test(40);
     check_counters_quiet("counters after age test");
 
-    // carries between the counter parts at 2^10 and 2^21, the other counters at full rate
+    // carries between the counter parts at 2^10 and 2^20, the other counters at full rate
     carry_test(10);
-    carry_test(21);
+    carry_test(20);
     $display("REC_IN of slice 0 at %h, REC_OUT of slice 3 at %h", total_rec_in[0], total_rec_out[3]);
     age_test(20);
     check_counters_quiet("counters after the carry tests");
