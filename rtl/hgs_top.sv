@@ -286,7 +286,9 @@ module hgs_top (
   logic          res0_slice_credit;
   logic          res0_slice_up;
 
-  logic [518:0]  wb0_slice_payload;
+  logic [511:0]  wb0_slice_data;
+  logic [4:0]    wb0_slice_warp;
+  logic [1:0]    wb0_slice_beat;
   logic          wb0_slice_valid;
   logic          wb0_slice_up;
   logic          wb0_port_credit;
@@ -433,35 +435,36 @@ module hgs_top (
     .control_out ({res0_slice_up, res0_slice_credit, slice0_res_peer_up, slice0_res_valid})
   );
 
-  // writeback stations
+  // Writeback stations. Warp and beat ride with the control bits, which reset, so
+  // that they are known from reset on like every other control output.
   hgs_station #(
-    .DATA_WIDTH    (519),
+    .DATA_WIDTH    (512),
     .LANES         (1),
-    .CONTROL_WIDTH (4)
+    .CONTROL_WIDTH (11)
   ) u_wb0_slice_station (
     .clk         (core_clk),
     .rst_n       (slice0_station_rst_n),
     .test_enable (scan_en),
     .load        (slice0_wb_valid),
-    .data_in     ({slice0_wb_warp, slice0_wb_beat, slice0_wb_data}),
-    .data_out    (wb0_slice_payload),
-    .control_in  ({wb0_port_peer_up, wb0_port_credit, slice0_wb_up, slice0_wb_valid}),
-    .control_out ({slice0_wb_peer_up, slice0_wb_credit, wb0_slice_up, wb0_slice_valid})
+    .data_in     (slice0_wb_data),
+    .data_out    (wb0_slice_data),
+    .control_in  ({slice0_wb_warp, slice0_wb_beat, wb0_port_peer_up, wb0_port_credit, slice0_wb_up, slice0_wb_valid}),
+    .control_out ({wb0_slice_warp, wb0_slice_beat, slice0_wb_peer_up, slice0_wb_credit, wb0_slice_up, wb0_slice_valid})
   );
 
   hgs_station #(
-    .DATA_WIDTH    (519),
+    .DATA_WIDTH    (512),
     .LANES         (1),
-    .CONTROL_WIDTH (4)
+    .CONTROL_WIDTH (11)
   ) u_wb0_port_station (
     .clk         (core_clk),
     .rst_n       (port_rst_n),
     .test_enable (scan_en),
     .load        (wb0_slice_valid),
-    .data_in     (wb0_slice_payload),
-    .data_out    ({wb0_warp, wb0_beat, wb0_data}),
-    .control_in  ({wb0_peer_up, wb0_credit, wb0_slice_up, wb0_slice_valid}),
-    .control_out ({wb0_port_peer_up, wb0_port_credit, wb0_up, wb0_valid})
+    .data_in     (wb0_slice_data),
+    .data_out    (wb0_data),
+    .control_in  ({wb0_slice_warp, wb0_slice_beat, wb0_peer_up, wb0_credit, wb0_slice_up, wb0_slice_valid}),
+    .control_out ({wb0_warp, wb0_beat, wb0_port_peer_up, wb0_port_credit, wb0_up, wb0_valid})
   );
 
   // Configuration, events and the slice reset. The port station sits beside the core
@@ -563,7 +566,9 @@ module hgs_top (
   logic          res1_slice_credit;
   logic          res1_slice_up;
 
-  logic [518:0]  wb1_slice_payload;
+  logic [511:0]  wb1_slice_data;
+  logic [4:0]    wb1_slice_warp;
+  logic [1:0]    wb1_slice_beat;
   logic          wb1_slice_valid;
   logic          wb1_slice_up;
   logic          wb1_port_credit;
@@ -712,33 +717,33 @@ module hgs_top (
 
   // writeback stations
   hgs_station #(
-    .DATA_WIDTH    (519),
+    .DATA_WIDTH    (512),
     .LANES         (1),
-    .CONTROL_WIDTH (4)
+    .CONTROL_WIDTH (11)
   ) u_wb1_slice_station (
     .clk         (core_clk),
     .rst_n       (slice1_station_rst_n),
     .test_enable (scan_en),
     .load        (slice1_wb_valid),
-    .data_in     ({slice1_wb_warp, slice1_wb_beat, slice1_wb_data}),
-    .data_out    (wb1_slice_payload),
-    .control_in  ({wb1_port_peer_up, wb1_port_credit, slice1_wb_up, slice1_wb_valid}),
-    .control_out ({slice1_wb_peer_up, slice1_wb_credit, wb1_slice_up, wb1_slice_valid})
+    .data_in     (slice1_wb_data),
+    .data_out    (wb1_slice_data),
+    .control_in  ({slice1_wb_warp, slice1_wb_beat, wb1_port_peer_up, wb1_port_credit, slice1_wb_up, slice1_wb_valid}),
+    .control_out ({wb1_slice_warp, wb1_slice_beat, slice1_wb_peer_up, slice1_wb_credit, wb1_slice_up, wb1_slice_valid})
   );
 
   hgs_station #(
-    .DATA_WIDTH    (519),
+    .DATA_WIDTH    (512),
     .LANES         (1),
-    .CONTROL_WIDTH (4)
+    .CONTROL_WIDTH (11)
   ) u_wb1_port_station (
     .clk         (core_clk),
     .rst_n       (port_rst_n),
     .test_enable (scan_en),
     .load        (wb1_slice_valid),
-    .data_in     (wb1_slice_payload),
-    .data_out    ({wb1_warp, wb1_beat, wb1_data}),
-    .control_in  ({wb1_peer_up, wb1_credit, wb1_slice_up, wb1_slice_valid}),
-    .control_out ({wb1_port_peer_up, wb1_port_credit, wb1_up, wb1_valid})
+    .data_in     (wb1_slice_data),
+    .data_out    (wb1_data),
+    .control_in  ({wb1_slice_warp, wb1_slice_beat, wb1_peer_up, wb1_credit, wb1_slice_up, wb1_slice_valid}),
+    .control_out ({wb1_warp, wb1_beat, wb1_port_peer_up, wb1_port_credit, wb1_up, wb1_valid})
   );
 
   // Configuration, events and the slice reset. The port station sits beside the core
@@ -840,7 +845,9 @@ module hgs_top (
   logic          res2_slice_credit;
   logic          res2_slice_up;
 
-  logic [518:0]  wb2_slice_payload;
+  logic [511:0]  wb2_slice_data;
+  logic [4:0]    wb2_slice_warp;
+  logic [1:0]    wb2_slice_beat;
   logic          wb2_slice_valid;
   logic          wb2_slice_up;
   logic          wb2_port_credit;
@@ -989,33 +996,33 @@ module hgs_top (
 
   // writeback stations
   hgs_station #(
-    .DATA_WIDTH    (519),
+    .DATA_WIDTH    (512),
     .LANES         (1),
-    .CONTROL_WIDTH (4)
+    .CONTROL_WIDTH (11)
   ) u_wb2_slice_station (
     .clk         (core_clk),
     .rst_n       (slice2_station_rst_n),
     .test_enable (scan_en),
     .load        (slice2_wb_valid),
-    .data_in     ({slice2_wb_warp, slice2_wb_beat, slice2_wb_data}),
-    .data_out    (wb2_slice_payload),
-    .control_in  ({wb2_port_peer_up, wb2_port_credit, slice2_wb_up, slice2_wb_valid}),
-    .control_out ({slice2_wb_peer_up, slice2_wb_credit, wb2_slice_up, wb2_slice_valid})
+    .data_in     (slice2_wb_data),
+    .data_out    (wb2_slice_data),
+    .control_in  ({slice2_wb_warp, slice2_wb_beat, wb2_port_peer_up, wb2_port_credit, slice2_wb_up, slice2_wb_valid}),
+    .control_out ({wb2_slice_warp, wb2_slice_beat, slice2_wb_peer_up, slice2_wb_credit, wb2_slice_up, wb2_slice_valid})
   );
 
   hgs_station #(
-    .DATA_WIDTH    (519),
+    .DATA_WIDTH    (512),
     .LANES         (1),
-    .CONTROL_WIDTH (4)
+    .CONTROL_WIDTH (11)
   ) u_wb2_port_station (
     .clk         (core_clk),
     .rst_n       (port_rst_n),
     .test_enable (scan_en),
     .load        (wb2_slice_valid),
-    .data_in     (wb2_slice_payload),
-    .data_out    ({wb2_warp, wb2_beat, wb2_data}),
-    .control_in  ({wb2_peer_up, wb2_credit, wb2_slice_up, wb2_slice_valid}),
-    .control_out ({wb2_port_peer_up, wb2_port_credit, wb2_up, wb2_valid})
+    .data_in     (wb2_slice_data),
+    .data_out    (wb2_data),
+    .control_in  ({wb2_slice_warp, wb2_slice_beat, wb2_peer_up, wb2_credit, wb2_slice_up, wb2_slice_valid}),
+    .control_out ({wb2_warp, wb2_beat, wb2_port_peer_up, wb2_port_credit, wb2_up, wb2_valid})
   );
 
   // Configuration, events and the slice reset. The port station sits beside the core
@@ -1117,7 +1124,9 @@ module hgs_top (
   logic          res3_slice_credit;
   logic          res3_slice_up;
 
-  logic [518:0]  wb3_slice_payload;
+  logic [511:0]  wb3_slice_data;
+  logic [4:0]    wb3_slice_warp;
+  logic [1:0]    wb3_slice_beat;
   logic          wb3_slice_valid;
   logic          wb3_slice_up;
   logic          wb3_port_credit;
@@ -1266,33 +1275,33 @@ module hgs_top (
 
   // writeback stations
   hgs_station #(
-    .DATA_WIDTH    (519),
+    .DATA_WIDTH    (512),
     .LANES         (1),
-    .CONTROL_WIDTH (4)
+    .CONTROL_WIDTH (11)
   ) u_wb3_slice_station (
     .clk         (core_clk),
     .rst_n       (slice3_station_rst_n),
     .test_enable (scan_en),
     .load        (slice3_wb_valid),
-    .data_in     ({slice3_wb_warp, slice3_wb_beat, slice3_wb_data}),
-    .data_out    (wb3_slice_payload),
-    .control_in  ({wb3_port_peer_up, wb3_port_credit, slice3_wb_up, slice3_wb_valid}),
-    .control_out ({slice3_wb_peer_up, slice3_wb_credit, wb3_slice_up, wb3_slice_valid})
+    .data_in     (slice3_wb_data),
+    .data_out    (wb3_slice_data),
+    .control_in  ({slice3_wb_warp, slice3_wb_beat, wb3_port_peer_up, wb3_port_credit, slice3_wb_up, slice3_wb_valid}),
+    .control_out ({wb3_slice_warp, wb3_slice_beat, slice3_wb_peer_up, slice3_wb_credit, wb3_slice_up, wb3_slice_valid})
   );
 
   hgs_station #(
-    .DATA_WIDTH    (519),
+    .DATA_WIDTH    (512),
     .LANES         (1),
-    .CONTROL_WIDTH (4)
+    .CONTROL_WIDTH (11)
   ) u_wb3_port_station (
     .clk         (core_clk),
     .rst_n       (port_rst_n),
     .test_enable (scan_en),
     .load        (wb3_slice_valid),
-    .data_in     (wb3_slice_payload),
-    .data_out    ({wb3_warp, wb3_beat, wb3_data}),
-    .control_in  ({wb3_peer_up, wb3_credit, wb3_slice_up, wb3_slice_valid}),
-    .control_out ({wb3_port_peer_up, wb3_port_credit, wb3_up, wb3_valid})
+    .data_in     (wb3_slice_data),
+    .data_out    (wb3_data),
+    .control_in  ({wb3_slice_warp, wb3_slice_beat, wb3_peer_up, wb3_credit, wb3_slice_up, wb3_slice_valid}),
+    .control_out ({wb3_warp, wb3_beat, wb3_port_peer_up, wb3_port_credit, wb3_up, wb3_valid})
   );
 
   // Configuration, events and the slice reset. The port station sits beside the core
