@@ -405,7 +405,8 @@ read 0 and ignore writes.
      - ``STATUS``
      - RO
      - 
-     - bit 0 ``CORE_RESET``: the core domain is in reset
+     - bit 0 ``CORE_RESET``: the core domain is in reset. It follows
+       ``core_rst_n`` after up to 4 core and 3 ``hclk`` cycles
    * - 0x100 + 0x100*s
      - ``CTRL``
      - RW
@@ -454,8 +455,8 @@ effect as credits are used, and no beat is lost.
 An error bit is set in the core domain and cleared by writing 1 to it. The
 clear travels to the core domain. After the write, reads return 0 for that bit
 until an error of that kind occurs in or after the core cycle in which the
-clear arrives, so an error in that same cycle leaves the bit set. Two clears
-of one bit before the first has arrived act as one.
+clear arrives, so an error in that same cycle leaves the bit set. Clears of one bit
+written between two copies act as one.
 
 Resets of one domain
 --------------------
