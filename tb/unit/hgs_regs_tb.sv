@@ -1,4 +1,5 @@
 // Unit testbench of the register file and its core-domain copy
+`timescale 1ps/1ps
 module hgs_regs_tb;
 
   localparam int SLICES = 4;

@@ -1,4 +1,5 @@
 // Unit testbench of the spine station
+`timescale 1ps/1ps
 module hgs_station_tb;
 
   localparam int WIDE_DATA    = 1024;
