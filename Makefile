@@ -12,7 +12,6 @@ SHELL := bash
 .DEFAULT_GOAL := help
 
 include tools/tools.mk
--include flow/top.mk
 
 # kit
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -166,3 +165,9 @@ $(SLICE)/3_place.png: $(SLICE)/sums/picture.sum
 	@TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(MACRO_LEFS)' DEF=$(SLICE)/3_place.def OUT=$(@:.png=_full.png) WIDTH=800 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(SLICE_FLOW)/picture.tcl > $(SLICE)/picture.log 2>&1
 	@pngquant --force --quality 40-70 --output $@ $(@:.png=_full.png)
+
+# ---------------------------------------------------------------------------
+# top level, own checks and CI, which use the kit and slice settings above
+
+-include flow/top.mk
+-include checks.mk ci.mk
