@@ -98,6 +98,13 @@ without a group out of all regions, and the regions cover the strips and both st
 bands, so it carried about 31,000 repair buffers up to 500 um out of them. Cells that
 stand in a region now join its group before each legalization.
 
+A second run at commit ``1feb9bf`` (row ``top_place_2``) took the RTL in which the port
+stations are also reset from the ``core_rst_n`` pin itself. That pin has 709 - 320 - 21 ps
+to reach every port station, up to about 1,000 um away, and the setup WNS fell to
+-791.6 ps (TNS -92,858 ps). Without the reset paths it is -51.0 ps, on the control bits
+and clock gate enables of slice 2's and 3's writeback, which now cross the spine and a
+north slice in the stations' control registers.
+
 Not checked here: the clock tree, hold, routing, and the sign-off timing with
 extracted parasitics. The reset miss moves by about 100 ps between runs with the
 slice views and the RTL, which both changed during this work.
