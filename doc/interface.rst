@@ -27,7 +27,7 @@ Clocks and resets
    * - ``core_rst_n``
      - in
      - Core reset, active low, synchronous to ``core_clk``. One cycle low is
-       enough.
+       enough. The unit acts on it 2 cycles later (Resets of one domain)
    * - ``hclk``
      - in
      - Register-file clock, 400 MHz, asynchronous to ``core_clk``.
@@ -462,7 +462,13 @@ Resets of one domain
 --------------------
 
 ``core_rst_n`` alone clears the four slices and the stations, and every record
-and result inside them is lost. The counters and error bits clear, and the core
+and result inside them is lost. The pin is registered at the southwest corner
+and reaches the stations at the die edges through a second register, so the
+unit acts on a reset 2 cycles after the pin and holds it for at least 3
+cycles. In the cycle in which ``core_rst_n`` is first low and the 2 cycles
+after it the unit still runs, and a transfer that completes at the pins in
+those cycles is lost with the rest. From the third cycle on the unit is in
+reset. The counters and error bits clear, and the core
 copy of the control registers returns to the reset values. While the core
 domain is in reset, ``trv_ready`` is low, no credit is returned, no beat is
 sent and every ``up`` output is low. After the reset the core domain takes a

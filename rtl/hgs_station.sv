@@ -2,7 +2,8 @@
 module hgs_station #(
   parameter int DATA_WIDTH    = 1024,
   parameter int LANES         = 8,
-  parameter int CONTROL_WIDTH = 9
+  parameter int CONTROL_WIDTH = 9,
+  parameter bit RESET_STAGE   = 1'b0
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
@@ -16,9 +17,26 @@ module hgs_station #(
 
   localparam int LANE_WIDTH = DATA_WIDTH / LANES;
 
+  // Reset of the control registers. A port station takes its reset through a register
+  // of its own, because the stations on the die edges lie too far from the reset's
+  // source for one cycle.
+  logic control_rst_n;
+
+  if (RESET_STAGE) begin : g_reset_stage
+    logic rst_n_q;
+
+    always_ff @(posedge clk) begin
+      rst_n_q <= rst_n;
+    end
+
+    assign control_rst_n = rst_n_q;
+  end else begin : g_reset_direct
+    assign control_rst_n = rst_n;
+  end
+
   // control registers
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!control_rst_n) begin
       control_out <= '0;
     end else begin
       control_out <= control_in;

@@ -2,8 +2,10 @@
 //
 // Four slices sit around the spine. Every slice path passes a port station beside the
 // die pins and a slice station beside the slice's pins, so each pin and each slice port
-// faces a register. core_rst_n is registered once here; each slice and its slice
-// stations take the reset from the configuration stations, one and two cycles later.
+// faces a register. core_rst_n is registered once here. The port stations take it
+// through a register of their own, and each slice and its slice stations from the
+// configuration stations, so every station acts on a reset two cycles after the pin
+// and the slice one cycle after its stations.
 // The register file runs on hclk and its copy in the core domain on core_clk.
 module hgs_top (
   // slice 0: traversal
@@ -159,7 +161,6 @@ module hgs_top (
   logic          core_rst_n_pin;
   logic          core_rst_n_hold;
   logic          core_rst_n_q;
-  logic          port_rst_n;
 
   logic          copy_req;
   logic          copy_ack;
@@ -202,10 +203,6 @@ module hgs_top (
     core_rst_n_q    <= core_rst_n & core_rst_n_pin & core_rst_n_hold;
   end
 
-  // The port stations also take the reset pin itself, so that every output is idle from
-  // the first cycle of a reset, even one that lasts a single cycle: trv_ready is low, so
-  // no lane is taken that the reset would drop, and no beat, credit or up leaves.
-  assign port_rst_n = core_rst_n & core_rst_n_q;
 
   // register file and its core copy
   hgs_regs u_regs (
@@ -340,10 +337,11 @@ module hgs_top (
   hgs_station #(
     .DATA_WIDTH    (1024),
     .LANES         (8),
-    .CONTROL_WIDTH (9)
+    .CONTROL_WIDTH (9),
+    .RESET_STAGE   (1'b1)
   ) u_trv0_port_station (
     .clk         (core_clk),
-    .rst_n       (port_rst_n),
+    .rst_n       (core_rst_n_q),
     .test_enable (scan_en),
     .load        (trv0_take),
     .data_in     (trv0_rec),
@@ -386,10 +384,11 @@ module hgs_top (
   hgs_station #(
     .DATA_WIDTH    (1024),
     .LANES         (8),
-    .CONTROL_WIDTH (19)
+    .CONTROL_WIDTH (19),
+    .RESET_STAGE   (1'b1)
   ) u_dsp0_port_station (
     .clk         (core_clk),
-    .rst_n       (port_rst_n),
+    .rst_n       (core_rst_n_q),
     .test_enable (scan_en),
     .load        (dsp0_slice_valid),
     .data_in     (dsp0_slice_rec),
@@ -408,10 +407,11 @@ module hgs_top (
   hgs_station #(
     .DATA_WIDTH    (592),
     .LANES         (8),
-    .CONTROL_WIDTH (11)
+    .CONTROL_WIDTH (11),
+    .RESET_STAGE   (1'b1)
   ) u_res0_port_station (
     .clk         (core_clk),
-    .rst_n       (port_rst_n),
+    .rst_n       (core_rst_n_q),
     .test_enable (scan_en),
     .load        (res0_valid),
     .data_in     (res0_lanes),
@@ -455,10 +455,11 @@ module hgs_top (
   hgs_station #(
     .DATA_WIDTH    (512),
     .LANES         (1),
-    .CONTROL_WIDTH (11)
+    .CONTROL_WIDTH (11),
+    .RESET_STAGE   (1'b1)
   ) u_wb0_port_station (
     .clk         (core_clk),
-    .rst_n       (port_rst_n),
+    .rst_n       (core_rst_n_q),
     .test_enable (scan_en),
     .load        (wb0_slice_valid),
     .data_in     (wb0_slice_data),
@@ -620,10 +621,11 @@ module hgs_top (
   hgs_station #(
     .DATA_WIDTH    (1024),
     .LANES         (8),
-    .CONTROL_WIDTH (9)
+    .CONTROL_WIDTH (9),
+    .RESET_STAGE   (1'b1)
   ) u_trv1_port_station (
     .clk         (core_clk),
-    .rst_n       (port_rst_n),
+    .rst_n       (core_rst_n_q),
     .test_enable (scan_en),
     .load        (trv1_take),
     .data_in     (trv1_rec),
@@ -666,10 +668,11 @@ module hgs_top (
   hgs_station #(
     .DATA_WIDTH    (1024),
     .LANES         (8),
-    .CONTROL_WIDTH (19)
+    .CONTROL_WIDTH (19),
+    .RESET_STAGE   (1'b1)
   ) u_dsp1_port_station (
     .clk         (core_clk),
-    .rst_n       (port_rst_n),
+    .rst_n       (core_rst_n_q),
     .test_enable (scan_en),
     .load        (dsp1_slice_valid),
     .data_in     (dsp1_slice_rec),
@@ -688,10 +691,11 @@ module hgs_top (
   hgs_station #(
     .DATA_WIDTH    (592),
     .LANES         (8),
-    .CONTROL_WIDTH (11)
+    .CONTROL_WIDTH (11),
+    .RESET_STAGE   (1'b1)
   ) u_res1_port_station (
     .clk         (core_clk),
-    .rst_n       (port_rst_n),
+    .rst_n       (core_rst_n_q),
     .test_enable (scan_en),
     .load        (res1_valid),
     .data_in     (res1_lanes),
@@ -734,10 +738,11 @@ module hgs_top (
   hgs_station #(
     .DATA_WIDTH    (512),
     .LANES         (1),
-    .CONTROL_WIDTH (11)
+    .CONTROL_WIDTH (11),
+    .RESET_STAGE   (1'b1)
   ) u_wb1_port_station (
     .clk         (core_clk),
-    .rst_n       (port_rst_n),
+    .rst_n       (core_rst_n_q),
     .test_enable (scan_en),
     .load        (wb1_slice_valid),
     .data_in     (wb1_slice_data),
@@ -899,10 +904,11 @@ module hgs_top (
   hgs_station #(
     .DATA_WIDTH    (1024),
     .LANES         (8),
-    .CONTROL_WIDTH (9)
+    .CONTROL_WIDTH (9),
+    .RESET_STAGE   (1'b1)
   ) u_trv2_port_station (
     .clk         (core_clk),
-    .rst_n       (port_rst_n),
+    .rst_n       (core_rst_n_q),
     .test_enable (scan_en),
     .load        (trv2_take),
     .data_in     (trv2_rec),
@@ -945,10 +951,11 @@ module hgs_top (
   hgs_station #(
     .DATA_WIDTH    (1024),
     .LANES         (8),
-    .CONTROL_WIDTH (19)
+    .CONTROL_WIDTH (19),
+    .RESET_STAGE   (1'b1)
   ) u_dsp2_port_station (
     .clk         (core_clk),
-    .rst_n       (port_rst_n),
+    .rst_n       (core_rst_n_q),
     .test_enable (scan_en),
     .load        (dsp2_slice_valid),
     .data_in     (dsp2_slice_rec),
@@ -967,10 +974,11 @@ module hgs_top (
   hgs_station #(
     .DATA_WIDTH    (592),
     .LANES         (8),
-    .CONTROL_WIDTH (11)
+    .CONTROL_WIDTH (11),
+    .RESET_STAGE   (1'b1)
   ) u_res2_port_station (
     .clk         (core_clk),
-    .rst_n       (port_rst_n),
+    .rst_n       (core_rst_n_q),
     .test_enable (scan_en),
     .load        (res2_valid),
     .data_in     (res2_lanes),
@@ -1013,10 +1021,11 @@ module hgs_top (
   hgs_station #(
     .DATA_WIDTH    (512),
     .LANES         (1),
-    .CONTROL_WIDTH (11)
+    .CONTROL_WIDTH (11),
+    .RESET_STAGE   (1'b1)
   ) u_wb2_port_station (
     .clk         (core_clk),
-    .rst_n       (port_rst_n),
+    .rst_n       (core_rst_n_q),
     .test_enable (scan_en),
     .load        (wb2_slice_valid),
     .data_in     (wb2_slice_data),
@@ -1178,10 +1187,11 @@ module hgs_top (
   hgs_station #(
     .DATA_WIDTH    (1024),
     .LANES         (8),
-    .CONTROL_WIDTH (9)
+    .CONTROL_WIDTH (9),
+    .RESET_STAGE   (1'b1)
   ) u_trv3_port_station (
     .clk         (core_clk),
-    .rst_n       (port_rst_n),
+    .rst_n       (core_rst_n_q),
     .test_enable (scan_en),
     .load        (trv3_take),
     .data_in     (trv3_rec),
@@ -1224,10 +1234,11 @@ module hgs_top (
   hgs_station #(
     .DATA_WIDTH    (1024),
     .LANES         (8),
-    .CONTROL_WIDTH (19)
+    .CONTROL_WIDTH (19),
+    .RESET_STAGE   (1'b1)
   ) u_dsp3_port_station (
     .clk         (core_clk),
-    .rst_n       (port_rst_n),
+    .rst_n       (core_rst_n_q),
     .test_enable (scan_en),
     .load        (dsp3_slice_valid),
     .data_in     (dsp3_slice_rec),
@@ -1246,10 +1257,11 @@ module hgs_top (
   hgs_station #(
     .DATA_WIDTH    (592),
     .LANES         (8),
-    .CONTROL_WIDTH (11)
+    .CONTROL_WIDTH (11),
+    .RESET_STAGE   (1'b1)
   ) u_res3_port_station (
     .clk         (core_clk),
-    .rst_n       (port_rst_n),
+    .rst_n       (core_rst_n_q),
     .test_enable (scan_en),
     .load        (res3_valid),
     .data_in     (res3_lanes),
@@ -1292,10 +1304,11 @@ module hgs_top (
   hgs_station #(
     .DATA_WIDTH    (512),
     .LANES         (1),
-    .CONTROL_WIDTH (11)
+    .CONTROL_WIDTH (11),
+    .RESET_STAGE   (1'b1)
   ) u_wb3_port_station (
     .clk         (core_clk),
-    .rst_n       (port_rst_n),
+    .rst_n       (core_rst_n_q),
     .test_enable (scan_en),
     .load        (wb3_slice_valid),
     .data_in     (wb3_slice_data),
