@@ -65,7 +65,8 @@
       "+test=drain",
       "+test=credits",
       "+test=errors",
-      "+test=config"
+      "+test=config",
+      "+test=links"
     ]
   },
   "spec": "doc/interface.rst",

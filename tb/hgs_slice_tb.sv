@@ -219,13 +219,13 @@ module hgs_slice_tb;
       fail($sformatf("%s: ev_rec_out adds up to %0d, %0d records dispatched", where, ev_out_sum, agent.rec_out));
     if (ev_wb_sum != agent.wb_warps)
       fail($sformatf("%s: ev_wb_warp pulsed %0d times, %0d warps written back", where, ev_wb_sum, agent.wb_warps));
-    // extras of one beat may share a pulse
-    if (ev_extra_sum < agent.extra_beats + agent.extra_resolved || ev_extra_sum > agent.extra_expected + agent.extra_resolved)
-      fail($sformatf("%s: ev_err_extra pulsed %0d times for %0d 33rd results in %0d beats", where, ev_extra_sum,
-                     agent.extra_expected + agent.extra_resolved, agent.extra_beats + agent.extra_resolved));
-    if (ev_busy_sum != agent.busy_resolved)
-      fail($sformatf("%s: ev_err_busy pulsed %0d times, %0d results for reading warps", where, ev_busy_sum,
-                     agent.busy_resolved));
+    // the drops of one beat are counted in one cycle
+    if (ev_extra_sum != agent.extra_pulses())
+      fail($sformatf("%s: ev_err_extra pulsed %0d times, %0d beats carried 33rd results (%0d results)", where, ev_extra_sum,
+                     agent.extra_pulses(), agent.extra_results));
+    if (ev_busy_sum != agent.busy_pulses())
+      fail($sformatf("%s: ev_err_busy pulsed %0d times, %0d beats carried results for reading warps (%0d results)", where,
+                     ev_busy_sum, agent.busy_pulses(), agent.busy_results));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -581,8 +581,8 @@ module hgs_slice_tb;
     end
     agent.push_result(8'hff, thread, data);
     cycles(30);
-    if (ev_extra_sum < 2 || ev_extra_sum > 5)
-      fail($sformatf("33rd results in the 32nd's beat: ev_err_extra pulsed %0d times in all, expected 2 to 5", ev_extra_sum));
+    if (ev_extra_sum != 2)
+      fail($sformatf("33rd results in the 32nd's beat: ev_err_extra pulsed %0d times in all, expected 2", ev_extra_sum));
 
     // a repeated thread: lane 9 twice and lane 10 never, so lane 10 keeps the earlier value
     for (int m = 0; m < 4; m++) begin
@@ -606,29 +606,48 @@ module hgs_slice_tb;
     cycles(30);
     extra0 = ev_extra_sum;
     busy0 = ev_busy_sum;
-    agent.amb_mode = 1'b1;
     stream = 30;
     for (int i = 0; i < stream; i++)
       agent.push_one_result(4 * 32 + i);
     cycles(12);
     agent.wb_pause = 1'b0;
     cycles(80);
-    agent.amb_mode = 1'b0;
-    $display("results during readout: %0d extra, %0d busy, %0d of %0d taken", ev_extra_sum - extra0, ev_busy_sum - busy0,
-             agent.amb_size() - (ev_extra_sum - extra0) - (ev_busy_sum - busy0), agent.amb_size());
-    if (agent.amb_size() != stream)
-      fail($sformatf("results during readout: %0d of %0d results were held for the warp", agent.amb_size(), stream));
+    accepted = agent.warp_count[4];
+    $display("results during readout: %0d extra, %0d busy, %0d of %0d taken for the next round", ev_extra_sum - extra0,
+             ev_busy_sum - busy0, accepted, stream);
     if (ev_extra_sum - extra0 == 0)
       fail("results during readout: no result was dropped as a 33rd");
     if (ev_busy_sum - busy0 == 0)
       fail("results during readout: no result was dropped during readout");
-    accepted = agent.amb_size() - int'(ev_extra_sum - extra0) - int'(ev_busy_sum - busy0);
-    agent.resolve(int'(ev_extra_sum - extra0), int'(ev_busy_sum - busy0));
+    if (accepted == 0)
+      fail("results during readout: no result counted for the next round");
+    // the next round holds the last lanes of the stream; the others complete it
     for (int i = 0; i < stream - accepted; i++)
       agent.push_one_result(4 * 32 + i);
     agent.push_one_result(4 * 32 + 30);
     agent.push_one_result(4 * 32 + 31);
     drain("results during readout");
+
+    // a warp read out at once, with one more result for it in each of the 8 cycles after
+    // its completing beat: 33rd in the first two, busy in the next three, then the next round
+    extra0 = ev_extra_sum;
+    busy0 = ev_busy_sum;
+    agent.push_warp_results(10);
+    for (int i = 0; i < 8; i++)
+      agent.push_one_result(10 * 32 + i);
+    cycles(60);
+    $display("warp read out at once: first beat %0d cycles after the completing beat, %0d extra, %0d busy, %0d taken",
+             agent.wb_first_at[10] - agent.wb_expect_pin[10], ev_extra_sum - extra0, ev_busy_sum - busy0, agent.warp_count[10]);
+    if (agent.wb_first_at[10] - agent.wb_expect_pin[10] != 5)
+      fail($sformatf("warp read out at once: first writeback beat %0d cycles after the completing beat, expected 5",
+                     agent.wb_first_at[10] - agent.wb_expect_pin[10]));
+    if (ev_extra_sum - extra0 != 2 || ev_busy_sum - busy0 != 3 || agent.warp_count[10] != 3)
+      fail($sformatf("warp read out at once: %0d extra, %0d busy and %0d taken of the 8 results after it, expected 2, 3 and 3",
+                     ev_extra_sum - extra0, ev_busy_sum - busy0, agent.warp_count[10]));
+    for (int i = 0; i < 32; i++)
+      if (i < 5 || i > 7)
+        agent.push_one_result(10 * 32 + i);
+    drain("warp read out at once");
   endtask
 
   task automatic run_conflict();

@@ -77,7 +77,6 @@ module hgs_tb_agent #(
   int  wb_limit       = 9;
   int  wb_drain_pct   = 100;
   bit  wb_pause       = 1'b0;
-  int  res_limit      = 9;
   int  res_limit_high = 9;
   int  res_policy     = 0;
   int  res_hold_pct   = 0;
@@ -88,7 +87,6 @@ module hgs_tb_agent #(
   bit  trv_junk       = 1'b1;
   bit  check_wb_order = 1'b0;
   bit  wb_cut_allowed = 1'b0;
-  bit  amb_mode       = 1'b0;
   int  flush_guard    = 0;
 
   // bench ends of the links, in reset while set
@@ -152,31 +150,31 @@ module hgs_tb_agent #(
   result_t     res_pool[$];
   int          res_have[32];
   bit          res_stale = 1'b0;
-  int          res_last_send_pin = 0;
 
   // restore scoreboard
   logic [63:0] store_model[1024];
   bit          store_known[1024];
   int          warp_count[32];
   bit          warp_full[32];
-  int          warp_done_pin[32];
   logic [63:0] wb_expect_data[32][32];
   bit          wb_expect_valid[32];
   int          wb_expect_pin[32];
-  int unsigned extra_expected = 0;
-  int unsigned extra_beats = 0;
-  int unsigned extra_resolved = 0;
-  int unsigned busy_resolved = 0;
-  int          amb_warp = -1;
-  result_t     amb_list[$];
+  // results for full warps wait here until the warp's readout shows how each was taken
+  result_t     held[32][$];
+  int          held_beat[32][$];
+  int          beat_serial = 0;
+  int          wb_first_at[32];
+  int unsigned extra_results = 0;
+  int unsigned busy_results = 0;
+  int unsigned next_round_results = 0;
+  bit          extra_beat[int];
+  bit          busy_beat[int];
   int          wb_cur_warp = -1;
   int unsigned wb_cut = 0;
   int          wb_cur_beat = 0;
   int          wb_last_cycle = 0;
   int          wb_first_pin = 0;
   int          wb_done_cycle[32];
-  int          latency_last = 0;
-  int          latency_warp = -1;
 
   // bench ends of the links
   bit          dsp_up_b = 1'b0;
@@ -502,61 +500,58 @@ module hgs_tb_agent #(
       snapshot_warp(warp, pin);
   endfunction
 
-  // A result beat as it reaches the slice, lanes in order
+  // A result beat as it reaches the unit's pins, lanes in order
   function automatic void result_arrives(res_beat_t beat, int pin);
-    int unsigned extra_before;
-    extra_before = extra_expected;
     for (int lane = 0; lane < 8; lane++) begin
       if (beat.valid[lane]) begin
-        logic [9:0]  thread;
-        logic [63:0] data;
+        result_t result;
         int warp;
-        thread = beat.thread[10 * lane +: 10];
-        data = beat.data[64 * lane +: 64];
-        warp = int'(thread[9:5]);
-        if (warp == amb_warp) begin
-          result_t held;
-          held.thread = thread;
-          held.data = data;
-          held.round = pin;
-          amb_list.push_back(held);
-        end else if (warp_full[warp]) begin
-          if (amb_mode) begin
-            result_t held;
-            if (amb_warp >= 0)
-              fail("bench: two warps in doubt at once");
-            amb_warp = warp;
-            held.thread = thread;
-            held.data = data;
-            held.round = pin;
-            amb_list.push_back(held);
-          end else begin
-            extra_expected++;
-          end
+        result.thread = beat.thread[10 * lane +: 10];
+        result.data = beat.data[64 * lane +: 64];
+        result.round = pin;
+        warp = int'(result.thread[9:5]);
+        if (warp_full[warp]) begin
+          held[warp].push_back(result);
+          held_beat[warp].push_back(beat_serial);
         end else begin
-          accept_result(thread, data, pin);
+          accept_result(result.thread, result.data, pin);
         end
       end
     end
-    if (extra_expected != extra_before)
-      extra_beats++;
+    beat_serial++;
   endfunction
 
-  // Settle the results sent to a warp that was full or reading: the first extras were
-  // dropped as 33rd results, the next busy ones during readout, the rest were taken.
-  function automatic void resolve(int extras, int busy);
-    if (extras + busy > amb_list.size())
-      fail($sformatf("%0d results in doubt but %0d extra and %0d busy drops", amb_list.size(), extras, busy));
-    extra_resolved += extras;
-    busy_resolved += busy;
-    for (int i = extras + busy; i < amb_list.size(); i++)
-      accept_result(amb_list[i].thread, amb_list[i].data, amb_list[i].round);
-    amb_list.delete();
-    amb_warp = -1;
+  // The warp's readout started at the pins in cycle first. At the slice pins a later result
+  // is a 33rd up to 3 cycles before the first beat, is dropped as busy from 2 cycles before
+  // the first beat up to 3 before the last, and counts for the next round after that; the
+  // stations add pin_to_logic - 1 cycles each way at the top.
+  function automatic void settle_held(int warp, int first);
+    int lag;
+    lag = 2 * (pin_to_logic - 1);
+    while (held[warp].size() > 0) begin
+      result_t result;
+      int serial;
+      result = held[warp].pop_front();
+      serial = held_beat[warp].pop_front();
+      if (result.round <= first - 3 - lag) begin
+        extra_results++;
+        extra_beat[serial] = 1'b1;
+      end else if (result.round <= first - lag) begin
+        busy_results++;
+        busy_beat[serial] = 1'b1;
+      end else begin
+        next_round_results++;
+        accept_result(result.thread, result.data, result.round);
+      end
+    end
   endfunction
 
-  function automatic int amb_size();
-    return amb_list.size();
+  function automatic int extra_pulses();
+    return extra_beat.num();
+  endfunction
+
+  function automatic int busy_pulses();
+    return busy_beat.num();
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -697,9 +692,13 @@ module hgs_tb_agent #(
     res_queue.delete();
     res_pool.delete();
     res_manual.delete();
-    amb_list.delete();
-    amb_warp = -1;
+    extra_beat.delete();
+    busy_beat.delete();
+    extra_results = 0;
+    busy_results = 0;
     for (int w = 0; w < 32; w++) begin
+      held[w].delete();
+      held_beat[w].delete();
       res_pending[w].delete();
       res_have[w] = 0;
       res_sent_round[w] = 0;
@@ -743,8 +742,10 @@ module hgs_tb_agent #(
     if (started)
       check_outputs(c, p);
 
-    if (rst) begin
+    // everything inside the slice is lost; the test may queue a new batch during the reset
+    if (rst && !h_rst[mod(c - 1)])
       clear_epoch();
+    if (rst) begin
       rst_release = c;
       up_earliest = c + 34 + RESET_LAG;
     end
@@ -907,11 +908,14 @@ module hgs_tb_agent #(
         end
       end
     end
-    for (int lane = 0; lane < 8; lane++)
+    for (int lane = 0; lane < 8; lane++) begin
       if (dsp_valid[lane]) begin
         rec_out++;
         rec_out_life++;
+      end else if (dsp_first[lane] !== 1'b0) begin
+        fail($sformatf("dispatch window %0d lane %0d: dsp_first %b on a lane without valid", want.window, lane, dsp_first[lane]));
       end
+    end
   endfunction
 
   function automatic void check_writeback(int c);
@@ -935,6 +939,7 @@ module hgs_tb_agent #(
       wb_cur_warp = warp;
       wb_cur_beat = 0;
       wb_first_pin = c;
+      wb_first_at[warp] = c;
     end else begin
       if (wb_cur_warp < 0) begin
         fail($sformatf("writeback beat %0d of warp %0d without beat 0", beat, warp));
@@ -959,10 +964,9 @@ module hgs_tb_agent #(
     wb_expect_valid[done] = 1'b0;
     warp_full[done] = 1'b0;
     warp_count[done] = 0;
+    settle_held(done, wb_first_at[done]);
     wb_round[done]++;
     wb_done_cycle[done] = c;
-    latency_last = c - wb_expect_pin[done];
-    latency_warp = done;
     if (whole) begin
       wb_warps++;
       wb_warps_life++;
@@ -1080,7 +1084,6 @@ module hgs_tb_agent #(
     if (link && res_count > 0 && !res_stale && $urandom_range(99, 0) >= res_hold_pct) begin
       if (next_result_beat(beat)) begin
         res_count--;
-        res_last_send_pin = c + back_delay;
         result_arrives(beat, c + back_delay);
       end
     end
@@ -1168,7 +1171,7 @@ module hgs_tb_agent #(
     busy = trv_queue.size() > 0 || win_open || dsp_expect.size() > 0 || res_queue.size() > 0 ||
            res_pool.size() > 0 || res_manual.size() > 0 || wb_cur_warp >= 0;
     for (int w = 0; w < 32; w++)
-      busy |= wb_expect_valid[w] || res_pending[w].size() > 0;
+      busy |= wb_expect_valid[w] || res_pending[w].size() > 0 || held[w].size() > 0;
     return !busy;
   endfunction
 
@@ -1199,6 +1202,7 @@ module hgs_tb_agent #(
       wb_expect_valid[w] = 1'b0;
       wb_expect_pin[w] = 0;
       wb_done_cycle[w] = 0;
+      wb_first_at[w] = 0;
       res_have[w] = 0;
     end
     for (int t = 0; t < 1024; t++) begin

@@ -611,6 +611,7 @@ module hgs_top_tb;
       @(posedge core_clk);
       #(period_ns * 0.1);
       core_rst_n = 1'b0;
+      cycles(1);
       `EACH(trv_queue.delete())
       `EACH(push_warps(24, 9, 100, 0, 0))
       if (lengths[i] > 40) begin
@@ -637,7 +638,7 @@ module hgs_top_tb;
         read_expect(12'h000, 32'h1, "STATUS late in a core reset");
         agent1.flush_cycles = 20;
       end else begin
-        cycles(lengths[i]);
+        cycles(lengths[i] - 1);
       end
       core_rst_n = 1'b1;
       cycles(1);
@@ -787,7 +788,6 @@ module hgs_top_tb;
 
   task automatic run_errors();
     logic [31:0] data;
-    int          flips, last;
     start();
     wait_links();
     `EACH(res_policy = 2)
@@ -814,41 +814,54 @@ module hgs_top_tb;
     hcycles(60);
     read_expect(12'h10c, 32'h0, "ERROR long after its clear");
 
-    // an error near a clear: the bit ends set exactly when the error came after the clear arrived,
-    // so over growing offsets it goes from clear to set once
-    flips = 0;
-    last = 0;
-    for (int offset = -24; offset <= 36; offset += 3) begin
-      int  bit_now;
-      real write_at;
-      agent0.push_one_result(5 * 32 + 4);
-      hcycles(45);
-      read_expect(12'h10c, 32'h1, "ERROR before a clear");
-      write_at = $realtime + ((offset < 0) ? HCLK_NS * ($ceil(-offset * period_ns / HCLK_NS) + 1) : 0.0);
-      fork
-        begin
-          #(write_at - $realtime);
-          ahb_write(12'h10c, 32'h1);
-        end
-        begin
-          #(write_at + offset * period_ns - $realtime);
+    // an error near a clear, single and doubled: the clear arrives within 40 hclk cycles of its
+    // write, so an error before the write is cleared and one more than 40 hclk cycles after it stays
+    begin
+      int offsets[12];
+      offsets = '{-24, -12, -9, 0, 6, 12, 18, 24, 36, 60, 160, 220};
+      for (int pass = 0; pass < 2; pass++) begin
+        string pattern;
+        pattern = "";
+        foreach (offsets[i]) begin
+          int  offset;
+          real write_at;
+          offset = offsets[i];
+          if (pass == 1 && i % 3 != 0 && offset < 160)
+            continue;
           agent0.push_one_result(5 * 32 + 4);
+          hcycles(45);
+          read_expect(12'h10c, 32'h1, "ERROR before a clear");
+          write_at = $realtime + ((offset < 0) ? HCLK_NS * ($ceil(-offset * period_ns / HCLK_NS) + 1) : 0.0);
+          fork
+            begin
+              #(write_at - $realtime);
+              ahb_write(12'h10c, 32'h1);
+              if (pass == 1)
+                ahb_write(12'h10c, 32'h1);
+            end
+            begin
+              #(write_at + offset * period_ns - $realtime);
+              agent0.push_one_result(5 * 32 + 4);
+            end
+          join
+          hcycles(45);
+          ahb_read(12'h10c, data);
+          pattern = {pattern, $sformatf(" %0d:%0d", offset, data[0])};
+          if (data[1] !== 1'b0)
+            fail("ERR_BUSY set by 33rd results");
+          if (offset <= -9 && data[0] !== 1'b0)
+            fail($sformatf("an error %0d core cycles before a clear was written is still set after it", -offset));
+          if (offset >= 160 && data[0] !== 1'b1)
+            fail($sformatf("an error %0d core cycles after a clear was written was lost", offset));
+          ahb_write(12'h10c, 32'h1);
+          hcycles(45);
         end
-      join
-      hcycles(45);
-      ahb_read(12'h10c, data);
-      bit_now = int'(data[0]);
-      if (data[1] !== 1'b0)
-        fail("ERR_BUSY set by 33rd results");
-      if (bit_now != last)
-        flips++;
-      last = bit_now;
-      ahb_write(12'h10c, 32'h1);
-      hcycles(45);
+        if (pass == 0)
+          $display("error against one clear, offset in core cycles and the bit:%s", pattern);
+        else
+          $display("error against two clears, offset in core cycles and the bit:%s", pattern);
+      end
     end
-    $display("error against clear: %0d changes over the offsets, set at the end %0d", flips, last);
-    if (flips != 1 || last != 1)
-      fail($sformatf("an error near a clear: the bit changed %0d times over the offsets and ended %0d", flips, last));
 
     // a steady stream of errors through a clear leaves the bit set
     for (int i = 0; i < 120; i++)
@@ -871,13 +884,14 @@ module hgs_top_tb;
     cycles(60);
     agent2.push_warp_results(4);
     cycles(30);
-    agent2.amb_mode = 1'b1;
     for (int i = 0; i < 30; i++)
       agent2.push_one_result(4 * 32 + i);
     cycles(10);
     agent2.wb_pause = 1'b0;
     cycles(100);
     hcycles(50);
+    if (agent2.extra_results == 0 || agent2.busy_results == 0)
+      fail($sformatf("results during a readout: %0d extra and %0d busy drops", agent2.extra_results, agent2.busy_results));
     read_expect(12'h30c, 32'h3, "ERROR after results during a readout");
     read_expect(12'h10c, 32'h0, "ERROR of another slice");
     ahb_write(12'h30c, 32'h2);
@@ -890,7 +904,6 @@ module hgs_top_tb;
     cycles(10);
     core_rst_n = 1'b0;
     cycles(5);
-    `EACH(amb_mode = 1'b0)
     core_rst_n = 1'b1;
     agent1.push_warp_results(3);
     cycles(1);
@@ -963,10 +976,61 @@ module hgs_top_tb;
     cycles(500);
     ahb_write(12'h108, 32'd9);
     agent0.res_limit_high = 9;
+
+    // RES_CREDITS of 0 stops the result link of slice 3 until it is set again
+    ahb_write(12'h408, 32'd0);
+    hcycles(60);
+    begin
+      int waited;
+      waited = 0;
+      while (agent3.dut_res_given > 0 && waited < 500) begin
+        cycles(1);
+        waited++;
+      end
+      agent3.res_limit_high = 0;
+    end
+    cycles(300);
+    ahb_write(12'h408, 32'd9);
+    agent3.res_limit_high = 9;
     cycles(400);
     feeding = '{0, 0, 0, 0};
     drain("configuration changes");
     check_counters("configuration changes");
+  endtask
+
+  task automatic run_links();
+    // the far ends add up to 5 cycles each way to the unit's own 3
+    `EACH(fwd_delay = 4)
+    `EACH(back_delay = 5)
+    `EACH(wb_cut_allowed = 1'b1)
+    start();
+    wait_links();
+    feed_mask_pct = 80;
+    feed_gap_max = 3;
+    feed_gap_pct = 20;
+    feeding = '{1, 1, 1, 1};
+    cycles(400);
+    agent0.dsp_peer_reset = 1'b1;
+    agent1.res_peer_reset = 1'b1;
+    agent2.wb_peer_reset = 1'b1;
+    cycles(20);
+    agent0.dsp_peer_reset = 1'b0;
+    agent1.res_peer_reset = 1'b0;
+    agent2.wb_peer_reset = 1'b0;
+    cycles(300);
+    agent3.dsp_peer_reset = 1'b1;
+    agent3.res_peer_reset = 1'b1;
+    agent3.wb_peer_reset = 1'b1;
+    agent0.wb_peer_reset = 1'b1;
+    cycles(2);
+    agent3.dsp_peer_reset = 1'b0;
+    agent3.res_peer_reset = 1'b0;
+    agent3.wb_peer_reset = 1'b0;
+    agent0.wb_peer_reset = 1'b0;
+    cycles(400);
+    feeding = '{0, 0, 0, 0};
+    drain("links", 10000);
+    check_counters("links");
   endtask
 
   initial begin
@@ -981,6 +1045,7 @@ module hgs_top_tb;
       "credits":    run_credits();
       "errors":     run_errors();
       "config":     run_config();
+      "links":      run_links();
       default:      fail($sformatf("no test named %s", test));
     endcase
     if (total_errors() == 0 && !all_idle())
