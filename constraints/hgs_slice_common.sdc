@@ -53,7 +53,9 @@ if {![info exists ::slice_abstract_views]} {
 set_load 10 [all_outputs]
 
 # design rules
-set_max_transition 120 [current_design]
+# The slew limit stays under the cells' own 320 ps. At 120 ps the placement spent 7%
+# more cell area on buffers for no setup slack (Slice, second placement).
+set_max_transition 250 [current_design]
 set_max_fanout 32 [current_design]
 
 # port budgets count from the mean clock arrival at the registers
