@@ -857,9 +857,9 @@ module hgs_top_tb;
           hcycles(45);
         end
         if (pass == 0)
-          $display("error against one clear, offset in core cycles and the bit:%s", pattern);
+          $display("one clear near an extra result, offset in core cycles and the bit:%s", pattern);
         else
-          $display("error against two clears, offset in core cycles and the bit:%s", pattern);
+          $display("two clears near an extra result, offset in core cycles and the bit:%s", pattern);
       end
     end
 
