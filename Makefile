@@ -140,8 +140,10 @@ $(SLICE)/views/hgs_slice_ff.lib: $(SLICE)/sums/views.sum
 	@$(SLICE_LAYOUT_ENV) $(SLICE_VIEWS_FF_ENV) LIBS='$(call corner_libs,FF) $(MACRO_LIBS)' CORNER=ff IN=$(SLICE_VIEWS_DB) OUT=$@ \
 	  $(call layout,$(SLICE_FLOW)/views.tcl,$(SLICE)/views/views_ff.log)
 
-# constraints and taps before routing, on the placed DEF
+# constraints and taps before routing, on the placed DEF; a failing run keeps its report
 early-slice: $(SLICE)/early/report.json
+
+.PRECIOUS: build/%/early/report.json
 
 $(SLICE)/sums/early.sum: FORCE $(SLICE)/3_place.odb
 	@$(call update_sum,$(SLICE)/3_place.def signoff/hgs_slice.toml $(wildcard signoff/*.toml) $(SLICE_SDC_ALL),)
