@@ -72,7 +72,8 @@
   "spec": "doc/interface.rst",
   "model": "model/hgs_model.py",
   "macros": [
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "hgs_slice"
   ],
   "platform": "asap7",
   "flow": {
