@@ -15,10 +15,19 @@ package hgs_pkg;
   localparam int KEY_WIDTH     = 1 + HGID_WIDTH + SLOT_WIDTH;
   localparam int WINDOWS       = 16;
   localparam int WINDOW_WIDTH  = 4;
+  localparam int FLUSH_WIDTH   = 16;
+
+  // ingress key buffer and traversal room
+  localparam int KEY_BUFFER_BEATS = 24;
+  localparam int TRV_INFLIGHT_BEATS = 6;
 
   // record store and restore store
   localparam int BANKS         = 8;
   localparam int BANK_ADDR_WIDTH = 7;
+  localparam int STORE_WIDTH   = 128;
+
+  // dispatch
+  localparam int DSP_CREDIT_WIDTH = 5;
 
   // restore
   localparam int WARPS         = 32;
