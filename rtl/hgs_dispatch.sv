@@ -1,0 +1,446 @@
+// Dispatch: queues each sorted window by bank and reads it out in hit-group order.
+// Non-empty keys go into 8 bank queues in rank order, one half of each queue per
+// window. Once a window is queued, beat k reads the k-th record of every bank that
+// has one, and the records of a beat go out in lanes 0 to n-1 in ascending rank. The
+// lane order is worked out while the store reads, so the read data passes only a
+// registered select on its way to the output register. The output register and the
+// store's held read data buffer up to two beats, so that reads run ahead of the
+// credits and a returned credit sends a beat in the next cycle.
+module hgs_dispatch
+  import hgs_pkg::MERGE_WIDTH;
+  import hgs_pkg::RECORD_WIDTH;
+  import hgs_pkg::HGID_WIDTH;
+  import hgs_pkg::KEY_WIDTH;
+  import hgs_pkg::SLOT_WIDTH;
+  import hgs_pkg::WINDOW_BEATS;
+  import hgs_pkg::WINDOW_WIDTH;
+  import hgs_pkg::BANKS;
+  import hgs_pkg::BANK_ADDR_WIDTH;
+  import hgs_pkg::DSP_CREDIT_WIDTH;
+(
+  input  logic                                clk,
+  input  logic                                rst_n,
+  input  logic                                scan_en,
+  input  logic                                cfg_valid,
+
+  // sorted beats from the merge network
+  input  logic                                in_valid,
+  input  logic                                in_first,
+  input  logic                                in_real,
+  input  logic [WINDOW_WIDTH-1:0]             in_window,
+  input  logic [MERGE_WIDTH*KEY_WIDTH-1:0]    in_keys,
+  output logic                                hold,
+
+  // record store reads
+  output logic [BANKS-1:0]                    rd_en,
+  output logic [BANKS*BANK_ADDR_WIDTH-1:0]    rd_addr,
+  input  logic [BANKS*RECORD_WIDTH-1:0]       rd_data,
+  output logic                                win_release,
+
+  // dispatch link
+  output logic [MERGE_WIDTH-1:0]              dsp_valid,
+  output logic [MERGE_WIDTH*RECORD_WIDTH-1:0] dsp_rec,
+  output logic [MERGE_WIDTH-1:0]              dsp_first,
+  input  logic                                dsp_credit,
+  output logic                                dsp_up,
+  input  logic                                dsp_peer_up,
+
+  output logic [3:0]                          ev_rec_out
+);
+
+  localparam int LANES      = MERGE_WIDTH;
+  localparam int LANE_WIDTH = $clog2(LANES);
+  localparam int BANK_WIDTH = $clog2(BANKS);
+  localparam int BEAT_WIDTH = $clog2(WINDOW_BEATS);
+  localparam int DEPTH      = WINDOW_BEATS;
+  localparam int COUNT_WIDTH = $clog2(DEPTH + 1);
+  localparam int RANK_WIDTH = SLOT_WIDTH;
+  localparam int ENTRY_WIDTH = RANK_WIDTH + BEAT_WIDTH;
+  localparam logic [BEAT_WIDTH-1:0] BEAT_LAST = BEAT_WIDTH'(WINDOW_BEATS - 1);
+
+  // incoming keys: bank of each slot and place in that bank's queue
+  logic                   take;
+  logic [BEAT_WIDTH-1:0]  fill_beat;
+  logic [BEAT_WIDTH-1:0]  fill_beat_next;
+  logic                   fill_half;
+  logic                   fill_half_next;
+  logic                   fill_done;
+  logic [LANES-1:0]       key_valid;
+  logic [BANK_WIDTH-1:0]  key_bank   [LANES];
+  logic [BEAT_WIDTH-1:0]  key_beat   [LANES];
+  logic [LANE_WIDTH-1:0]  key_offset [LANES];
+  logic [COUNT_WIDTH-1:0] key_place  [LANES];
+  logic [COUNT_WIDTH-1:0] bank_count [2][BANKS];
+  logic [COUNT_WIDTH-1:0] bank_add   [BANKS];
+
+  assign take           = in_valid && !hold;
+  assign fill_beat_next = take ? fill_beat + 1'b1 : fill_beat;
+  assign fill_done      = take && in_real && (fill_beat == BEAT_LAST);
+  assign fill_half_next = fill_done ? !fill_half : fill_half;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [KEY_WIDTH-1:0] key;
+      key = in_keys[KEY_WIDTH*lane +: KEY_WIDTH];
+      key_valid[lane] = in_real && !key[KEY_WIDTH-1];
+      key_beat[lane]  = key[SLOT_WIDTH-1 -: BEAT_WIDTH];
+      key_bank[lane]  = key[LANE_WIDTH-1:0] + key[SLOT_WIDTH-1 -: BEAT_WIDTH];
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      key_offset[lane] = '0;
+      for (int earlier = 0; earlier < lane; earlier++) begin
+        if (key_valid[earlier] && (key_bank[earlier] == key_bank[lane])) begin
+          key_offset[lane] = key_offset[lane] + 1'b1;
+        end
+      end
+    end
+    for (int bank = 0; bank < BANKS; bank++) begin
+      bank_add[bank] = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (key_valid[lane] && (key_bank[lane] == BANK_WIDTH'(bank))) begin
+          bank_add[bank] = bank_add[bank] + 1'b1;
+        end
+      end
+    end
+  end
+
+  // A window starts each bank's half afresh at its first beat.
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (fill_beat == '0) begin
+        key_place[lane] = COUNT_WIDTH'(key_offset[lane]);
+      end else begin
+        key_place[lane] = bank_count[fill_half][key_bank[lane]] + COUNT_WIDTH'(key_offset[lane]);
+      end
+    end
+  end
+
+  // bank queues, one half per window
+  logic [ENTRY_WIDTH-1:0]  queue [2][BANKS][DEPTH];
+  logic [WINDOW_WIDTH-1:0] half_window [2];
+  logic [1:0]              half_full;
+  logic [1:0]              half_full_next;
+  logic [BANKS-1:0]        queue_clk [2];
+  logic [BANKS-1:0]        bank_written;
+
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      bank_written[bank] = take && (bank_add[bank] != '0);
+    end
+  end
+
+  for (genvar half = 0; half < 2; half++) begin : g_half
+    for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+      hgs_clock_gate u_queue_gate (
+        .clk         (clk),
+        .enable      (bank_written[bank] && (fill_half == 1'(half))),
+        .test_enable (scan_en),
+        .gated_clk   (queue_clk[half][bank])
+      );
+
+      logic [ENTRY_WIDTH-1:0] entries [DEPTH];
+
+      always_ff @(posedge queue_clk[half][bank]) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (key_valid[lane] && (key_bank[lane] == BANK_WIDTH'(bank))) begin
+            entries[key_place[lane][BEAT_WIDTH-1:0]] <= {fill_beat, LANE_WIDTH'(lane), key_beat[lane]};
+          end
+        end
+      end
+
+      assign queue[half][bank] = entries;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take && in_real && (fill_beat == '0)) begin
+      half_window[fill_half] <= in_window;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_beat  <= '0;
+      fill_half  <= 1'b0;
+      for (int half = 0; half < 2; half++) begin
+        for (int bank = 0; bank < BANKS; bank++) begin
+          bank_count[half][bank] <= '0;
+        end
+      end
+    end else begin
+      fill_beat <= fill_beat_next;
+      fill_half <= fill_half_next;
+      if (take && in_real) begin
+        for (int bank = 0; bank < BANKS; bank++) begin
+          if (fill_beat == '0) begin
+            bank_count[fill_half][bank] <= bank_add[bank];
+          end else begin
+            bank_count[fill_half][bank] <= bank_count[fill_half][bank] + bank_add[bank];
+          end
+        end
+      end
+    end
+  end
+
+  // schedule: beat k of the queued window takes the k-th record of every bank
+  logic                   read_half;
+  logic [BEAT_WIDTH-1:0]  read_beat;
+  logic [BANKS-1:0]       read_has;
+  logic                   read_last;
+  logic [ENTRY_WIDTH-1:0] read_entry [BANKS];
+  logic                   issue;
+  logic                   room;
+
+  always_comb begin
+    read_last = 1'b1;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      read_has[bank]   = bank_count[read_half][bank] > COUNT_WIDTH'(read_beat);
+      read_entry[bank] = queue[read_half][bank][read_beat];
+      if (bank_count[read_half][bank] > COUNT_WIDTH'(read_beat) + 1'b1) begin
+        read_last = 1'b0;
+      end
+    end
+  end
+
+  assign issue = half_full[read_half] && room;
+
+  always_comb begin
+    half_full_next = half_full;
+    if (issue && read_last) begin
+      half_full_next[read_half] = 1'b0;
+    end
+    if (fill_done) begin
+      half_full_next[fill_half] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      half_full <= '0;
+      read_half <= 1'b0;
+      read_beat <= '0;
+    end else begin
+      half_full <= half_full_next;
+      if (issue && read_last) begin
+        read_half <= !read_half;
+        read_beat <= '0;
+      end else if (issue) begin
+        read_beat <= read_beat + 1'b1;
+      end
+    end
+  end
+
+  // A window may start only in a free half; the merge network stops before it can.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold <= 1'b0;
+    end else begin
+      hold <= (fill_beat_next == '0) && half_full_next[fill_half_next];
+    end
+  end
+
+  // store read
+  logic                  read_valid;
+  logic                  read_final;
+  logic [RANK_WIDTH-1:0] read_rank [BANKS];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+      read_final <= 1'b0;
+      rd_en      <= '0;
+    end else begin
+      read_valid <= issue;
+      read_final <= issue && read_last;
+      rd_en      <= issue ? read_has : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        rd_addr[BANK_ADDR_WIDTH*bank +: BANK_ADDR_WIDTH] <= {half_window[read_half], read_entry[bank][BEAT_WIDTH-1:0]};
+        read_rank[bank] <= read_entry[bank][ENTRY_WIDTH-1 -: RANK_WIDTH];
+      end
+    end
+  end
+
+
+  // lane order of the beat being read: a bank's lane is the number of lower ranks
+  logic [LANE_WIDTH-1:0] rank_place [BANKS];
+  logic [BANKS-1:0]      order_select [LANES];
+  logic [LANES-1:0]      order_lanes;
+
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      rank_place[bank] = '0;
+      for (int other = 0; other < BANKS; other++) begin
+        if ((other != bank) && rd_en[other] && (read_rank[other] < read_rank[bank])) begin
+          rank_place[bank] = rank_place[bank] + 1'b1;
+        end
+      end
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        order_select[lane][bank] = rd_en[bank] && (rank_place[bank] == LANE_WIDTH'(lane));
+      end
+      order_lanes[lane] = |order_select[lane];
+    end
+  end
+
+  // read data held in the store and in the output register
+  logic                     data_held;
+  logic                     data_held_next;
+  logic                     out_held;
+  logic                     out_held_next;
+  logic [BANKS-1:0]         data_select [LANES];
+  logic [LANES-1:0]         data_lanes;
+  logic [LANES-1:0]         out_lanes;
+  logic [LANES-1:0]         out_first;
+  logic                     out_load;
+  logic                     out_clk;
+  logic                     send;
+  logic                     live;
+  logic [DSP_CREDIT_WIDTH-1:0] credit_count;
+
+  always_ff @(posedge clk) begin
+    if (read_valid) begin
+      data_select <= order_select;
+      data_lanes  <= order_lanes;
+    end
+  end
+
+  // The window's last read has passed the store, so its slots are free.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      win_release <= 1'b0;
+    end else begin
+      win_release <= read_final;
+    end
+  end
+
+  assign send           = live && (credit_count != '0) && (out_held || data_held);
+  assign out_load       = data_held && !out_held;
+  assign out_held_next  = (out_held || data_held) && !send;
+  assign data_held_next = read_valid || (data_held && out_held);
+
+  // A read may start only if its data will find the store's output free.
+  assign room = !(data_held_next && out_held_next);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      data_held <= 1'b0;
+      out_held  <= 1'b0;
+    end else begin
+      data_held <= data_held_next;
+      out_held  <= out_held_next;
+    end
+  end
+
+  // crossbar and group starts
+  logic [RECORD_WIDTH-1:0] lane_rec [LANES];
+  logic [LANES-1:0]        lane_first;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_rec[lane] = '0;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        if (data_select[lane][bank]) begin
+          lane_rec[lane] = lane_rec[lane] | rd_data[RECORD_WIDTH*bank +: RECORD_WIDTH];
+        end
+      end
+    end
+    lane_first[0] = data_lanes[0];
+    for (int lane = 1; lane < LANES; lane++) begin
+      lane_first[lane] = data_lanes[lane]
+                      && (lane_rec[lane][HGID_WIDTH-1:0] != lane_rec[lane-1][HGID_WIDTH-1:0]);
+    end
+  end
+
+  // dispatch output registers
+  hgs_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (out_load),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      dsp_rec[RECORD_WIDTH*lane +: RECORD_WIDTH] <= lane_rec[lane];
+    end
+    out_lanes <= data_lanes;
+    out_first <= lane_first;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dsp_valid <= '0;
+      dsp_first <= '0;
+    end else if (!send) begin
+      dsp_valid <= '0;
+      dsp_first <= '0;
+    end else if (out_held) begin
+      dsp_valid <= out_lanes;
+      dsp_first <= out_first;
+    end else begin
+      dsp_valid <= data_lanes;
+      dsp_first <= lane_first;
+    end
+  end
+
+  always_comb begin
+    ev_rec_out = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      ev_rec_out = ev_rec_out + 4'(dsp_valid[lane]);
+    end
+  end
+
+  // dispatch link
+  logic credit_q;
+  logic peer_up_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_q  <= 1'b0;
+      peer_up_q <= 1'b0;
+    end else begin
+      credit_q  <= dsp_credit;
+      peer_up_q <= dsp_peer_up;
+    end
+  end
+
+  hgs_link_up u_link_up (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .cfg_valid (cfg_valid),
+    .up        (dsp_up)
+  );
+
+  hgs_credit_tx #(
+    .COUNT_WIDTH (DSP_CREDIT_WIDTH)
+  ) u_credit (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .up      (dsp_up),
+    .peer_up (peer_up_q),
+    .credit  (credit_q),
+    .send    (send),
+    .live    (live),
+    .count   (credit_count)
+  );
+
+  // stream and queue checks
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!take || (in_first == (fill_beat == '0)))
+        else $error("dispatch: window beats out of step");
+      assert (!(take && in_real && half_full[fill_half]))
+        else $error("dispatch: window arrived with no free half");
+    end
+  end
+
+endmodule
