@@ -241,7 +241,8 @@ Dispatch, result and writeback use credits, because a valid/ready handshake
 across the two spine stations would need a skid buffer of the round trip at
 every station. The sender of a link sends one beat per credit that it holds.
 The receiver gives credits as one-cycle pulses on the credit port, at most one
-a cycle, and a beat can never be refused.
+a cycle, and a beat can never be refused. A receiver never gives more than 15
+credits that have not been used, because the unit's senders count up to 15.
 
 Each end of a link drives an ``up`` signal, and the link is live while both
 are high. The unit is the sender on dispatch and writeback, and the receiver
@@ -368,6 +369,11 @@ out at once, whose completing result beat reaches the pins in cycle ``c``,
 that is ``ERR_EXTRA`` for a later lane of that beat and for cycles ``c+1`` to
 ``c+2``, ``ERR_BUSY`` for ``c+3`` to ``c+5``, and the next round from ``c+6``.
 A warp that waits for credits or for another warp's readout stays full.
+
+If the writeback link goes down during a readout, the beats not yet sent are
+not sent, and the warp returns to full with its results still in the store. It
+is read again from beat 0 once the link is up and 4 credits are held. The
+receiver therefore sees every warp whole, whatever its own resets.
 
 A full warp is read out only once all of its 32 results have been written to
 the store. When the readout is idle and the unit holds at least 4 writeback
