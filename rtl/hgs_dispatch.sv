@@ -58,7 +58,7 @@ module hgs_dispatch
   localparam int ENTRY_WIDTH = RANK_WIDTH + BEAT_WIDTH;
   localparam logic [BEAT_WIDTH-1:0] BEAT_LAST = BEAT_WIDTH'(WINDOW_BEATS - 1);
 
-  // incoming keys: bank of each slot and place in that bank's queue
+  // incoming keys and their banks
   logic                   take;
   logic [BEAT_WIDTH-1:0]  fill_beat;
   logic [BEAT_WIDTH-1:0]  fill_beat_next;
@@ -66,12 +66,8 @@ module hgs_dispatch
   logic                   fill_half_next;
   logic                   fill_done;
   logic [LANES-1:0]       key_valid;
-  logic [BANK_WIDTH-1:0]  key_bank   [LANES];
-  logic [BEAT_WIDTH-1:0]  key_beat   [LANES];
-  logic [LANE_WIDTH-1:0]  key_offset [LANES];
-  logic [COUNT_WIDTH-1:0] key_place  [LANES];
-  logic [COUNT_WIDTH-1:0] bank_count [2][BANKS];
-  logic [COUNT_WIDTH-1:0] bank_add   [BANKS];
+  logic [BEAT_WIDTH-1:0]  key_beat [LANES];
+  logic [BANK_WIDTH-1:0]  key_bank [LANES];
 
   assign take           = in_valid && !hold;
   assign fill_beat_next = take ? fill_beat + 1'b1 : fill_beat;
@@ -88,32 +84,42 @@ module hgs_dispatch
     end
   end
 
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      key_offset[lane] = '0;
-      for (int earlier = 0; earlier < lane; earlier++) begin
-        if (key_valid[earlier] && (key_bank[earlier] == key_bank[lane])) begin
-          key_offset[lane] = key_offset[lane] + 1'b1;
-        end
-      end
-    end
-    for (int bank = 0; bank < BANKS; bank++) begin
-      bank_add[bank] = '0;
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (key_valid[lane] && (key_bank[lane] == BANK_WIDTH'(bank))) begin
-          bank_add[bank] = bank_add[bank] + 1'b1;
-        end
-      end
-    end
-  end
+  // Entry e of a bank takes the lane whose earlier matches in this beat, added to
+  // the bank's count so far, come to e. The count side is worked out from registers
+  // as e minus the count, so the keys pass only the match count and one compare.
+  logic [LANES-1:0]       bank_match [BANKS];
+  logic [LANE_WIDTH-1:0]  bank_prefix [BANKS][LANES];
+  logic [COUNT_WIDTH-1:0] bank_add [BANKS];
+  logic [COUNT_WIDTH-1:0] bank_base [BANKS];
+  logic [COUNT_WIDTH-1:0] bank_count [2][BANKS];
+  logic [LANE_WIDTH-1:0]  entry_gap [BANKS][DEPTH];
+  logic [LANES-1:0]       entry_lane [BANKS][DEPTH];
+  logic [DEPTH-1:0]       entry_write [BANKS];
+  logic [ENTRY_WIDTH-1:0] entry_data [BANKS][DEPTH];
+  logic [BANKS-1:0]       bank_written;
 
-  // A window starts each bank's half afresh at its first beat.
   always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (fill_beat == '0) begin
-        key_place[lane] = COUNT_WIDTH'(key_offset[lane]);
-      end else begin
-        key_place[lane] = bank_count[fill_half][key_bank[lane]] + COUNT_WIDTH'(key_offset[lane]);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      bank_base[bank] = (fill_beat == '0) ? '0 : bank_count[fill_half][bank];
+      for (int lane = 0; lane < LANES; lane++) begin
+        bank_match[bank][lane] = key_valid[lane] && (key_bank[lane] == BANK_WIDTH'(bank));
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        bank_prefix[bank][lane] = LANE_WIDTH'($countones(bank_match[bank] & LANES'((1 << lane) - 1)));
+      end
+      bank_add[bank] = COUNT_WIDTH'($countones(bank_match[bank]));
+      bank_written[bank] = take && (bank_match[bank] != '0);
+      for (int entry = 0; entry < DEPTH; entry++) begin
+        entry_gap[bank][entry] = LANE_WIDTH'(entry) - bank_base[bank][LANE_WIDTH-1:0];
+        entry_data[bank][entry] = '0;
+        for (int lane = 0; lane < LANES; lane++) begin
+          entry_lane[bank][entry][lane] = bank_match[bank][lane]
+                                       && (bank_prefix[bank][lane] == entry_gap[bank][entry]);
+          if (entry_lane[bank][entry][lane]) begin
+            entry_data[bank][entry] = entry_data[bank][entry] | {fill_beat, LANE_WIDTH'(lane), key_beat[lane]};
+          end
+        end
+        entry_write[bank][entry] = |entry_lane[bank][entry];
       end
     end
   end
@@ -124,13 +130,6 @@ module hgs_dispatch
   logic [1:0]              half_full;
   logic [1:0]              half_full_next;
   logic [BANKS-1:0]        queue_clk [2];
-  logic [BANKS-1:0]        bank_written;
-
-  always_comb begin
-    for (int bank = 0; bank < BANKS; bank++) begin
-      bank_written[bank] = take && (bank_add[bank] != '0);
-    end
-  end
 
   for (genvar half = 0; half < 2; half++) begin : g_half
     for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
@@ -144,9 +143,9 @@ module hgs_dispatch
       logic [ENTRY_WIDTH-1:0] entries [DEPTH];
 
       always_ff @(posedge queue_clk[half][bank]) begin
-        for (int lane = 0; lane < LANES; lane++) begin
-          if (key_valid[lane] && (key_bank[lane] == BANK_WIDTH'(bank))) begin
-            entries[key_place[lane][BEAT_WIDTH-1:0]] <= {fill_beat, LANE_WIDTH'(lane), key_beat[lane]};
+        for (int entry = 0; entry < DEPTH; entry++) begin
+          if (entry_write[bank][entry]) begin
+            entries[entry] <= entry_data[bank][entry];
           end
         end
       end
@@ -163,8 +162,8 @@ module hgs_dispatch
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fill_beat  <= '0;
-      fill_half  <= 1'b0;
+      fill_beat <= '0;
+      fill_half <= 1'b0;
       for (int half = 0; half < 2; half++) begin
         for (int bank = 0; bank < BANKS; bank++) begin
           bank_count[half][bank] <= '0;
@@ -175,11 +174,7 @@ module hgs_dispatch
       fill_half <= fill_half_next;
       if (take && in_real) begin
         for (int bank = 0; bank < BANKS; bank++) begin
-          if (fill_beat == '0) begin
-            bank_count[fill_half][bank] <= bank_add[bank];
-          end else begin
-            bank_count[fill_half][bank] <= bank_count[fill_half][bank] + bank_add[bank];
-          end
+          bank_count[fill_half][bank] <= bank_base[bank] + bank_add[bank];
         end
       end
     end
@@ -245,7 +240,18 @@ module hgs_dispatch
   // store read
   logic                  read_valid;
   logic                  read_final;
-  logic [RANK_WIDTH-1:0] read_rank [BANKS];
+  logic [BANKS-1:0]      entry_lower [BANKS];
+  logic [BANKS-1:0]      read_lower [BANKS];
+
+  // ranks of the other banks' entries below each bank's, compared before the read
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int other = 0; other < BANKS; other++) begin
+        entry_lower[bank][other] = (other != bank)
+          && (read_entry[other][ENTRY_WIDTH-1 -: RANK_WIDTH] < read_entry[bank][ENTRY_WIDTH-1 -: RANK_WIDTH]);
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -263,7 +269,7 @@ module hgs_dispatch
     if (issue) begin
       for (int bank = 0; bank < BANKS; bank++) begin
         rd_addr[BANK_ADDR_WIDTH*bank +: BANK_ADDR_WIDTH] <= {half_window[read_half], read_entry[bank][BEAT_WIDTH-1:0]};
-        read_rank[bank] <= read_entry[bank][ENTRY_WIDTH-1 -: RANK_WIDTH];
+        read_lower[bank] <= entry_lower[bank];
       end
     end
   end
@@ -278,9 +284,7 @@ module hgs_dispatch
     for (int bank = 0; bank < BANKS; bank++) begin
       rank_place[bank] = '0;
       for (int other = 0; other < BANKS; other++) begin
-        if ((other != bank) && rd_en[other] && (read_rank[other] < read_rank[bank])) begin
-          rank_place[bank] = rank_place[bank] + 1'b1;
-        end
+        rank_place[bank] = rank_place[bank] + LANE_WIDTH'(rd_en[other] && read_lower[bank][other]);
       end
     end
     for (int lane = 0; lane < LANES; lane++) begin

@@ -171,6 +171,20 @@ module hgs_ingress
     end
   end
 
+  // The beat number fans out to the select of every record bit, so the rotation
+  // takes it from a copy of its own.
+  logic [BEAT_WIDTH-1:0] rotate_index;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rotate_index <= '0;
+    end else if (closing) begin
+      rotate_index <= '0;
+    end else if (beat) begin
+      rotate_index <= rotate_index + 1'b1;
+    end
+  end
+
   // record store writes
   logic [BANKS-1:0]           bank_write;
   logic [BANKS-1:0]           data_clk;
@@ -179,7 +193,7 @@ module hgs_ingress
 
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      bank_write[bank] = beat_valid[LANE_WIDTH'(bank) - beat_index];
+      bank_write[bank] = beat_valid[LANE_WIDTH'(bank) - rotate_index];
     end
   end
 
@@ -208,7 +222,7 @@ module hgs_ingress
     logic [RECORD_WIDTH-1:0] data;
 
     always_ff @(posedge data_clk[bank]) begin
-      data <= beat_rec[LANE_WIDTH'(bank) - beat_index];
+      data <= beat_rec[LANE_WIDTH'(bank) - rotate_index];
     end
 
     assign write_data[bank] = data;
@@ -265,13 +279,25 @@ module hgs_ingress
   logic                    take_last;
   logic [LANES-1:0]        head_valid;
   logic [LANES*HGID_WIDTH-1:0] head_hgid;
+  logic                    head_start;
+
+  always_comb begin
+    head_valid = '0;
+    head_hgid  = '0;
+    head_start = 1'b0;
+    for (int entry = 0; entry < KEY_BUFFER_BEATS; entry++) begin
+      if (kb_head == KB_PTR_WIDTH'(entry)) begin
+        head_valid = head_valid | entry_valid[entry];
+        head_hgid  = head_hgid | entry_hgid[entry];
+        head_start = head_start | entry_start[entry];
+      end
+    end
+  end
 
   // The head entry is beat take_beat of the head window unless it starts the next one.
-  assign head_belongs = (kb_count != '0) && ((take_beat == '0) || !entry_start[kb_head]);
+  assign head_belongs = (kb_count != '0) && ((take_beat == '0) || !head_start);
   assign pop          = kb_take && head_belongs;
   assign take_last    = kb_take && (take_beat == BEAT_LAST);
-  assign head_valid   = entry_valid[kb_head];
-  assign head_hgid    = entry_hgid[kb_head];
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_key
     logic present;
@@ -303,7 +329,11 @@ module hgs_ingress
         kb_head <= (kb_head == KB_LAST) ? '0 : kb_head + 1'b1;
       end
       kb_count       <= kb_count_next;
-      closed_windows <= closed_windows + USED_WIDTH'(closing) - USED_WIDTH'(take_last);
+      if (closing && !take_last) begin
+        closed_windows <= closed_windows + 1'b1;
+      end else if (take_last && !closing) begin
+        closed_windows <= closed_windows - 1'b1;
+      end
       if (kb_take) begin
         take_beat <= take_beat + 1'b1;
       end
