@@ -29,7 +29,7 @@ of the top testbench (``top:``), by its plusargs.
        exact order for every window is not taken, since its selection logic
        would put a slice past the cell count that one level can be signed off
        at on this machine.
-     - ``slice: test=dr1``, model tests of the dispatch schedule
+     - ``slice: test=directed``, model tests of the dispatch schedule
    * - DR-2
      - 1,024 records, then traversal waits for results. A network that steps
        only on input beats keeps 3 to 5 windows inside, their warps never
@@ -64,8 +64,8 @@ of the top testbench (``top:``), by its plusargs.
      - The core copy resets to the register defaults and is refreshed after
        the reset. ``trv_ready`` and the links wait for it. A synchronized
        core-in-reset flag ends such a read at once with 0.
-     - ``top: test=core_reset``, ``top: test=ahb_in_reset``, four-state
-       reset simulation (not built yet)
+     - ``top: test=core_reset``, which also reads ``STATUS`` and the counters
+       during the reset, and the four-state reset check ``make xcheck-top``
    * - DR-6
      - Warp 5 holds 32 results and waits for writeback credits. A 33rd result
        is written over a good one before the counter sees it. A clear from
@@ -132,7 +132,7 @@ of the top testbench (``top:``), by its plusargs.
        link is down, beats and credits in flight are discarded, and the
        receiver gives its free space again when the link comes up
        (Interface, Credit links).
-     - ``slice: test=link_reset``, ``top: test=core_reset``, model tests of
+     - ``slice: test=links``, ``top: test=links``, ``top: test=core_reset``, model tests of
        the credit links
    * - R2-3
      - Warp 5 has 31 results written. Its last result waits in bank 0's
@@ -141,7 +141,7 @@ of the top testbench (``top:``), by its plusargs.
      - high
      - A second count per warp, advanced at the store write, starts the
        readout. The early count still catches the 33rd result.
-     - ``slice: test=conflicts``
+     - ``slice: test=conflict``
    * - R2-4
      - A write in the first ``hclk`` cycle after ``hresetn`` rises completes
        with OKAY while the register file is still held in reset by a
@@ -149,4 +149,4 @@ of the top testbench (``top:``), by its plusargs.
      - medium
      - ``hresetn`` is synchronous to ``hclk``, as AHB requires, and the
        register file uses it directly, so it leaves reset with the pin.
-     - ``top: test=hclk_reset``
+     - ``top: test=hreset``
