@@ -21,6 +21,7 @@ module hgs_ingress
 (
   input  logic                                clk,
   input  logic                                rst_n,
+  input  logic                                port_rst_n,
   input  logic                                scan_en,
 
   // traversal
@@ -74,8 +75,11 @@ module hgs_ingress
   logic [LANES-1:0]        rec_clk;
   logic                    beat;
 
+  // The valid bits take the reset from the pin, not through the slice's reset
+  // register: trv_ready still stands high in the first cycle after a one-cycle reset,
+  // and a beat sent then lands here for the logic, out of reset by the next cycle.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       beat_valid <= '0;
     end else begin
       beat_valid <= trv_valid;

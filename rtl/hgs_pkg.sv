@@ -27,7 +27,7 @@ package hgs_pkg;
   localparam int STORE_WIDTH   = 128;
 
   // dispatch
-  localparam int DSP_CREDIT_WIDTH = 5;
+  localparam int DSP_CREDIT_WIDTH = 4;
 
   // restore
   localparam int WARPS         = 32;

@@ -31,6 +31,7 @@ module hgs_ingress_tb;
   hgs_ingress dut (
     .clk              (clk),
     .rst_n            (rst_n),
+    .port_rst_n       (rst_n),
     .scan_en          (1'b0),
     .trv_valid        (trv_valid),
     .trv_rec          (trv_rec),
