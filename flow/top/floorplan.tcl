@@ -42,9 +42,10 @@ source [file join $::env(FLOW) pdn.tcl]
 
 # Station regions. Each region holds the cells of one station, found by name, and lets other
 # cells in too. A station's lone inverters and buffers stay free, since most of them sit on the
-# wire to the other station and serve as repeaters anywhere along it.
+# wire to the other station and serve as repeaters anywhere along it. The flops that keep the
+# reset pin's last values stand with the reset register, where the spine's clock tree reaches them.
 set station_cells [dict create regs {u_regs.*} core_copy {u_csr_core.* u_cfg?_port_station.*} \
-  reset {core_rst_n_q*}]
+  reset {core_rst_n_*}]
 foreach s {0 1 2 3} {
   foreach bus {trv dsp res wb} {
     dict set station_cells ${bus}${s}_port [list "u_${bus}${s}_port_station.*"]

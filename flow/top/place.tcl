@@ -111,56 +111,6 @@ proc off_slices {} {
   puts "off_slices: $moved cells moved off the slices"
 }
 
-# The legalizer keeps every cell that belongs to no group out of all regions. The cells that a
-# repair leaves inside a region therefore join its group before each legalization.
-proc join_regions {} {
-  set block [ord::get_db_block]
-  set boxes {}
-  foreach region [$block getRegions] {
-    foreach box [$region getBoundaries] {
-      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [lindex [$region getGroups] 0]]
-    }
-  }
-  set joined 0
-  foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst getPlacementStatus] ni {PLACED SUGGESTED}} {
-      continue
-    }
-    set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    foreach region $boxes {
-      lassign $region x0 y0 x1 y1 group
-      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
-        $group addInst $inst
-        incr joined
-        break
-      }
-    }
-  }
-  puts "join_regions: $joined cells joined the region they stand in"
-}
-
-# The core reset register feeds a reset flop in each port station, on three die edges. As one
-# net, repair buffered it along its Steiner tree, which reached the west stations by way of the
-# east edge (820 ps). Each port station gets a buffer of its own beside the register instead,
-# so that each wire runs straight to its station.
-proc split_reset_fanout {} {
-  set count 0
-  foreach inst [insts_named {u_*_port_station.g_reset_stage.rst_n_q*}] {
-    set net [[$inst findITerm D] getNet]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set source [[$iterm getInst] getBBox]
-      }
-    }
-    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [get_pins "[$inst getName]/D"] \
-      -location [list [um [$source xMin]] [um [$source yMin]]] -buffer_name reset_fanout -net_name reset_fanout
-    incr count
-  }
-  puts "split_reset_fanout: $count port station resets on wires of their own"
-}
-
 # placement again from there, then repair on the legal placement
 global_placement -incremental -density 0.45 -bin_grid_count 256
 split_reset_fanout
