@@ -1,7 +1,29 @@
 # bayberry-hgs top level: spine stations, register file and four slices
-include = "signoff/hgs_top.limits.toml"
+include = ["signoff/hgs_top.limits.toml", "signoff/hgs_top.bumps.toml"]
 design = "designs/hgs_top.json"
 
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
+
+# The slice's typical view is written by the slice flow beside the other two; -D slice_typical=FILE
+# points the typical corner at another view while it is missing.
+[vars]
+slice_typical = "build/slice/views/hgs_slice_tt.lib"
+
+[[macro]]
+name = "hgs_slice"
+lef = "build/slice/views/hgs_slice.lef"
+lib = { slow = "build/slice/views/hgs_slice_ss.lib", typical = "$slice_typical", fast = "build/slice/views/hgs_slice_ff.lib" }
+
+[files]
+synth = "build/top/1_synth.v"
+def = "build/top/3_place.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hgs_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hgs_top_shift.sdc"]
