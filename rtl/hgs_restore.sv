@@ -2,9 +2,11 @@
 // warp back in thread order. A result beat goes straight from its port register
 // to the per-bank write registers when the buffer is empty and no two lanes share
 // a bank; otherwise it waits in a nine-beat buffer (a head register and an
-// eight-entry queue) whose space is given out as result credits. Each warp counts accepted results before the write and written
-// results at the write, and a warp whose 32 results are all written is read from
-// all eight banks in four beats, bank l to lane l.
+// eight-entry queue) whose space is given out as result credits. Each warp counts
+// accepted results before the write and written results at the write, and a warp
+// whose 32 results are all written is read from all eight banks in four beats, bank
+// l to lane l. A readout that loses the writeback link sends nothing more and leaves
+// its warp full, to be read again from beat 0.
 module hgs_restore
   import hgs_pkg::MERGE_WIDTH;
   import hgs_pkg::THREAD_WIDTH;
@@ -166,18 +168,34 @@ module hgs_restore
   end
 
   // readout state, used by the count check
+  logic                  wb_live;
   logic                  reading;
   logic [WARP_WIDTH-1:0] read_warp;
   logic [1:0]            read_beat;
   logic                  readout_done;
+  logic                  readout_release;
+  logic                  final_issue;
+  logic                  final_cut;
   logic [WARPS-1:0]      read_warp_hot;
+  logic [WARPS-1:0]      refill_hot;
+  logic [WARPS-1:0]      blocked_hot;
 
-  assign readout_done = reading && (read_beat == 2'd3);
+  assign readout_done    = reading && (read_beat == 2'd3);
+  assign readout_release = readout_done && wb_live;
+
+  // The warp is released at its fourth read, a cycle before its fourth beat
+  // passes the link check at the output register. If that check fails, the
+  // warp goes back to full, and its results in this cycle are dropped as 33rd.
+  assign final_cut = final_issue && !wb_live;
 
   always_comb begin
     for (int w = 0; w < WARPS; w++) begin
-      read_warp_hot[w] = reading && (read_warp == WARP_WIDTH'(w));
+      logic match;
+      match = (read_warp == WARP_WIDTH'(w));
+      read_warp_hot[w] = reading && match;
+      refill_hot[w]    = final_cut && match;
     end
+    blocked_hot = read_warp_hot | refill_hot;
   end
 
   // count check in lane order
@@ -205,8 +223,8 @@ module hgs_restore
       end
       room = !count[5] && (!(count[4] && count[3]) || (rank <= ~count[2:0]));
       busy[i]  = lanes_in[i] && ((in_warp_hot[i] & read_warp_hot) != '0);
-      keep[i]  = lanes_in[i] && !busy[i] && room;
-      extra[i] = lanes_in[i] && !busy[i] && !room;
+      keep[i]  = lanes_in[i] && ((in_warp_hot[i] & blocked_hot) == '0) && room;
+      extra[i] = lanes_in[i] && !busy[i] && !keep[i];
     end
   end
 
@@ -219,10 +237,10 @@ module hgs_restore
         arrivals = arrivals + 4'(lanes_in[i] && in_warp_hot[i][w]);
       end
       total = {1'b0, accepted[w]} + 7'(arrivals);
-      if (readout_done && read_warp_hot[w]) begin
+      if (readout_release && read_warp_hot[w]) begin
         accepted_next[w] = '0;
-      end else if (read_warp_hot[w]) begin
-        accepted_next[w] = accepted[w];
+      end else if (blocked_hot[w]) begin
+        accepted_next[w] = accepted[w] | {refill_hot[w], {(COUNT_WIDTH-1){1'b0}}};
       end else if (total > 7'(WARP_RESULTS)) begin
         accepted_next[w] = FULL_COUNT;
       end else begin
@@ -548,8 +566,10 @@ module hgs_restore
         for (int b = 0; b < BANKS; b++) begin
           writes = writes + 4'(write_en[b] && write_warp_hot[b][w]);
         end
-        if (readout_done && read_warp_hot[w]) begin
+        if (readout_release && read_warp_hot[w]) begin
           written[w] <= '0;
+        end else if (refill_hot[w]) begin
+          written[w] <= FULL_COUNT;
         end else begin
           written[w] <= written[w] + COUNT_WIDTH'(writes);
         end
@@ -565,7 +585,6 @@ module hgs_restore
   end
 
   // writeback link
-  logic       wb_live;
   logic [3:0] wb_count;
   logic       wb_send;
 
@@ -604,25 +623,29 @@ module hgs_restore
     end
   end
 
-  // A readout whose link goes down runs on without sending, so the warp is
-  // still released after its fourth read.
+  // A readout stops in the first cycle that the link is down, and the warp
+  // stays full.
   assign readout_start = !reading && (complete != '0) && wb_live && (wb_count >= 4'd4);
-  assign read_en       = readout_start || reading;
+  assign read_en       = readout_start || (reading && wb_live);
   assign read_addr     = reading ? {read_warp, read_beat} : {select_warp, 2'b00};
-  assign wb_send       = read_en && wb_live;
+  assign wb_send       = read_en;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      reading   <= 1'b0;
-      read_warp <= '0;
-      read_beat <= '0;
-    end else if (readout_start) begin
-      reading   <= 1'b1;
-      read_warp <= select_warp;
-      read_beat <= 2'd1;
-    end else if (reading) begin
-      reading   <= !readout_done;
-      read_beat <= read_beat + 2'd1;
+      reading     <= 1'b0;
+      read_warp   <= '0;
+      read_beat   <= '0;
+      final_issue <= 1'b0;
+    end else begin
+      final_issue <= readout_release;
+      if (readout_start) begin
+        reading   <= 1'b1;
+        read_warp <= select_warp;
+        read_beat <= 2'd1;
+      end else if (reading) begin
+        reading   <= !readout_done && wb_live;
+        read_beat <= read_beat + 2'd1;
+      end
     end
   end
 
@@ -641,7 +664,8 @@ module hgs_restore
     );
   end
 
-  // writeback pipeline and output port registers
+  // writeback pipeline and output port registers, where a beat that meets a
+  // link that is down is dropped with the rest of its readout
   logic                  issue_valid;
   logic [WARP_WIDTH-1:0] issue_warp;
   logic [1:0]            issue_beat;
@@ -659,10 +683,10 @@ module hgs_restore
       issue_valid <= wb_send;
       issue_warp  <= read_addr[BANK_ADDR_WIDTH-1 -: WARP_WIDTH];
       issue_beat  <= read_addr[1:0];
-      wb_valid    <= issue_valid;
+      wb_valid    <= issue_valid && wb_live;
       wb_warp     <= issue_warp;
       wb_beat     <= issue_beat;
-      ev_wb_warp  <= issue_valid && (issue_beat == 2'd3);
+      ev_wb_warp  <= issue_valid && wb_live && (issue_beat == 2'd3);
     end
   end
 

@@ -1,4 +1,4 @@
-// Unit testbench for the credit-link ends: hold, credits, link down and up
+// Unit testbench for the credit-link ends: hold, credits up to 15, link down and up
 `timescale 1ns/1ps
 module hgs_link_tb #(
   parameter int DELAY = 3
@@ -94,7 +94,8 @@ module hgs_link_tb #(
     if (!tx_rst_n && !tx_rst_seen) tx_epoch <= tx_epoch + 8'd1;
   end
 
-  // receiver buffer of 9 beats, drained when rx_drain
+  // receiver buffer of up to 15 beats, drained when rx_drain
+  int          buffer_size;
   int          buffer_count;
   logic [15:0] expected_seq;
   int          received;
@@ -108,7 +109,7 @@ module hgs_link_tb #(
     end else begin
       // an arriving beat may leave at once when the buffer is empty
       buffer_count <= buffer_count + int'(rx_accept) - int'(rx_leave);
-      if (buffer_count + int'(rx_accept) > 9) begin
+      if (buffer_count + int'(rx_accept) > buffer_size) begin
         $display("BENCH FAIL cycle %0d: receiver buffer overfilled (%0d)", cycle, buffer_count + 1);
         errors++;
       end
@@ -181,6 +182,7 @@ module hgs_link_tb #(
     tx_want = 1'b1;
     rx_drain = 1'b1;
     rx_limit = 4'd9;
+    buffer_size = 9;
     tx_cfg_cycle = -1;
     tx_epoch = 8'd0;
     expected_epoch = 8'd0;
@@ -236,6 +238,30 @@ module hgs_link_tb #(
     run(30);
     check(received == int'(tx_seq), "beats lost with the link up");
     check(buffer_count == 0, "receiver buffer did not drain");
+
+    // 15 credits, the most that a sender counts: the count holds at 15
+    rx_limit = 4'd15;
+    buffer_size = 15;
+    run(2 * DELAY + 20);
+    check(tx_count == 4'd15, "sender does not hold 15 credits");
+    run(40);
+    check(tx_count == 4'd15, "sender count moved while idle at 15 credits");
+    tx_want = 1'b1;
+    sent_start = int'(tx_seq);
+    run(200);
+    $display("limit 15: %0d beats in 200 cycles", int'(tx_seq) - sent_start);
+    if (FULL_RATE) check(int'(tx_seq) - sent_start >= 198, "limit 15 does not sustain a beat a cycle");
+    rx_drain = 1'b0;
+    run(60);
+    check(buffer_count == 15, "receiver buffer did not fill to 15");
+    check(tx_count == 4'd0, "sender kept credits against a full receiver of 15");
+    rx_drain = 1'b1;
+    run(60);
+    tx_want = 1'b0;
+    run(30);
+    check(received == int'(tx_seq), "beats lost with 15 credits");
+    check(tx_count == 4'd15, "sender did not get its 15 credits back");
+    rx_limit = 4'd9;
     tx_want = 1'b1;
 
     // receiver reset in mid-traffic

@@ -7,6 +7,7 @@ module hgs_restore_tb;
   localparam int THREADS   = 1024;
   localparam int DELAY     = 5;
   localparam int WB_LIMIT  = 9;
+  localparam int CREDIT_MAX = 15;
 
   logic clk = 1'b0;
   always #0.3545 clk = ~clk;
@@ -92,10 +93,16 @@ module hgs_restore_tb;
   logic       rcv_stall;
   int         rcv_given;
   int         rcv_limit;
+  int         rcv_size;
   int         rcv_buffer;
   int         rcv_discarded;
   int         rcv_accepted;
+  int         rcv_open_warp;
+  int         rcv_open_beat;
+  int         rcv_whole [WARPS];
   logic [DELAY-1:0] wb_valid_line;
+  logic [4:0]       wb_warp_line [DELAY];
+  logic [1:0]       wb_beat_line [DELAY];
   logic [DELAY-1:0] wb_up_line;
   logic [DELAY-1:0] wb_credit_line;
   logic [DELAY-1:0] rcv_up_line;
@@ -111,6 +118,7 @@ module hgs_restore_tb;
   int          extra_cycle;
   int          busy_cycle;
   int          wb_beats_seen;
+  int          wb_beats_of [WARPS];
   int          open_warp;
   int          open_beat;
   int          open_cycle;
@@ -154,19 +162,45 @@ module hgs_restore_tb;
 
     // writeback receiver: beats and up of the unit arrive after DELAY cycles
     rcv_live = rcv_up && wb_up_line[DELAY-1];
+    if (!rcv_live) rcv_open_warp = -1;
     if (wb_valid_line[DELAY-1]) begin
       if (!rcv_live) begin
         rcv_discarded++;
       end else begin
+        int warp;
+        int beat;
         if (rcv_given == 0) fail("writeback beat without a credit");
         rcv_given--;
         rcv_buffer++;
         rcv_accepted++;
+        // every warp that the receiver accepts must arrive whole
+        warp = int'(wb_warp_line[DELAY-1]);
+        beat = int'(wb_beat_line[DELAY-1]);
+        if (beat == 0) begin
+          if (rcv_open_warp >= 0) fail($sformatf("receiver got warp %0d cut after beat %0d", rcv_open_warp, rcv_open_beat));
+          rcv_open_warp = warp;
+          rcv_open_beat = 0;
+        end else if (warp != rcv_open_warp || beat != rcv_open_beat + 1) begin
+          fail($sformatf("receiver got beat %0d of warp %0d out of order", beat, warp));
+          rcv_open_warp = -1;
+        end else begin
+          rcv_open_beat = beat;
+        end
+        if (beat == 3 && warp == rcv_open_warp) begin
+          rcv_whole[warp]++;
+          rcv_open_warp = -1;
+        end
       end
     end
-    if (rcv_buffer > WB_LIMIT) fail("writeback receiver overfilled");
+    if (rcv_buffer > rcv_size) fail("writeback receiver overfilled");
     if (rcv_drain && rcv_buffer > 0) rcv_buffer--;
     wb_valid_line = {wb_valid_line[DELAY-2:0], wb_valid};
+    for (int d = DELAY - 1; d > 0; d--) begin
+      wb_warp_line[d] = wb_warp_line[d-1];
+      wb_beat_line[d] = wb_beat_line[d-1];
+    end
+    wb_warp_line[0] = wb_warp;
+    wb_beat_line[0] = wb_beat;
     wb_up_line    = {wb_up_line[DELAY-2:0], wb_up};
     if (!rcv_live) begin
       rcv_given = 0;
@@ -182,10 +216,25 @@ module hgs_restore_tb;
     wb_peer_up  = rcv_up_line[DELAY-1];
   end
 
+  // wb_peer_up at the pins in the last two cycles, newest first, and wb_up in the last
+  logic [1:0] peer_pins;
+  logic       up_before;
+  int         peer_fall_cycle;
+
+  always @(posedge clk) begin
+    peer_pins <= {peer_pins[0], wb_peer_up};
+    up_before <= wb_up;
+    if (peer_pins[0] && !wb_peer_up) peer_fall_cycle <= cycle;
+  end
+
   // writeback checker on the unit's own outputs
   always @(negedge clk) begin
     if (rst_n) begin
       if (ev_wb_warp !== (wb_valid && wb_beat == 2'd3)) fail("ev_wb_warp does not mark the fourth beat");
+      // the logic sees peer_up a cycle after the pins and drives a beat a cycle
+      // before them, so a beat needs peer_up two cycles back and up one back
+      if (wb_valid && !(peer_pins[1] && up_before))
+        fail($sformatf("writeback beat %0d of warp %0d sent while the link was down", wb_beat, wb_warp));
       if (ev_err_extra) begin
         extra_events++;
         extra_cycle = cycle;
@@ -196,6 +245,7 @@ module hgs_restore_tb;
       end
       if (wb_valid) begin
         wb_beats_seen++;
+        wb_beats_of[wb_warp]++;
         if (wb_beat == 2'd0) begin
           open_warp  = int'(wb_warp);
           open_beat  = 0;
@@ -324,9 +374,12 @@ module hgs_restore_tb;
     sub_outstanding_max = 0;
     rcv_given = 0;
     rcv_buffer = 0;
+    rcv_open_warp = -1;
     for (int w = 0; w < WARPS; w++) begin
       written_back[w]  = 0;
       wb_done_cycle[w] = -1;
+      wb_beats_of[w]   = 0;
+      rcv_whole[w]     = 0;
     end
     wb_order.delete();
     extra_events = 0;
@@ -410,6 +463,163 @@ module hgs_restore_tb;
     end
   endtask
 
+  // The writeback receiver goes down so that the unit's logic sees the link
+  // down in cycle t+1+cut, where t = x+3 picks the warp completed in cycle x,
+  // so that beats 0 to cut-1 leave and the rest are in the read pipeline or not
+  // read yet (cut -1: the pick itself sees the link down; cut 4: the whole
+  // warp leaves). One result for the warp in each of cycles x+3 to x+6 is busy
+  // while the warp reads and a 33rd once it is full again. A cut warp is read
+  // again whole from beat 0 once the link is back.
+  task automatic cut_readout(input int warp, input int cut, input int trace);
+    int base;
+    int beats_base;
+    int whole_base;
+    int x;
+    int tag;
+    int busy_base;
+    int extra_base;
+    int busy_want;
+    int extra_want;
+    int beats_want;
+    int threads[$];
+    $display("writeback link lost at beat %0d of warp %0d", cut, warp);
+    base       = written_back[warp];
+    beats_base = wb_beats_of[warp];
+    whole_base = rcv_whole[warp];
+    for (int m = 0; m < 3; m++) begin
+      threads.delete();
+      for (int i = 0; i < LANES; i++) threads.push_back(32 * warp + 8 * m + i);
+      queue_beat(threads, trace, 1'b1, tag);
+    end
+    wait_sent(tag);
+    run(12);
+    x = cycle + 12;
+    busy_base  = busy_events;
+    extra_base = extra_events;
+    fork
+      begin
+        // peer_up at the pins follows rcv_up DELAY-1 cycles later
+        while (cycle < x + 3 + cut - (DELAY - 1)) begin
+          @(posedge clk);
+          #0.1;
+        end
+        rcv_up = 1'b0;
+      end
+      begin
+        int probe[$];
+        int probe_tag;
+        probe.delete();
+        for (int i = 0; i < LANES; i++) probe.push_back(32 * warp + 24 + i);
+        send_at(x, probe, trace, 1'b1, probe_tag);
+        for (int k = 3; k <= 6; k++) begin
+          probe.delete();
+          probe.push_back(32 * warp + ((k == 6) ? 1 : 0));
+          send_at(x + k, probe, trace + 1, (k == 6) && (cut > 3), probe_tag);
+        end
+      end
+    join
+    run(4);
+    if (peer_fall_cycle != x + 3 + cut) fail($sformatf("bench: peer_up fell at cycle %0d, meant %0d", peer_fall_cycle, x + 3 + cut));
+    busy_want  = (cut < 0) ? 0 : ((cut < 3) ? cut + 1 : 3);
+    extra_want = 4 - busy_want - ((cut > 3) ? 1 : 0);
+    if (busy_events - busy_base != busy_want || extra_events - extra_base != extra_want)
+      fail($sformatf("cut at beat %0d: %0d busy and %0d 33rd, expected %0d and %0d", cut, busy_events - busy_base,
+                     extra_events - extra_base, busy_want, extra_want));
+    run(20);
+    beats_want = (cut < 0) ? 0 : ((cut > 3) ? 4 : cut);
+    if (wb_beats_of[warp] - beats_base != beats_want)
+      fail($sformatf("cut at beat %0d: %0d beats left, expected %0d", cut, wb_beats_of[warp] - beats_base, beats_want));
+    if (written_back[warp] != base + ((cut > 3) ? 1 : 0)) fail($sformatf("cut at beat %0d: warp counted as written back", cut));
+    if (cut <= 3 && !dut.complete[warp]) fail($sformatf("cut at beat %0d: warp not held full", cut));
+    if (cut <= 3) begin
+      // while it waits, a result for the warp is a 33rd
+      threads.delete();
+      threads.push_back(32 * warp + 2);
+      extra_base = extra_events;
+      queue_beat(threads, trace + 3, 1'b0, tag);
+      wait_sent(tag);
+      run(4);
+      if (extra_events != extra_base + 1) fail($sformatf("cut at beat %0d: a result for the waiting warp was taken", cut));
+    end
+    run(20);
+    rcv_up = 1'b1;
+    wait_written_back(warp, base + 1);
+    if (cut <= 3 && wb_beats_of[warp] - beats_base != beats_want + 4)
+      fail($sformatf("cut at beat %0d: warp not read again in 4 beats", cut));
+    if (cut > 3) begin
+      // the result of cycle x+6 opened the next round
+      for (int m = 0; m < 4; m++) begin
+        threads.delete();
+        for (int i = 0; i < LANES; i++) if (8 * m + i != 1) threads.push_back(32 * warp + 8 * m + i);
+        queue_beat(threads, trace + 2, 1'b1, tag);
+      end
+      wait_written_back(warp, base + 2);
+    end
+    wait_idle();
+    if (written_back[warp] != base + ((cut > 3) ? 2 : 1)) fail($sformatf("cut at beat %0d: warp read out again", cut));
+    if (rcv_whole[warp] != whole_base + 1) fail($sformatf("cut at beat %0d: receiver did not get the warp whole", cut));
+  endtask
+
+  // Two warps a < b complete on the beat of cycle x: a is picked at x+3 and b
+  // at x+7. With peer_up low at the pins from x+6 the logic sees it as a's
+  // fourth beat reaches the output register; from x+7, as b's first does.
+  task automatic cut_pair(input int a, input int b, input int down, input int trace);
+    int base_a;
+    int base_b;
+    int beats_a;
+    int beats_b;
+    int x;
+    int tag;
+    int threads[$];
+    $display("writeback link lost at cycle x+%0d of warps %0d and %0d", down, a, b);
+    base_a  = written_back[a];
+    base_b  = written_back[b];
+    beats_a = wb_beats_of[a];
+    beats_b = wb_beats_of[b];
+    for (int m = 0; m < 3; m++) begin
+      threads.delete();
+      for (int i = 0; i < LANES; i++) threads.push_back(32 * a + 8 * m + i);
+      queue_beat(threads, trace, 1'b1, tag);
+      threads.delete();
+      for (int i = 0; i < LANES; i++) threads.push_back(32 * b + 8 * m + i);
+      queue_beat(threads, trace, 1'b1, tag);
+    end
+    threads.delete();
+    for (int i = 0; i < 4; i++) threads.push_back(32 * a + 24 + i);
+    for (int i = 4; i < 8; i++) threads.push_back(32 * b + 24 + i);
+    queue_beat(threads, trace, 1'b1, tag);
+    wait_sent(tag);
+    run(12);
+    x = cycle + 12;
+    fork
+      begin
+        while (cycle < x + down - (DELAY - 1)) begin
+          @(posedge clk);
+          #0.1;
+        end
+        rcv_up = 1'b0;
+      end
+      begin
+        int last[$];
+        int last_tag;
+        for (int i = 0; i < 4; i++) last.push_back(32 * b + 24 + i);
+        for (int i = 4; i < 8; i++) last.push_back(32 * a + 24 + i);
+        send_at(x, last, trace, 1'b1, last_tag);
+      end
+    join
+    run(30);
+    if (peer_fall_cycle != x + down) fail($sformatf("bench: peer_up fell at cycle %0d, meant %0d", peer_fall_cycle, x + down));
+    if (wb_beats_of[a] - beats_a != ((down > 6) ? 4 : 3) || wb_beats_of[b] != beats_b)
+      fail($sformatf("pair cut at x+%0d: %0d and %0d beats left", down, wb_beats_of[a] - beats_a, wb_beats_of[b] - beats_b));
+    if (!dut.complete[b] || dut.complete[a] == (down > 6)) fail($sformatf("pair cut at x+%0d: warps not held full", down));
+    rcv_up = 1'b1;
+    wait_written_back(a, base_a + 1);
+    wait_written_back(b, base_b + 1);
+    if (down == 6 && wb_done_cycle[a] > wb_done_cycle[b]) fail("pair cut: warp a read again after warp b");
+    wait_idle();
+    if (written_back[a] != base_a + 1 || written_back[b] != base_b + 1) fail("pair cut: a warp read out twice");
+  endtask
+
   initial begin
     rst_n = 1'b0;
     cfg_valid = 1'b0;
@@ -426,7 +636,12 @@ module hgs_restore_tb;
     rcv_drain = 1'b1;
     rcv_stall = 1'b0;
     rcv_limit = WB_LIMIT;
+    rcv_size = WB_LIMIT;
     rcv_discarded = 0;
+    rcv_open_warp = -1;
+    peer_pins = '0;
+    up_before = 1'b0;
+    peer_fall_cycle = -1;
     rcv_accepted = 0;
     res_credit_line = '0;
     res_up_line = '0;
@@ -775,6 +990,23 @@ module hgs_restore_tb;
       run(2 * DELAY + 20);
       if (wb_beats_seen != base_count + 4) fail("readout did not start with 4 writeback credits");
     end
+    rcv_limit = WB_LIMIT;
+    wait_idle();
+
+    // receiver goes down at each beat of a readout and in its read pipeline
+    for (int cut = -1; cut <= 4; cut++) cut_readout(17 + cut, cut, 1300 + 10 * cut);
+    cut_pair(26, 27, 6, 1400);
+    cut_pair(28, 29, 7, 1410);
+
+    // 15 writeback credits, the most that the unit counts
+    $display("15 writeback credits");
+    rcv_limit = CREDIT_MAX;
+    rcv_size  = CREDIT_MAX;
+    run(2 * DELAY + 20);
+    if (dut.wb_count != 4'(CREDIT_MAX)) fail($sformatf("unit holds %0d writeback credits of 15", dut.wb_count));
+    run(40);
+    if (dut.wb_count != 4'(CREDIT_MAX)) fail("writeback credit count left 15 while idle");
+    random_traffic(64, 1500, 100);
     rcv_limit = WB_LIMIT;
     wait_idle();
 
