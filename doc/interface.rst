@@ -372,7 +372,9 @@ A warp that waits for credits or for another warp's readout stays full.
 
 If the writeback link goes down during a readout, the beats not yet sent are
 not sent, and the warp returns to full with its results still in the store. It
-is read again from beat 0 once the link is up and 4 credits are held. The
+is read again from beat 0 once the link is up and 4 credits are held. A result
+for that warp is dropped with ``ERR_BUSY`` until the cycle in which the slice
+sees the link down, and with ``ERR_EXTRA`` while the warp is full again. The
 receiver therefore sees every warp whole, whatever its own resets.
 
 A full warp is read out only once all of its 32 results have been written to
