@@ -1,6 +1,8 @@
 // Dispatch: queues each sorted window by bank and reads it out in hit-group order.
-// Non-empty keys go into 8 bank queues in rank order, one half of each queue per
-// window. Once a window is queued, beat k reads the k-th record of every bank that
+// A sorted beat lands in an input register, and its non-empty keys go on into 8 bank
+// queues in rank order, one half of each queue per window; the first beat of a window
+// waits there while neither half is free, and hold stops the merge network behind
+// it. Once a window is queued, beat k reads the k-th record of every bank that
 // has one, and the records of a beat go out in lanes 0 to n-1 in ascending rank. The
 // lane order is worked out while the store reads, so the read data passes only a
 // registered select on its way to the output register. The output register and the
@@ -58,36 +60,79 @@ module hgs_dispatch
   localparam int ENTRY_WIDTH = RANK_WIDTH + BEAT_WIDTH;
   localparam logic [BEAT_WIDTH-1:0] BEAT_LAST = BEAT_WIDTH'(WINDOW_BEATS - 1);
 
-  // incoming keys and their banks
-  logic                   take;
-  logic [BEAT_WIDTH-1:0]  fill_beat;
-  logic [BEAT_WIDTH-1:0]  fill_beat_next;
-  logic                   fill_half;
-  logic                   fill_half_next;
-  logic                   fill_done;
-  logic [LANES-1:0]       key_valid;
-  logic [BEAT_WIDTH-1:0]  key_beat [LANES];
-  logic [BANK_WIDTH-1:0]  key_bank [LANES];
+  // Input register, one sorted beat. The bank of each key is worked out on the way
+  // in, so the queue fill starts from a register.
+  logic                    take;
+  logic [BEAT_WIDTH-1:0]   take_beat;
+  logic [LANES-1:0]        take_match [BANKS];
+  logic [BEAT_WIDTH-1:0]   take_slot_beat [LANES];
+  logic                    beat_clk;
+  logic                    beat_valid;
+  logic                    beat_real;
+  logic [BEAT_WIDTH-1:0]   beat_index;
+  logic [WINDOW_WIDTH-1:0] beat_window;
+  logic [LANES-1:0]        bank_match [BANKS];
+  logic [BEAT_WIDTH-1:0]   key_beat [LANES];
+  logic                    beat_wait;
+  logic                    beat_wait_next;
+  logic                    beat_write;
 
-  assign take           = in_valid && !hold;
-  assign fill_beat_next = take ? fill_beat + 1'b1 : fill_beat;
-  assign fill_done      = take && in_real && (fill_beat == BEAT_LAST);
-  assign fill_half_next = fill_done ? !fill_half : fill_half;
+  assign take = in_valid && !hold;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      logic [KEY_WIDTH-1:0] key;
+      logic [KEY_WIDTH-1:0]  key;
+      logic [BANK_WIDTH-1:0] bank;
       key = in_keys[KEY_WIDTH*lane +: KEY_WIDTH];
-      key_valid[lane] = in_real && !key[KEY_WIDTH-1];
-      key_beat[lane]  = key[SLOT_WIDTH-1 -: BEAT_WIDTH];
-      key_bank[lane]  = key[LANE_WIDTH-1:0] + key[SLOT_WIDTH-1 -: BEAT_WIDTH];
+      bank = key[LANE_WIDTH-1:0] + key[SLOT_WIDTH-1 -: BEAT_WIDTH];
+      take_slot_beat[lane] = key[SLOT_WIDTH-1 -: BEAT_WIDTH];
+      for (int b = 0; b < BANKS; b++) begin
+        take_match[b][lane] = in_real && !key[KEY_WIDTH-1] && (bank == BANK_WIDTH'(b));
+      end
     end
   end
+
+  hgs_clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    beat_real   <= in_real;
+    beat_index  <= take_beat;
+    beat_window <= in_window;
+    bank_match  <= take_match;
+    key_beat    <= take_slot_beat;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+      take_beat  <= '0;
+    end else begin
+      if (take) begin
+        beat_valid <= 1'b1;
+        take_beat  <= take_beat + 1'b1;
+      end else if (!beat_wait) begin
+        beat_valid <= 1'b0;
+      end
+    end
+  end
+
+  // queue fill from the input register
+  logic fill_half;
+  logic fill_half_next;
+  logic fill_done;
+
+  assign beat_write     = beat_valid && !beat_wait;
+  assign fill_done      = beat_write && beat_real && (beat_index == BEAT_LAST);
+  assign fill_half_next = fill_done ? !fill_half : fill_half;
 
   // Entry e of a bank takes the lane whose earlier matches in this beat, added to
   // the bank's count so far, come to e. The count side is worked out from registers
   // as e minus the count, so the keys pass only the match count and one compare.
-  logic [LANES-1:0]       bank_match [BANKS];
   logic [LANE_WIDTH-1:0]  bank_prefix [BANKS][LANES];
   logic [COUNT_WIDTH-1:0] bank_add [BANKS];
   logic [COUNT_WIDTH-1:0] bank_base [BANKS];
@@ -100,15 +145,12 @@ module hgs_dispatch
 
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      bank_base[bank] = (fill_beat == '0) ? '0 : bank_count[fill_half][bank];
-      for (int lane = 0; lane < LANES; lane++) begin
-        bank_match[bank][lane] = key_valid[lane] && (key_bank[lane] == BANK_WIDTH'(bank));
-      end
+      bank_base[bank] = (beat_index == '0) ? '0 : bank_count[fill_half][bank];
       for (int lane = 0; lane < LANES; lane++) begin
         bank_prefix[bank][lane] = LANE_WIDTH'($countones(bank_match[bank] & LANES'((1 << lane) - 1)));
       end
       bank_add[bank] = COUNT_WIDTH'($countones(bank_match[bank]));
-      bank_written[bank] = take && (bank_match[bank] != '0);
+      bank_written[bank] = beat_write && (bank_match[bank] != '0);
       for (int entry = 0; entry < DEPTH; entry++) begin
         entry_gap[bank][entry] = LANE_WIDTH'(entry) - bank_base[bank][LANE_WIDTH-1:0];
         entry_data[bank][entry] = '0;
@@ -116,7 +158,7 @@ module hgs_dispatch
           entry_lane[bank][entry][lane] = bank_match[bank][lane]
                                        && (bank_prefix[bank][lane] == entry_gap[bank][entry]);
           if (entry_lane[bank][entry][lane]) begin
-            entry_data[bank][entry] = entry_data[bank][entry] | {fill_beat, LANE_WIDTH'(lane), key_beat[lane]};
+            entry_data[bank][entry] = entry_data[bank][entry] | {beat_index, LANE_WIDTH'(lane), key_beat[lane]};
           end
         end
         entry_write[bank][entry] = |entry_lane[bank][entry];
@@ -155,14 +197,13 @@ module hgs_dispatch
   end
 
   always_ff @(posedge clk) begin
-    if (take && in_real && (fill_beat == '0)) begin
-      half_window[fill_half] <= in_window;
+    if (beat_write && beat_real && (beat_index == '0)) begin
+      half_window[fill_half] <= beat_window;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fill_beat <= '0;
       fill_half <= 1'b0;
       for (int half = 0; half < 2; half++) begin
         for (int bank = 0; bank < BANKS; bank++) begin
@@ -170,9 +211,8 @@ module hgs_dispatch
         end
       end
     end else begin
-      fill_beat <= fill_beat_next;
       fill_half <= fill_half_next;
-      if (take && in_real) begin
+      if (beat_write && beat_real) begin
         for (int bank = 0; bank < BANKS; bank++) begin
           bank_count[fill_half][bank] <= bank_base[bank] + bank_add[bank];
         end
@@ -228,12 +268,17 @@ module hgs_dispatch
     end
   end
 
-  // A window may start only in a free half; the merge network stops before it can.
+  // A window starts only in a free half. Its first beat waits in the input register
+  // while the half is still queued, and hold, which foresees the wait, stops the
+  // merge network for exactly those cycles.
+  assign beat_wait = beat_valid && beat_real && (beat_index == '0) && half_full[fill_half];
+  assign beat_wait_next = (take ? (in_real && in_first) : beat_wait) && half_full_next[fill_half_next];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hold <= 1'b0;
     end else begin
-      hold <= (fill_beat_next == '0) && half_full_next[fill_half_next];
+      hold <= beat_wait_next;
     end
   end
 
@@ -440,10 +485,12 @@ module hgs_dispatch
   // stream and queue checks
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!take || (in_first == (fill_beat == '0)))
+      assert (!take || (in_first == (take_beat == '0)))
         else $error("dispatch: window beats out of step");
-      assert (!(take && in_real && half_full[fill_half]))
-        else $error("dispatch: window arrived with no free half");
+      assert (hold == beat_wait)
+        else $error("dispatch: hold does not match the waiting first beat");
+      assert (!(beat_write && beat_real && half_full[fill_half]))
+        else $error("dispatch: window fills a queued half");
     end
   end
 

@@ -242,7 +242,7 @@ module hgs_ingress
   logic [KEY_BUFFER_BEATS-1:0]      entry_clk;
   logic [LANES*HGID_WIDTH-1:0]      beat_hgid;
   logic [KB_PTR_WIDTH-1:0]          kb_tail;
-  logic [KB_PTR_WIDTH-1:0]          kb_head;
+  logic [KEY_BUFFER_BEATS-1:0]      kb_head;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
@@ -285,12 +285,14 @@ module hgs_ingress
   logic [LANES*HGID_WIDTH-1:0] head_hgid;
   logic                    head_start;
 
+  // The head pointer is one-hot, so the read is a plain AND-OR on the way to the
+  // merge network's input register.
   always_comb begin
     head_valid = '0;
     head_hgid  = '0;
     head_start = 1'b0;
     for (int entry = 0; entry < KEY_BUFFER_BEATS; entry++) begin
-      if (kb_head == KB_PTR_WIDTH'(entry)) begin
+      if (kb_head[entry]) begin
         head_valid = head_valid | entry_valid[entry];
         head_hgid  = head_hgid | entry_hgid[entry];
         head_start = head_start | entry_start[entry];
@@ -320,7 +322,7 @@ module hgs_ingress
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       kb_tail        <= '0;
-      kb_head        <= '0;
+      kb_head        <= KEY_BUFFER_BEATS'(1);
       kb_count       <= '0;
       closed_windows <= '0;
       take_beat      <= '0;
@@ -330,7 +332,7 @@ module hgs_ingress
         kb_tail <= (kb_tail == KB_LAST) ? '0 : kb_tail + 1'b1;
       end
       if (pop) begin
-        kb_head <= (kb_head == KB_LAST) ? '0 : kb_head + 1'b1;
+        kb_head <= {kb_head[KEY_BUFFER_BEATS-2:0], kb_head[KEY_BUFFER_BEATS-1]};
       end
       kb_count       <= kb_count_next;
       if (closing && !take_last) begin

@@ -123,6 +123,7 @@ module hgs_dispatch_tb;
   int  measured_cycles;
   bit  measure;
   int  released;
+  int  hold_cycles;
 
   function automatic logic [15:0] group_of(int beat, int lane);
     case (pattern)
@@ -286,6 +287,7 @@ module hgs_dispatch_tb;
       errors++;
     end
     counted_records += int'(ev_rec_out);
+    hold_cycles += int'(hold);
     if (measure) begin
       measured_records += int'(ev_rec_out);
       measured_cycles++;
@@ -464,6 +466,7 @@ module hgs_dispatch_tb;
     peer_hold = 0;
     measure = 0;
     released = 0;
+    hold_cycles = 0;
     credit_limit = 9;
     forward_delay = 3;
     back_delay = 3;
@@ -536,6 +539,7 @@ module hgs_dispatch_tb;
     drain();
 
     $display("FIGURE dispatch_windows_released %0d", released);
+    $display("FIGURE dispatch_hold_cycles %0d", hold_cycles);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
