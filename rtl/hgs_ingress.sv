@@ -139,7 +139,7 @@ module hgs_ingress
 
   assign opening     = beat && !window_open;
   assign close_full  = beat && (beat_index == BEAT_LAST);
-  assign close_flush = !beat && window_open && (idle_count == flush_last);
+  assign close_flush = !beat && window_open && (idle_count >= flush_last);
   assign closing     = close_full || close_flush;
 
   always_ff @(posedge clk) begin

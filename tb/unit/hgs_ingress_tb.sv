@@ -236,7 +236,7 @@ module hgs_ingress_tb;
       end
     end else if (open_beats != 0) begin
       idle++;
-      if (idle == flush) begin
+      if (idle >= flush) begin
         close_window();
       end
     end
@@ -366,6 +366,29 @@ module hgs_ingress_tb;
     end
     drain();
     check_records("single beats");
+
+    // a shorter flush timeout while a window idles closes it at once
+    cfg_flush_cycles = 16'd200;
+    send_percent = 100;
+    lane_percent = 50;
+    advance_percent = 100;
+    release_delay = 10;
+    run(3);
+    send_percent = 0;
+    run(12);
+    cfg_flush_cycles = 16'd4;
+    run(2);
+    if (closed.size() != 1) begin
+      $display("ERROR: %0d windows closed after the timeout was shortened", closed.size());
+      errors++;
+    end
+    run(30);
+    if (kb_avail || (closed.size() != 0)) begin
+      $display("ERROR: window not closed after the timeout was shortened");
+      errors++;
+    end
+    drain();
+    check_records("flush change");
 
     // enable clear
     cfg_enable = 1'b0;
