@@ -369,6 +369,8 @@ module hgs_ingress
         else $error("ingress: no free store window");
       assert (!(win_release && (windows_used == '0)))
         else $error("ingress: release without a window in use");
+      assert (!(kb_take && (closed_windows == '0)))
+        else $error("ingress: key buffer read with no closed window");
     end
   end
 
