@@ -57,7 +57,12 @@ Ingress (``hgs_ingress``)
    merge network, and at 8 records a cycle a complete window can wait up to 7
    cycles for the network's next window slot, while 6 more beats can still be
    in flight after ``trv_ready`` falls. That is 8 + 7 + 6 = 21 beats, so one
-   window of keys is not enough.
+   window of keys is not enough. ``trv_ready`` falls when, after the current
+   beat, fewer than 8 beats of key-buffer room or fewer than 4 free store
+   windows are left. A ready that was high admits one more beat, and the 6
+   that can be in flight after it falls come on top. Four windows cover a
+   sender that leaves an idle cycle between beats while ``FLUSH_CYCLES`` is
+   0 or 1, which turns every beat into a window of its own.
 
 Merge network (``hgs_merge``)
    A streaming bitonic sorter of 64 keys, 8 keys a cycle, one window every 8
