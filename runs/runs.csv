@@ -5,3 +5,7 @@ slice_synth_1,4eb6afd,slice,synth,-109.2,,,,,73415,11664,synthesis estimate of t
 slice_place_1,4eb6afd,slice,place,16.3,0.0,24.3,0,,94579,15237,placed estimate at SS with ideal clocks after setup repair (-52.3 ps before it); 4441 taps not counted; utilization 68.8% against 62.8% at the floorplan; hold before CTS
 slice_synth_2,70956ce,slice,synth,-73.0,,,,,72963,11560,synthesis estimate of the layout; slew limit 250 ps; work-tree RTL (input sum 987337785d7b); 22307 registers 82 clock gates 24 macros
 slice_place_2,70956ce,slice,place,19.3,0.0,24.8,0,,84382,14089,placed estimate at SS with ideal clocks after setup repair (-30.4 ps before it); slew limit 250 ps; utilization 65.5% against 62.7% at the floorplan; 194.832 x 164.16 um
+top_place_3,8bef888,top,place,51.8,0.0,28.7,0,,,16603,RTL b7d6933 with a reset flop in each port station; one buffer per station beside the core reset register (-173.2 ps with one net to all 16); wb2/wb3 writeback over the north slices +93 ps; clock gate enables +169 ps; ideal clocks
+top_place_4,87d4cda,top,place,-7.3,-7.3,30.2,0,,108022,16210,reset pin flops in the reset register's region; worst path core reset register to the northeast writeback station's reset flop; ideal clocks; hold before CTS
+slice_synth_3,971cc1d,slice,synth,0.0,,,,,72872,11542,synthesis estimate of the layout (met with 0 ps to spare); clean export of the commit; 22325 registers 82 clock gates 24 macros
+slice_place_3,971cc1d,slice,place,22.4,0.0,22.3,0,,83702,14055,placed estimate at SS with ideal clocks after setup repair (-8.7 ps before it); utilization 65.4% against 62.7% at the floorplan; 194.832 x 164.16 um; early sign-off fails sdc for want of port entries in the configuration
