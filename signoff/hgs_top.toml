@@ -27,3 +27,9 @@ sdc = ["constraints/hgs_top_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/hgs_top_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and the chains stitched after placement"
