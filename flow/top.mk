@@ -19,7 +19,7 @@ TOP_LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) \
   CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(TOP_SLICE_LEF)' DONT_USE='$(DONT_USE)' \
   SDC=$(TOP_SDC) HGS_SCAN_FREE=1 FLOW=$(TOP_FLOW)
 
-.PHONY: synth-top floorplan-top place-top bumps-top early-top picture-top check-floorplan
+.PHONY: synth-top floorplan-top place-top cts-top bumps-top early-top picture-top check-floorplan
 
 # synthesis, with the slice as a block of its SS view
 synth-top: $(TOP)/1_synth.v
@@ -60,6 +60,35 @@ $(TOP)/3_place.odb: $(TOP)/sums/place.sum
 	mkdir -p $(TOP)/3_place
 	$(TOP_LAYOUT_ENV) LIBS='$(SYNTH_LIBS) $(TOP_SLICE_SS)' IN=$(TOP)/2_floorplan.odb OUT=$@ REPORTS=$(TOP)/3_place \
 	  $(call layout,$(TOP_FLOW)/place.tcl,$(TOP)/3_place/place.log)
+
+# clock tree: H-tree from the core_clk pin to the slice clock pins, station subtrees on its taps,
+# then setup and hold repair on the built tree
+cts-top: $(TOP)/4_cts.odb
+
+# Until the slice's clock tree is measured, the plan's budget: arrival at each slice clock pin and
+# insertion inside the slice to its registers, both at SS. The trunk is SLVT, because LVT missed the
+# arrival by 100 ps, and the branches LVT; 150 um between cells gave the least delay on double-width
+# M6 and M7, and a cell at the pin saves 25 ps. The stations' subtrees take the slice's cells.
+TOP_CLOCK_ENV := SLICE_ARRIVAL_PS=330 SLICE_INSERTION_PS=280 CLOCK_TRUNK_CELL=BUFx16f_ASAP7_75t_SL \
+  CLOCK_TREE_CELL=BUFx16f_ASAP7_75t_L CLOCK_PIN_BUFFER=1 CLOCK_SPACING_UM=150 CLOCK_PIN_REACH_UM=1.5 \
+  CLOCK_DELAY_CELL=BUFx4f_ASAP7_75t_L CLOCK_DELAY_STAGE_PS=20 \
+  CLOCK_SUBTREE_CELLS='BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L'
+
+TOP_CTS_SCRIPTS := $(addprefix $(TOP_FLOW)/,common.tcl cts.tcl clock_pin_view.py)
+
+# The slice view's clock pin takes the load of an LVT BUFx16f, a tree's root, where the view
+# comes from a slice without its tree.
+TOP_CTS_SLICE_SS := $(TOP)/4_cts/hgs_slice_ss.lib
+TOP_CLOCK_ROOT_FF := 2.26
+
+$(TOP)/sums/cts.sum: FORCE $(TOP)/3_place.odb
+	@$(call update_sum,$(TOP)/3_place.odb $(TOP_SLICE_SS) $(TOP_SDC_ALL) $(TOP_CTS_SCRIPTS) $(LAYOUT_HOOK_FILES),$(LAYOUT_SETTINGS) $(TOP_LAYOUT_ENV) $(TOP_CLOCK_ENV) $(TOP_CLOCK_ROOT_FF))
+
+$(TOP)/4_cts.odb: $(TOP)/sums/cts.sum
+	mkdir -p $(TOP)/4_cts
+	python3 $(TOP_FLOW)/clock_pin_view.py $(TOP_SLICE_SS) $(TOP_CTS_SLICE_SS) --root-ff $(TOP_CLOCK_ROOT_FF)
+	$(TOP_LAYOUT_ENV) $(TOP_CLOCK_ENV) LIBS='$(SYNTH_LIBS) $(TOP_CTS_SLICE_SS)' IN=$(TOP)/3_place.odb OUT=$@ REPORTS=$(TOP)/4_cts \
+	  $(call layout,$(TOP_FLOW)/cts.tcl,$(TOP)/4_cts/cts.log)
 
 # Bump feed points for the sign-off grid and drop checks. The floorplan derives them from the
 # die; a copy is committed in signoff/, because the sign-off configuration that includes it is

@@ -1,0 +1,507 @@
+# Top clock tree: an H-tree of placed buffers from the core_clk pin to the four slice clock pins,
+# station subtrees on taps of its branches, then timing and hold repair on the built tree
+source [file join $::env(FLOW) common.tcl]
+read_kit
+read_db $::env(IN)
+read_constraints
+routing_layers
+set block [ord::get_db_block]
+set reports $::env(REPORTS)
+hook cts
+
+proc blocks {} {
+  lmap inst [[ord::get_db_block] getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}
+}
+
+proc box_centre {box} {
+  list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Rows that a cell of the tree can stand in, as {x0 y0 x1 y1} in um
+set rows [lmap row [$block getRows] {
+  set box [$row getBBox]
+  list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]
+}]
+
+proc row_at {x y} {
+  foreach row $::rows {
+    lassign $row x0 y0 x1 y1
+    if {$x >= $x0 + 1 && $x <= $x1 - 1 && $y >= $y0 && $y < $y1} {
+      return $row
+    }
+  }
+  return {}
+}
+
+# The legalizer would carry a tree cell out of a region that it does not belong to, and station
+# regions meet with gaps of a site or two, so a cell joins the region within 1 um of its centre.
+proc join_nearby_region {inst} {
+  lassign [box_centre [$inst getBBox]] x y
+  foreach region [[ord::get_db_block] getRegions] {
+    foreach box [$region getBoundaries] {
+      if {$x >= [um [$box xMin]] - 1 && $x <= [um [$box xMax]] + 1 && $y >= [um [$box yMin]] - 1 && $y <= [um [$box yMax]] + 1} {
+        [lindex [$region getGroups] 0] addInst $inst
+        return
+      }
+    }
+  }
+}
+
+# A buffer of the tree, its input on net input and its output on a new net of its name, placed
+# with its centre at x, y in the row there.
+proc tree_buffer {name cell input x y} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  set inst [odb::dbInst_create $block $master $name]
+  lassign [row_at $x $y] x0 y0
+  $inst setOrient R0
+  $inst setLocation [dbu [expr {$x - [um [$master getWidth]] / 2}]] [dbu $y0]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  join_nearby_region $inst
+  set output [odb::dbNet_create $block $name]
+  [$inst findITerm Y] connect $output
+  lappend ::tree_cells $inst
+  lappend ::tree_nets $output
+  return $output
+}
+
+# Point at distance d along a path of Manhattan segments
+proc path_point {points d} {
+  foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+    lassign $a xa ya
+    lassign $b xb yb
+    set run [expr {abs($xb - $xa) + abs($yb - $ya)}]
+    if {$d <= $run || $b eq [lindex $points end]} {
+      set share [expr {$run > 0 ? min(1.0, $d / $run) : 0.0}]
+      return [list [expr {$xa + ($xb - $xa) * $share}] [expr {$ya + ($yb - $ya) * $share}]]
+    }
+    set d [expr {$d - $run}]
+  }
+}
+
+# Buffers along a path: one at each end of a stretch without rows (over a slice or in a channel),
+# evenly spaced where rows allow, and one at the end of the path; with start, one at its start
+# too. Returns the net that the last one drives.
+proc htree_chain {name input points spacing cell {start 0}} {
+  set length 0.0
+  foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+    set length [expr {$length + abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+  }
+
+  # stretches with rows, as {from to} in um along the path
+  set stretches {}
+  set open {}
+  for {set d 0.0} {$d <= $length + 1e-6} {set d [expr {$d + 0.25}]} {
+    set legal [expr {[llength [row_at {*}[path_point $points $d]]] > 0}]
+    if {$legal && $open eq ""} {
+      set open $d
+    } elseif {!$legal && $open ne ""} {
+      lappend stretches [list $open [expr {$d - 0.25}]]
+      set open {}
+    }
+    set last_d $d
+  }
+  if {$open ne ""} {
+    lappend stretches [list $open $last_d]
+  }
+
+  set places {}
+  set behind 0.0
+  foreach stretch $stretches {
+    lassign $stretch from to
+    set first [expr {$stretch eq [lindex $stretches 0]}]
+    set final [expr {$stretch eq [lindex $stretches end]}]
+    if {($first && $start) || (!$first && $from > 0)} {
+      lappend places $from
+      set behind $from
+    }
+    if {$final && [llength $places] && $to - $behind < 0.5 * $spacing && $behind >= $from} {
+      break
+    }
+    set base [expr {max($behind, $from)}]
+    if {!$final && $to - $base < 0.25 * $spacing} {
+      continue
+    }
+    set count [expr {max(1, int(ceil(($to - $base) / $spacing - 1e-6)))}]
+    for {set i 1} {$i <= $count} {incr i} {
+      lappend places [expr {$base + ($to - $base) * $i / $count}]
+    }
+    set behind $to
+  }
+
+  set net $input
+  set index 0
+  foreach d $places {
+    set net [tree_buffer clock_${name}_[incr index] $cell $net {*}[path_point $points $d]]
+  }
+  return $net
+}
+
+set tree_cells {}
+set tree_nets {}
+
+# H-tree wires at double width and spacing on M6 and M7
+create_ndr -name clock_double -width {M6:M7 *2} -spacing {M6:M7 *2}
+
+# geometry, from the slices and the pin
+set root [$block findBTerm core_clk]
+lassign [box_centre [$root getBBox]] pin_x pin_y
+set north {}
+set south {}
+foreach slice [blocks] {
+  if {[$slice getOrient] eq "R0"} {
+    lappend north $slice
+  } else {
+    lappend south $slice
+  }
+}
+set spine_low [tcl::mathfunc::max {*}[lmap slice $south {um [[$slice getBBox] yMax]}]]
+set spine_high [tcl::mathfunc::min {*}[lmap slice $north {um [[$slice getBBox] yMin]}]]
+set south_strip [expr {([um [[$block getCoreArea] yMin]] + [tcl::mathfunc::min {*}[lmap slice $south {um [[$slice getBBox] yMin]}]]) / 2}]
+set north_strip [expr {([um [[$block getCoreArea] yMax]] + [tcl::mathfunc::max {*}[lmap slice $north {um [[$slice getBBox] yMax]}]]) / 2}]
+set clock_pins {}
+foreach slice [blocks] {
+  dict set clock_pins [$slice getName] [box_centre [[$slice findITerm core_clk] getBBox]]
+}
+set pin_xs [lmap {name place} $clock_pins {lindex $place 0}]
+set west_x [tcl::mathfunc::min {*}$pin_xs]
+set east_x [tcl::mathfunc::max {*}$pin_xs]
+set centre_x [expr {($west_x + $east_x) / 2}]
+set centre_y [expr {($spine_low + $spine_high) / 2}]
+set spacing $::env(CLOCK_SPACING_UM)
+set cell $::env(CLOCK_TREE_CELL)
+set reach $::env(CLOCK_PIN_REACH_UM)
+
+# Trunk: east along the south strip to the channel between slices 2 and 3, north through it,
+# where no buffer can stand, and up the spine to its centre.
+set port_net [$root getNet]
+set trunk [htree_chain trunk $port_net [list [list $pin_x $south_strip] [list $centre_x $south_strip] \
+  [list $centre_x $centre_y]] $spacing $::env(CLOCK_TRUNK_CELL) $::env(CLOCK_PIN_BUFFER)]
+
+# Bar across the spine, then legs to the slice clock pins, all of one length and spacing. A leg
+# stops just short of the slice's pin edge.
+set bar(west) [htree_chain bar_west $trunk [list [list $centre_x $centre_y] [list $west_x $centre_y]] $spacing $cell]
+set bar(east) [htree_chain bar_east $trunk [list [list $centre_x $centre_y] [list $east_x $centre_y]] $spacing $cell]
+set leg_ends {}
+foreach slice [blocks] {
+  set name [$slice getName]
+  lassign [dict get $clock_pins $name] x y
+  set side [expr {$x < $centre_x ? "west" : "east"}]
+  set end [expr {$y > $centre_y ? $y - $reach : $y + $reach}]
+  set leg($name) [htree_chain leg_$name $bar($side) [list [list $x $centre_y] [list $x $end]] $spacing $cell]
+  dict set leg_ends $name [list $x $end]
+  set pin [$slice findITerm core_clk]
+  $pin disconnect
+  $pin connect $leg($name)
+}
+
+# Taps for the stations, each a buffer on the tree with a net of its own: the slice stations at
+# the end of their slice's leg, the west and east port stations at the ends of the bar, the core
+# copy and its neighbours at the centre. The north strip's writeback port stations are reached
+# from the north legs' ends, over the north slices on M7.
+set taps {}
+foreach slice [blocks] {
+  set name [$slice getName]
+  set place [dict get $leg_ends $name]
+  dict set taps $name [list [tree_buffer clock_tap_$name $cell $leg($name) {*}$place] {*}$place]
+}
+foreach side {west east} x [list $west_x $east_x] {
+  dict set taps $side [list [tree_buffer clock_tap_$side $cell $bar($side) $x $centre_y] $x $centre_y]
+}
+dict set taps centre [list [tree_buffer clock_tap_centre $cell $trunk $centre_x $centre_y] $centre_x $centre_y]
+foreach slice $north {
+  set name [$slice getName]
+  lassign [dict get $leg_ends $name] x y
+  set side [expr {$x < $centre_x ? "north_west" : "north_east"}]
+  set start [tree_buffer clock_tap_${side}_start $cell $leg($name) $x $y]
+  set net [htree_chain $side $start [list [list $x $y] [list $x $north_strip]] $spacing $cell]
+  dict set taps $side [list $net $x $north_strip]
+}
+global_connect
+
+# Sinks go to the tap of their station region. Cells in no region go to the nearest tap.
+proc tap_of {inst} {
+  set group [$inst getGroup]
+  if {$group ne "NULL"} {
+    set region [$group getName]
+    if {[regexp {^[a-z]+(\d)_slice$} $region -> s]} {
+      return u_slice$s
+    }
+    if {[regexp {^trv\d_port$} $region]} {
+      return west
+    }
+    if {[regexp {^(dsp|res)\d_port$} $region]} {
+      return east
+    }
+    if {[regexp {^wb\d_port$} $region]} {
+      return [expr {[um [[$inst getBBox] xMin]] < $::centre_x ? "north_west" : "north_east"}]
+    }
+    if {$region in {core_copy reset}} {
+      return centre
+    }
+  }
+  lassign [box_centre [$inst getBBox]] x y
+  set best ""
+  dict for {tap place} $::taps {
+    lassign $place net tx ty
+    set distance [expr {abs($x - $tx) + abs($y - $ty)}]
+    if {$best eq "" || $distance < $nearest} {
+      set best $tap
+      set nearest $distance
+    }
+  }
+  return $best
+}
+
+foreach iterm [$port_net getITerms] {
+  set inst [$iterm getInst]
+  if {[lsearch -exact $tree_cells $inst] < 0} {
+    set tap [tap_of $inst]
+    $iterm disconnect
+    $iterm connect [lindex [dict get $taps $tap] 0]
+  }
+}
+
+# The clock gates' own nets get trees too, and the register file's clock.
+set gated {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gated [[$inst findITerm GCLK] getNet]
+  }
+}
+set subtree_nets [concat [lmap {tap place} $taps {lindex $place 0}] $gated [list [[$block findBTerm hclk] getNet]]]
+
+# H-tree cells to legal places, then fixed, with their wires
+join_regions
+detailed_placement
+foreach inst $tree_cells {
+  $inst setPlacementStatus FIRM
+}
+foreach net $tree_nets {
+  if {[lsearch -exact [lmap {tap place} $taps {lindex $place 0}] $net] < 0} {
+    assign_ndr -ndr clock_double -net [$net getName]
+  }
+}
+set_dont_touch [get_cells [lmap inst $tree_cells {$inst getName}]]
+
+# Station subtrees, built like the slice's tree
+clock_tree_synthesis -clk_nets [lmap net $subtree_nets {$net getName}] -buf_list $::env(CLOCK_SUBTREE_CELLS)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Clock arrival at the slice pins and at each tap's registers, in ps at SS
+proc slice_arrival {} {
+  set times [lmap slice [blocks] {get_property [get_pins [$slice getName]/core_clk] arrival_max_rise}]
+  expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+
+proc tap_registers {} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {![[$inst getMaster] isBlock]} {
+      dict lappend found [tap_of $inst] $pin
+    }
+  }
+  return $found
+}
+
+proc arrivals {pins} {
+  lmap pin $pins {get_property $pin arrival_max_rise}
+}
+
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+}
+
+# Delay buffers ahead of a tree cell, one at a time beside it, until the mean arrival that
+# measure gives comes within half a buffer of the aim. The subtree below stays as built.
+proc delay_to {name inst aim measure cell} {
+  lassign [box_centre [$inst getBBox]] x y
+  set start [{*}$measure]
+  set late $start
+  set count 0
+  while {$count < 40} {
+    set stage [expr {$count ? ($late - $start) / $count : $::env(CLOCK_DELAY_STAGE_PS)}]
+    if {$aim - $late < $stage / 2} {
+      break
+    }
+    unset_dont_touch [get_cells [$inst getName]]
+    set inserted [insert_buffer -buffer_cell $cell -load_pins [get_pins [$inst getName]/A] \
+      -location [list $x $y] -buffer_name clock_delay_$name -net_name clock_delay_$name]
+    set new [[ord::get_db_block] findInst [get_full_name $inserted]]
+    join_nearby_region $new
+    lappend ::tree_cells $new
+    incr count
+    estimate_parasitics -placement
+    set late [{*}$measure]
+  }
+  puts [format "delay_to %s: %d buffers, %.1f ps from %.1f, aim %.1f" $name $count $late $start $aim]
+}
+
+# Registers behind a clock gate come later than those on the tap's own tree by the gate and its
+# subtree, about 110 ps, which the tree builder does not balance. Each leaf net of registers
+# outside the gates gets delay buffers in front of its registers until they come within half a
+# buffer of the mean of their tap's gated registers.
+proc behind_gate {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "" || [lsearch -exact $::tree_cells $driver] >= 0} {
+      return 0
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return 1
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+proc even_out_gates {cell} {
+  set block [ord::get_db_block]
+  set stage $::env(CLOCK_DELAY_STAGE_PS)
+  set added 0
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set inserted 0
+    dict for {tap pins} [tap_registers] {
+      set gated {}
+      set leaves {}
+      foreach pin $pins {
+        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+        set iterm [$inst findITerm CLK]
+        if {[behind_gate $iterm]} {
+          lappend gated [get_property $pin arrival_max_rise]
+        } else {
+          dict lappend leaves [[$iterm getNet] getName] $pin
+        }
+      }
+      if {![llength $gated]} {
+        continue
+      }
+      set aim [mean $gated]
+      dict for {net leaf} $leaves {
+        set count [expr {round(($aim - [mean [arrivals $leaf]]) / $stage)}]
+        set names [lmap pin $leaf {get_full_name $pin}]
+        for {set i 0} {$i < $count} {incr i} {
+          lassign [box_centre [[$block findInst [get_full_name [get_cells -of_objects [lindex $leaf 0]]]] getBBox]] x y
+          set new [insert_buffer -buffer_cell $cell -load_pins [get_pins $names] -location [list $x $y] \
+            -buffer_name clock_even_$tap -net_name clock_even_$tap]
+          set new [$block findInst [get_full_name $new]]
+          join_nearby_region $new
+          lappend ::tree_cells $new
+          incr inserted
+        }
+      }
+    }
+    set added [expr {$added + $inserted}]
+    if {!$inserted} {
+      break
+    }
+    estimate_parasitics -placement
+  }
+  puts "even_out_gates: $added buffers ahead of registers outside the clock gates"
+}
+
+even_out_gates $::env(CLOCK_DELAY_CELL)
+
+# The slices' clock pins get at least the budget's arrival through buffers after the first
+# trunk cell, and each tap's registers the arrival of the slice's own registers behind the pins.
+delay_to trunk [lindex $tree_cells 1] $::env(SLICE_ARRIVAL_PS) slice_arrival $::env(CLOCK_DELAY_CELL)
+set register_aim [expr {[slice_arrival] + $::env(SLICE_INSERTION_PS)}]
+set registers [tap_registers]
+proc tap_mean {tap} {
+  mean [arrivals [dict get $::registers $tap]]
+}
+dict for {tap place} $taps {
+  foreach iterm [[lindex $place 0] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set tap_cell [$iterm getInst]
+    }
+  }
+  delay_to $tap $tap_cell $register_aim [list tap_mean $tap] $::env(CLOCK_DELAY_CELL)
+}
+join_regions
+detailed_placement
+foreach inst $tree_cells {
+  $inst setPlacementStatus FIRM
+}
+set_dont_touch [get_cells [lmap inst $tree_cells {$inst getName}]]
+
+# Timing with the tree built: the port budgets now count from the registers' mean arrival.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+repair_timing -hold
+join_regions
+detailed_placement
+check_placement -verbose
+
+# insertion and skew by branch and by tap, at SS
+estimate_parasitics -placement
+set figures [open [file join $reports insertion.txt] w]
+puts $figures [format "%-14s %8s %8s %8s %8s %8s" branch sinks min mean max spread]
+foreach slice [blocks] {
+  set time [get_property [get_pins [$slice getName]/core_clk] arrival_max_rise]
+  puts $figures [format "%-14s %8d %8.1f %8.1f %8.1f %8.1f" [$slice getName]/core_clk 1 $time $time $time 0.0]
+}
+set registers [tap_registers]
+set slice_registers [expr {[slice_arrival] + $::env(SLICE_INSERTION_PS)}]
+set all {}
+dict for {tap pins} $registers {
+  set times [arrivals $pins]
+  set all [concat $all $times]
+  set low [tcl::mathfunc::min {*}$times]
+  set high [tcl::mathfunc::max {*}$times]
+  puts $figures [format "%-14s %8d %8.1f %8.1f %8.1f %8.1f" $tap [llength $times] $low [mean $times] $high [expr {$high - $low}]]
+}
+set low [tcl::mathfunc::min {*}$all]
+set high [tcl::mathfunc::max {*}$all]
+puts $figures [format "%-14s %8d %8.1f %8.1f %8.1f %8.1f" stations [llength $all] $low [mean $all] $high [expr {$high - $low}]]
+puts $figures [format "slice registers (pin mean + %s ps inside) %.1f" $::env(SLICE_INSERTION_PS) $slice_registers]
+
+# cells of the tree and of hold repair, against all cells but the slices
+set count {}
+set area {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  set name [$inst getName]
+  set kind [expr {[string match clock_* $name] ? "h_tree_and_balance" : [string match clkbuf* $name] ? "subtrees" : \
+    [string match hold* $name] ? "hold" : "other"}]
+  set size [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  dict incr count $kind
+  dict set area $kind [expr {([dict exists $area $kind] ? [dict get $area $kind] : 0.0) + $size}]
+}
+set total [tcl::mathop::+ {*}[dict values $area]]
+foreach kind {h_tree_and_balance subtrees hold other} {
+  puts $figures [format "cells %-20s %6d %9.1f um2 %5.2f%%" $kind [dict get $count $kind] [dict get $area $kind] \
+    [expr {100.0 * [dict get $area $kind] / $total}]]
+}
+close $figures
+report_clock_skew > [file join $reports skew.txt]
+report_clock_latency >> [file join $reports skew.txt]
+
+# timing at SS after the tree
+report_worst_slack -max -digits 1 > [file join $reports wns.txt]
+report_tns -digits 1 >> [file join $reports wns.txt]
+report_worst_slack -min -digits 1 >> [file join $reports wns.txt]
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} \
+  -digits 1 > [file join $reports setup_paths.txt]
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} \
+  -digits 1 > [file join $reports hold_paths.txt]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $reports electrical.txt]
+report_design_area
+save_stage
