@@ -9,3 +9,4 @@ top_place_3,8bef888,top,place,51.8,0.0,28.7,0,,,16603,RTL b7d6933 with a reset f
 top_place_4,87d4cda,top,place,-7.3,-7.3,30.2,0,,108022,16210,reset pin flops in the reset register's region; worst path core reset register to the northeast writeback station's reset flop; ideal clocks; hold before CTS
 slice_synth_3,971cc1d,slice,synth,0.0,,,,,72872,11542,synthesis estimate of the layout (met with 0 ps to spare); clean export of the commit; 22325 registers 82 clock gates 24 macros
 slice_place_3,971cc1d,slice,place,22.4,0.0,22.3,0,,83702,14055,placed estimate at SS with ideal clocks after setup repair (-8.7 ps before it); utilization 65.4% against 62.7% at the floorplan; 194.832 x 164.16 um; early sign-off fails sdc for want of port entries in the configuration
+top_place_5,e71e1f5,top,place,39.3,0.0,29.4,0,,107984,16748,placement scripts of 87d4cda on the slice views of slice_place_3; worst path core_rst_n pin to the reset register; wb3 writeback data over slice 1 +68.2 ps; ideal clocks; hold before CTS

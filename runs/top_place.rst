@@ -108,3 +108,89 @@ north slice in the stations' control registers.
 Not checked here: the clock tree, hold, routing, and the sign-off timing with
 extracted parasitics. The reset miss moves by about 100 ps between runs with the
 slice views and the RTL, which both changed during this work.
+
+Port stations with a reset flop of their own
+--------------------------------------------
+
+The RTL at ``b7d6933`` gives each port station a flop of its own on the core reset
+(``g_reset_stage.rst_n_q``), fed from ``core_rst_n_q``, so the reset has a whole cycle from
+the reset register to each station and another inside it. The station regions take the
+new flops by name, and each stood beside its station's pins. The first placement of that
+RTL (make place-top at ``b7d6933``) still missed by 173 ps, on the one net from
+``core_rst_n_q`` to the 16 station flops. Repair had buffered it along its Steiner tree,
+which reached the west edge by way of the east one::
+
+    core_rst_n_q$_DFF_P_/QN (SDFHx3_ASAP7_75t_SL)                          110.3
+    load_slew37728/Y (BUFx12f_ASAP7_75t_SL)  at (207, 238)                  182.5
+    ... nine more buffers, to (368, 405) on the east edge, back west along y = 238 ...
+    u_trv0_port_station.g_reset_stage.rst_n_q$_DFF_P_/D  at (23, 406)       821.8   required 648.6
+
+The placement now puts one buffer per port station beside the reset register
+before repair (``split_reset_fanout``), so every reset wire runs straight to its
+station. In the same run the wires of the writeback stations of slices 2 and 3, across
+the north slices, met by 93 ps and the clock gate enables by 169 ps, with ideal clocks.
+
+The next commit (``87d4cda``) moved the two flops that keep the reset pin's last values
+into the reset register's region, because the clock tree stage has no tap by the
+southwest corner. Its worst path was again a reset wire, to the northeast writeback station over slice 1, whose repeaters repair left at
+BUFx2 and BUFx3 after it judged a clock gate enable of slice 2's writeback out of reach
+(its own estimate of that end was -80 ps, where the timer reads +103 ps)::
+
+    core_rst_n_q$_DFF_P_/QN (SDFHx3_ASAP7_75t_SL)                           81.3
+    reset_fanout12976/Y (BUFx2_ASAP7_75t_SL)                               246.5
+    ... four BUFx3 and BUFx2 repeaters ...
+    load_slew36925/Y (BUFx8_ASAP7_75t_SL)                                  557.0
+    u_wb3_port_station.g_reset_stage.rst_n_q$_DFF_P_/D  slew 200            622.4   required 615.0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - WNS at SS
+     - TNS
+     - Worst path
+   * - top_place_1
+     - bcf2031
+     - -166.7 ps
+     - -1,878.5 ps
+     - core reset register, one cycle to the port stations' control bits
+   * - top_place_3, one net to the 16 station reset flops
+     - b7d6933
+     - -173.2 ps
+     - -556.4 ps
+     - the same net, buffered by way of the east edge
+   * - top_place_3, a buffer per station
+     - 8bef888
+     - +51.8 ps
+     - 0
+     - core_rst_n pin to the reset register
+   * - top_place_4, reset pin flops in the reset region
+     - 87d4cda
+     - -7.3 ps
+     - -7.3 ps
+     - reset register to the northeast writeback station
+   * - top_place_5, slice views of slice_place_3
+     - e71e1f5
+     - +39.3 ps
+     - 0
+     - core_rst_n pin to the reset register
+
+The slice flow then wrote new views (run slice_place_3), and the same scripts placed
+the top again (top_place_5, the placement that the clock tree stage starts from). The
+reset wires now meet, and the worst paths are the input of the reset register (+39.3 ps),
+whose region was placed for the old single-cycle reset, and slice 3's writeback data over
+slice 1 (+68.2 ps). Global-route overflow is 0 on every layer (usage 24 to 35%), with 4.5%
+of the die above what detailed routing can fill, the most (133%) at the east end of slice
+1's pin edge. There are 107,984 instances besides the slices, 16,748 um2 of cells.
+
+The constraints were held to the limits by ``make early-top`` on the top_place_4 DEF. With
+the slice's typical view missing (``build/slice/views/hgs_slice_tt.lib``), the sdc,
+exceptions and constrained checks cannot run. With the typical corner pointed at the SS
+view (``-D slice_typical=build/slice/views/hgs_slice_ss.lib``) everything passes but
+``derate/func`` and ``derate/shift``: the slices then have a typical view only at SS, and
+a view that is typical only needs 10% of derate. Both go once the slice writes its TT view.
+
+Not checked: the clock tree (every figure here has ideal clocks, so the clock gate
+enables, which lose the gate's own insertion after the tree, are not yet judged), hold,
+routing, and timing at FF or with extracted parasitics.
