@@ -9,9 +9,9 @@ CI := build/ci
 UNIT_BENCHES := $(basename $(notdir $(wildcard tb/unit/*_tb.sv)))
 UNIT_FILES := $(CHECK_MODELS) $(SLICE_RTL) $(TOP_ONLY_RTL)
 
-.PHONY: ci ci-model ci-units ci-function ci-function-slice ci-function-top ci-flow ci-layout-checks
+.PHONY: ci ci-model ci-units ci-function ci-function-slice ci-function-top ci-flow ci-slack ci-layout-checks
 
-ci: ci-model ci-units ci-function ci-flow ci-layout-checks
+ci: ci-model ci-units ci-function ci-flow ci-slack ci-layout-checks
 
 # reference model
 ci-model:
@@ -42,3 +42,11 @@ ci-flow: place-slice views-slice place-top
 # constraints before routing, floorplan and scan targets, equivalence, reset and scan simulations
 ci-layout-checks: ci-flow
 	$(MAKE) early-slice early-top check-floorplan checks
+
+# negative slack of the flow's last stage at each level, unless signoff/pending lists it;
+# the bad case must fail first, so that the check is seen to work
+ci-slack: ci-flow
+	! python3 scripts/check_slack.py --level slice --stage place \
+	  --report tests/cases/check_slack/negative.txt --pending tests/cases/check_slack/empty_pending
+	python3 scripts/check_slack.py --level slice --stage place --report $(SLICE)/3_place/summary.txt
+	python3 scripts/check_slack.py --level top --stage place --report $(TOP)/3_place/wns.txt
