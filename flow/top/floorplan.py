@@ -211,10 +211,21 @@ def main():
     for name, (y, layer) in spread(east_groups, east_places).items():
         placement[name] = (layer, die_width, y)
 
-    # north edge: writeback of slices 0 and 2 above the west column, 1 and 3 above the east one
+    # North edge: writeback of slices 0 and 2 above the west column, 1 and 3 above the east one.
+    # A north slice and the south one below it have their writeback pins at the same x, so their
+    # wires leave the spine at the same place. The north slice takes the half of its column nearer
+    # its pins, straight above them, and the south slice the other half, which its wires reach
+    # while they cross the spine. Over the north slices, where the top has M7 alone, each then has
+    # half a column.
     half = die_width / 2
-    north_ranges = {0: (2, half / 2 - 1), 2: (half / 2 + 1, half - CHANNEL / 2 - 1),
-                    1: (half + CHANNEL / 2 + 1, half * 1.5 - 1), 3: (half * 1.5 + 1, die_width - 2)}
+    north_ranges = {}
+    for north, south, low, high in ((0, 2, 2, half - CHANNEL / 2 - 1), (1, 3, half + CHANNEL / 2 + 1, die_width - 2)):
+        middle = (low + high) / 2
+        halves = [(low, middle - 1), (middle + 1, high)]
+        pins_x = [slice_pin(north, n)[0] for n in slice_pins if n.startswith('wb_')]
+        near = min(halves, key=lambda h: abs((h[0] + h[1]) / 2 - sum(pins_x) / len(pins_x)))
+        north_ranges[north] = near
+        north_ranges[south] = halves[1] if near == halves[0] else halves[0]
     for s, (low, high) in north_ranges.items():
         names = facing(bus_ports(rf'wb{s}_'), s, descending=False)
         places = sorted(tracks('M5', low, high) + tracks('M7', low, high))
