@@ -78,37 +78,24 @@ foreach bterm [$block getBTerms] {
 }
 puts "place: $joined port buffers and inverters joined their stations' regions"
 
-# Repeaters that a repair puts on a wire over the slices are moved straight out to the nearer
-# edge of the slices' band before legalizing; the legalizer alone carries some of them hundreds
-# of microns off.
-proc off_slices {} {
-  set block [ord::get_db_block]
-  set bands {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      set box [$inst getBBox]
-      dict set bands [$box yMin] [$box yMax]
-    }
-  }
-  set margin [dbu 1.08]
-  set moved 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ni {PLACED SUGGESTED}} {
-      continue
-    }
-    set box [$inst getBBox]
-    dict for {low high} $bands {
-      if {[$box yMax] > $low && [$box yMin] < $high} {
-        if {[$box yMax] - $low < $high - [$box yMin]} {
-          $inst setLocation [$box xMin] [expr {$low - $margin - [$box getDY]}]
-        } else {
-          $inst setLocation [$box xMin] [expr {$high + $margin}]
-        }
-        incr moved
+# The core reset register feeds a reset flop in each port station, on three die edges. As one
+# net, repair buffered it along its Steiner tree, which reached the west stations by way of the
+# east edge (820 ps). Each port station gets a buffer of its own beside the register instead,
+# so that each wire runs straight to its station.
+proc split_reset_fanout {} {
+  set count 0
+  foreach inst [insts_named {u_*_port_station.g_reset_stage.rst_n_q*}] {
+    set net [[$inst findITerm D] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set source [[$iterm getInst] getBBox]
       }
     }
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [get_pins "[$inst getName]/D"] \
+      -location [list [um [$source xMin]] [um [$source yMin]]] -buffer_name reset_fanout -net_name reset_fanout
+    incr count
   }
-  puts "off_slices: $moved cells moved off the slices"
+  puts "split_reset_fanout: $count port station resets on wires of their own"
 }
 
 # placement again from there, then repair on the legal placement
