@@ -62,33 +62,50 @@ $(TOP)/3_place.odb: $(TOP)/sums/place.sum
 	  $(call layout,$(TOP_FLOW)/place.tcl,$(TOP)/3_place/place.log)
 
 # clock tree: H-tree from the core_clk pin to the slice clock pins, station subtrees on its taps,
-# then setup and hold repair on the built tree
-cts-top: $(TOP)/4_cts.odb
+# then setup and hold repair on the built tree; insertion, skew and timing at SS and FF from
+# global routes
+cts-top: $(TOP)/4_cts.odb $(TOP)/4_cts/insertion_ss.txt $(TOP)/4_cts/insertion_ff.txt
 
-# Until the slice's clock tree is measured, the plan's budget: arrival at each slice clock pin and
-# insertion inside the slice to its registers, both at SS. The trunk is SLVT, because LVT missed the
-# arrival by 100 ps, and the branches LVT; 150 um between cells gave the least delay on double-width
-# M6 and M7, and a cell at the pin saves 25 ps. The stations' subtrees take the slice's cells.
-TOP_CLOCK_ENV := SLICE_ARRIVAL_PS=330 SLICE_INSERTION_PS=280 CLOCK_TRUNK_CELL=BUFx16f_ASAP7_75t_SL \
+# Until the slice's clock tree is measured, the plan's budget: arrival at each slice clock pin,
+# and insertion inside the slice to its registers, 280 ps at SS and 160 ps at FF as the slice's
+# placed views take it. The trunk is SLVT, because LVT missed the arrival by 100 ps, and the
+# branches LVT; 150 um between cells gave the least delay on double-width M6 and M7, and a cell at
+# the pin saves 25 ps. The stations' subtrees take the slice's cells.
+SLICE_INSERTION_SS := SLICE_INSERTION_PS=280
+SLICE_INSERTION_FF := SLICE_INSERTION_PS=160
+TOP_CLOCK_ENV := SLICE_ARRIVAL_PS=330 $(SLICE_INSERTION_SS) CLOCK_TRUNK_CELL=BUFx16f_ASAP7_75t_SL \
   CLOCK_TREE_CELL=BUFx16f_ASAP7_75t_L CLOCK_PIN_BUFFER=1 CLOCK_SPACING_UM=150 CLOCK_PIN_REACH_UM=1.5 \
-  CLOCK_DELAY_CELL=BUFx4f_ASAP7_75t_L CLOCK_DELAY_STAGE_PS=20 \
+  CLOCK_DELAY_CELL=BUFx4f_ASAP7_75t_L CLOCK_DELAY_STAGE_PS=20 PORT_INPUT_LEAD_PS=25 \
   CLOCK_SUBTREE_CELLS='BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L'
 
 TOP_CTS_SCRIPTS := $(addprefix $(TOP_FLOW)/,common.tcl cts.tcl clock_pin_view.py)
 
-# The slice view's clock pin takes the load of an LVT BUFx16f, a tree's root, where the view
+# The slice views' clock pin takes the load of an LVT BUFx16f, a tree's root, where a view
 # comes from a slice without its tree.
 TOP_CTS_SLICE_SS := $(TOP)/4_cts/hgs_slice_ss.lib
+TOP_CTS_SLICE_FF := $(TOP)/4_cts/hgs_slice_ff.lib
 TOP_CLOCK_ROOT_FF := 2.26
 
 $(TOP)/sums/cts.sum: FORCE $(TOP)/3_place.odb
-	@$(call update_sum,$(TOP)/3_place.odb $(TOP_SLICE_SS) $(TOP_SDC_ALL) $(TOP_CTS_SCRIPTS) $(LAYOUT_HOOK_FILES),$(LAYOUT_SETTINGS) $(TOP_LAYOUT_ENV) $(TOP_CLOCK_ENV) $(TOP_CLOCK_ROOT_FF))
+	@$(call update_sum,$(TOP)/3_place.odb $(TOP_SLICE_SS) $(TOP_SLICE_FF) $(TOP_SDC_ALL) $(TOP_CTS_SCRIPTS) $(LAYOUT_HOOK_FILES),$(LAYOUT_SETTINGS) $(TOP_LAYOUT_ENV) $(TOP_CLOCK_ENV) $(TOP_CLOCK_ROOT_FF))
 
 $(TOP)/4_cts.odb: $(TOP)/sums/cts.sum
 	mkdir -p $(TOP)/4_cts
 	python3 $(TOP_FLOW)/clock_pin_view.py $(TOP_SLICE_SS) $(TOP_CTS_SLICE_SS) --root-ff $(TOP_CLOCK_ROOT_FF)
-	$(TOP_LAYOUT_ENV) $(TOP_CLOCK_ENV) LIBS='$(SYNTH_LIBS) $(TOP_CTS_SLICE_SS)' IN=$(TOP)/3_place.odb OUT=$@ REPORTS=$(TOP)/4_cts \
-	  $(call layout,$(TOP_FLOW)/cts.tcl,$(TOP)/4_cts/cts.log)
+	python3 $(TOP_FLOW)/clock_pin_view.py $(TOP_SLICE_FF) $(TOP_CTS_SLICE_FF) --root-ff $(TOP_CLOCK_ROOT_FF)
+	$(TOP_LAYOUT_ENV) $(TOP_CLOCK_ENV) LIBS='$(SYNTH_LIBS) $(TOP_CTS_SLICE_SS)' FAST_LIBS='$(call corner_libs,FF) $(TOP_CTS_SLICE_FF)' \
+	  IN=$(TOP)/3_place.odb OUT=$@ REPORTS=$(TOP)/4_cts $(call layout,$(TOP_FLOW)/cts.tcl,$(TOP)/4_cts/cts.log)
+
+$(TOP)/sums/cts_report.sum: FORCE $(TOP)/4_cts.odb
+	@$(call update_sum,$(TOP)/4_cts.odb $(TOP_SLICE_FF) $(TOP_FLOW)/cts_report.tcl,$(SLICE_INSERTION_SS) $(SLICE_INSERTION_FF) $(TOP_CLOCK_ROOT_FF))
+
+$(TOP)/4_cts/insertion_ss.txt: $(TOP)/sums/cts_report.sum
+	$(TOP_LAYOUT_ENV) $(SLICE_INSERTION_SS) CORNER=ss LIBS='$(SYNTH_LIBS) $(TOP_CTS_SLICE_SS)' IN=$(TOP)/4_cts.odb REPORTS=$(TOP)/4_cts \
+	  $(call layout,$(TOP_FLOW)/cts_report.tcl,$(TOP)/4_cts/report_ss.log)
+
+$(TOP)/4_cts/insertion_ff.txt: $(TOP)/sums/cts_report.sum
+	$(TOP_LAYOUT_ENV) $(SLICE_INSERTION_FF) CORNER=ff LIBS='$(call corner_libs,FF) $(TOP_CTS_SLICE_FF)' IN=$(TOP)/4_cts.odb REPORTS=$(TOP)/4_cts \
+	  $(call layout,$(TOP_FLOW)/cts_report.tcl,$(TOP)/4_cts/report_ff.log)
 
 # Bump feed points for the sign-off grid and drop checks. The floorplan derives them from the
 # die; a copy is committed in signoff/, because the sign-off configuration that includes it is

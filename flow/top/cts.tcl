@@ -197,8 +197,8 @@ foreach slice [blocks] {
 }
 
 # Taps for the stations, each a buffer on the tree with a net of its own: the slice stations at
-# the end of their slice's leg, the west and east port stations at the ends of the bar, the core
-# copy and its neighbours at the centre. The north strip's writeback port stations are reached
+# the end of their slice's leg, the west port stations and the east ones, dispatch and results
+# apart, at the ends of the bar, the core copy and its neighbours at the centre. The north strip's writeback port stations are reached
 # from the north legs' ends, over the north slices on M7.
 set taps {}
 foreach slice [blocks] {
@@ -206,8 +206,8 @@ foreach slice [blocks] {
   set place [dict get $leg_ends $name]
   dict set taps $name [list [tree_buffer clock_tap_$name $cell $leg($name) {*}$place] {*}$place]
 }
-foreach side {west east} x [list $west_x $east_x] {
-  dict set taps $side [list [tree_buffer clock_tap_$side $cell $bar($side) $x $centre_y] $x $centre_y]
+foreach {tap side x} [list west west $west_x east_dsp east $east_x east_res east $east_x] {
+  dict set taps $tap [list [tree_buffer clock_tap_$tap $cell $bar($side) $x $centre_y] $x $centre_y]
 }
 dict set taps centre [list [tree_buffer clock_tap_centre $cell $trunk $centre_x $centre_y] $centre_x $centre_y]
 foreach slice $north {
@@ -231,8 +231,8 @@ proc tap_of {inst} {
     if {[regexp {^trv\d_port$} $region]} {
       return west
     }
-    if {[regexp {^(dsp|res)\d_port$} $region]} {
-      return east
+    if {[regexp {^(dsp|res)\d_port$} $region -> bus]} {
+      return east_$bus
     }
     if {[regexp {^wb\d_port$} $region]} {
       return [expr {[um [[$inst getBBox] xMin]] < $::centre_x ? "north_west" : "north_east"}]
@@ -316,36 +316,30 @@ proc mean {values} {
   expr {[tcl::mathop::+ {*}$values] / [llength $values]}
 }
 
-# Delay buffers ahead of a tree cell, one at a time beside it, until the mean arrival that
-# measure gives comes within half a buffer of the aim. The subtree below stays as built.
-proc delay_to {name inst aim measure cell} {
-  lassign [box_centre [$inst getBBox]] x y
-  set start [{*}$measure]
-  set late $start
-  set count 0
-  while {$count < 40} {
-    set stage [expr {$count ? ($late - $start) / $count : $::env(CLOCK_DELAY_STAGE_PS)}]
-    if {$aim - $late < $stage / 2} {
-      break
+# Delay buffers ahead of a cell's clock pin, beside it
+proc delay_ahead {name pin count cell} {
+  set block [ord::get_db_block]
+  set first [$block findInst [get_full_name [get_cells -of_objects [lindex [get_pins $pin] 0]]]]
+  lassign [box_centre [$first getBBox]] x y
+  for {set i 0} {$i < $count} {incr i} {
+    foreach inst [get_cells -of_objects [get_pins $pin]] {
+      unset_dont_touch $inst
     }
-    unset_dont_touch [get_cells [$inst getName]]
-    set inserted [insert_buffer -buffer_cell $cell -load_pins [get_pins [$inst getName]/A] \
-      -location [list $x $y] -buffer_name clock_delay_$name -net_name clock_delay_$name]
-    set new [[ord::get_db_block] findInst [get_full_name $inserted]]
+    set new [insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -location [list $x $y] \
+      -buffer_name clock_delay_$name -net_name clock_delay_$name]
+    set new [$block findInst [get_full_name $new]]
     join_nearby_region $new
     lappend ::tree_cells $new
-    incr count
-    estimate_parasitics -placement
-    set late [{*}$measure]
   }
-  puts [format "delay_to %s: %d buffers, %.1f ps from %.1f, aim %.1f" $name $count $late $start $aim]
 }
 
-# Registers behind a clock gate come later than those on the tap's own tree by the gate and its
-# subtree, about 110 ps, which the tree builder does not balance. Each leaf net of registers
-# outside the gates gets delay buffers in front of its registers until they come within half a
-# buffer of the mean of their tap's gated registers.
-proc behind_gate {iterm} {
+# The tree builder balances each net of its own, but not the clock gates against each other or
+# against the registers outside them, which come about 110 ps early by the gate and its subtree.
+# Under each tap, every clock gate and every leaf net of registers outside the gates is a group of
+# its own, whose registers' mean arrival is brought to the tap's aim by buffers ahead of the
+# group: the delay that all groups of a tap need ahead of the tap's own cell, the rest ahead of
+# each group. A group that comes late stays as it is.
+proc gate_of {iterm} {
   set net [$iterm getNet]
   while {$net ne "NULL"} {
     set driver ""
@@ -355,79 +349,95 @@ proc behind_gate {iterm} {
       }
     }
     if {$driver eq "" || [lsearch -exact $::tree_cells $driver] >= 0} {
-      return 0
+      return ""
     }
     if {[string match ICG* [[$driver getMaster] getName]]} {
-      return 1
+      return $driver
     }
     set net [[$driver findITerm A] getNet]
   }
-  return 0
+  return ""
 }
 
-proc even_out_gates {cell} {
+# {clock pins ahead of the group} -> {register clock pins of the group}
+proc tap_groups {pins} {
   set block [ord::get_db_block]
+  set gates {}
+  set leaves {}
+  foreach pin $pins {
+    set iterm [[$block findInst [get_full_name [get_cells -of_objects $pin]]] findITerm CLK]
+    set gate [gate_of $iterm]
+    if {$gate ne ""} {
+      dict lappend gates "[string map {\\ {}} [$gate getName]]/CLK" $pin
+    } else {
+      dict lappend leaves [[$iterm getNet] getName] $pin
+    }
+  }
+  set groups {}
+  dict for {gate members} $gates {
+    dict set groups [list $gate] $members
+  }
+  dict for {net members} $leaves {
+    dict set groups [lmap pin $members {get_full_name $pin}] $members
+  }
+  return $groups
+}
+
+proc balance {aims cell} {
   set stage $::env(CLOCK_DELAY_STAGE_PS)
   set added 0
-  for {set pass 0} {$pass < 3} {incr pass} {
+  for {set pass 0} {$pass < 4} {incr pass} {
     set inserted 0
     dict for {tap pins} [tap_registers] {
-      set gated {}
-      set leaves {}
-      foreach pin $pins {
-        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-        set iterm [$inst findITerm CLK]
-        if {[behind_gate $iterm]} {
-          lappend gated [get_property $pin arrival_max_rise]
-        } else {
-          dict lappend leaves [[$iterm getNet] getName] $pin
+      set aim [dict get $aims $tap]
+      set groups [tap_groups $pins]
+      set deficits [dict map {loads members} $groups {expr {$aim - [mean [arrivals $members]]}}]
+      set shared [expr {round([tcl::mathfunc::min {*}[dict values $deficits]] / $stage)}]
+      if {$pass == 0 && $shared > 0} {
+        foreach iterm [[lindex [dict get $::taps $tap] 0] getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set tap_cell [$iterm getInst]
+          }
         }
-      }
-      if {![llength $gated]} {
+        delay_ahead $tap "[$tap_cell getName]/A" $shared $cell
+        incr inserted $shared
         continue
       }
-      set aim [mean $gated]
-      dict for {net leaf} $leaves {
-        set count [expr {round(($aim - [mean [arrivals $leaf]]) / $stage)}]
-        set names [lmap pin $leaf {get_full_name $pin}]
-        for {set i 0} {$i < $count} {incr i} {
-          lassign [box_centre [[$block findInst [get_full_name [get_cells -of_objects [lindex $leaf 0]]]] getBBox]] x y
-          set new [insert_buffer -buffer_cell $cell -load_pins [get_pins $names] -location [list $x $y] \
-            -buffer_name clock_even_$tap -net_name clock_even_$tap]
-          set new [$block findInst [get_full_name $new]]
-          join_nearby_region $new
-          lappend ::tree_cells $new
-          incr inserted
+      dict for {loads deficit} $deficits {
+        set count [expr {round($deficit / $stage)}]
+        if {$count > 0} {
+          delay_ahead $tap $loads $count $cell
+          incr inserted $count
         }
       }
     }
+    estimate_parasitics -placement
     set added [expr {$added + $inserted}]
     if {!$inserted} {
       break
     }
-    estimate_parasitics -placement
   }
-  puts "even_out_gates: $added buffers ahead of registers outside the clock gates"
+  puts "balance: $added buffers ahead of taps, clock gates and registers"
 }
-
-even_out_gates $::env(CLOCK_DELAY_CELL)
 
 # The slices' clock pins get at least the budget's arrival through buffers after the first
-# trunk cell, and each tap's registers the arrival of the slice's own registers behind the pins.
-delay_to trunk [lindex $tree_cells 1] $::env(SLICE_ARRIVAL_PS) slice_arrival $::env(CLOCK_DELAY_CELL)
+# trunk cell.
+set count [expr {round(($::env(SLICE_ARRIVAL_PS) - [slice_arrival]) / $::env(CLOCK_DELAY_STAGE_PS))}]
+if {$count > 0} {
+  delay_ahead trunk "[[lindex $tree_cells 1] getName]/A" $count $::env(CLOCK_DELAY_CELL)
+  estimate_parasitics -placement
+}
+puts [format "slice clock pins: %.1f ps, budget %s ps" [slice_arrival] $::env(SLICE_ARRIVAL_PS)]
+
+# Each tap's registers get the arrival of the slice's own registers behind the pins. The port
+# stations that take traversal records and results from the pins are clocked earlier by the
+# input lead: their inputs' least delay counts from the mean arrival, and on time they missed
+# hold by up to 50 ps at FF, which took about 19,000 hold buffers.
 set register_aim [expr {[slice_arrival] + $::env(SLICE_INSERTION_PS)}]
-set registers [tap_registers]
-proc tap_mean {tap} {
-  mean [arrivals [dict get $::registers $tap]]
-}
-dict for {tap place} $taps {
-  foreach iterm [[lindex $place 0] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set tap_cell [$iterm getInst]
-    }
-  }
-  delay_to $tap $tap_cell $register_aim [list tap_mean $tap] $::env(CLOCK_DELAY_CELL)
-}
+set aims [dict map {tap place} $taps {
+  expr {$tap in {west east_res} ? $register_aim - $::env(PORT_INPUT_LEAD_PS) : $register_aim}
+}]
+balance $aims $::env(CLOCK_DELAY_CELL)
 join_regions
 detailed_placement
 foreach inst $tree_cells {
@@ -443,12 +453,25 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup
 repair_timing -hold
+off_slices
 join_regions
 detailed_placement
+
+# Again on global routes, which show the detours of the wires over the north slices to the
+# writeback stations that a placement estimate takes as straight.
+global_route -allow_congestion
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup
+repair_timing -hold
+off_slices
+join_regions
+detailed_placement
+global_route -end_incremental
 check_placement -verbose
 
-# insertion and skew by branch and by tap, at SS
-estimate_parasitics -placement
+# insertion and skew by branch and by tap, at SS, as the repair saw them
+estimate_parasitics -global_routing
 set figures [open [file join $reports insertion.txt] w]
 puts $figures [format "%-14s %8s %8s %8s %8s %8s" branch sinks min mean max spread]
 foreach slice [blocks] {
