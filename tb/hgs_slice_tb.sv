@@ -521,9 +521,9 @@ module hgs_slice_tb;
         agent.res_limit_high = limit;
     end
 
-    // more credits than the minimum
-    agent.dsp_limit = 16;
-    agent.wb_limit = 16;
+    // the most credits that a receiver may give
+    agent.dsp_limit = 15;
+    agent.wb_limit = 15;
     agent.dsp_drain_pct = 100;
     agent.wb_drain_pct = 100;
     agent.res_hold_pct = 0;
