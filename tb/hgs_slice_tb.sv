@@ -714,7 +714,8 @@ module hgs_slice_tb;
   task automatic run_reset();
     int lengths[4];
     int delays[4];
-    lengths = '{1, 6, 20, 3};
+    // the top holds the slice's reset for 3 cycles or more
+    lengths = '{3, 6, 20, 4};
     delays = '{0, 0, 12, 40};
     start();
     wait_links();

@@ -36,8 +36,11 @@ module hgs_tb_agent #(
 );
 
   localparam int HIST = 64;
-  // The reset input lands in a port register like every other, so the outputs follow a cycle later
-  localparam int RESET_LAG = 1;
+  // The unit acts on core_rst_n two cycles after the pin and the slice on rst_n one cycle after
+  // it. Transfers in the first low cycle and the lag cycles after it are lost with the rest.
+  localparam int RESET_LAG = TOP ? 2 : 1;
+  // a reset of the unit lasts at least 3 cycles, however short the pulse at the pin
+  localparam int RESET_HOLD_MIN = TOP ? 3 : 1;
   localparam int HOLD_MIN = 32;
 
   typedef struct packed {
@@ -171,9 +174,10 @@ module hgs_tb_agent #(
   bit          busy_beat[int];
   int          wb_cur_warp = -1;
   int unsigned wb_cut = 0;
+  int unsigned wb_cut_whole = 0;
+  bit          wb_was_cut[32];
   int          wb_cur_beat = 0;
   int          wb_last_cycle = 0;
-  int          wb_first_pin = 0;
   int          wb_done_cycle[32];
 
   // bench ends of the links
@@ -215,8 +219,9 @@ module hgs_tb_agent #(
   bit          dut_res_up_seen = 1'b0;
   bit          dut_wb_up_seen = 1'b0;
   int          rst_release = -1000;
+  int          rst_start = -1000;
+  int          lost_until = -1000;
   int          up_earliest = 0;
-  int unsigned wb_link_down_cycle = 0;
 
   // ---------------------------------------------------------------------------
   // Reporting
@@ -593,12 +598,23 @@ module hgs_tb_agent #(
         continue;
       if (res_policy == 0) begin
         result_t by_lane[32];
+        bit      filled[32];
+        for (int i = 0; i < 32; i++)
+          filled[i] = 1'b0;
         for (int i = res_pending[warp].size() - 1; i >= 0; i--) begin
           if (res_pending[warp][i].round == res_sent_round[warp]) begin
             by_lane[res_pending[warp][i].thread[4:0]] = res_pending[warp][i];
+            filled[res_pending[warp][i].thread[4:0]] = 1'b1;
             res_pending[warp].delete(i);
           end
         end
+        // a lane dispatched twice in one round would leave another without a result
+        for (int i = 0; i < 32; i++)
+          if (!filled[i]) begin
+            fail($sformatf("bench: round %0d of warp %0d has no record of lane %0d", res_sent_round[warp], warp, i));
+            by_lane[i].thread = 10'(warp * 32 + i);
+            by_lane[i].data = '0;
+          end
         for (int m = 0; m < 4; m++) begin
           res_beat_t beat;
           beat.valid = 8'hff;
@@ -682,6 +698,13 @@ module hgs_tb_agent #(
   // ---------------------------------------------------------------------------
   // Epochs
 
+  // traffic made from the first cycle of a reset on belongs to the next epoch
+  function automatic void start_epoch();
+    for (int w = 0; w < 32; w++)
+      gen_round[w] = 0;
+    next_warp = 0;
+  endfunction
+
   function automatic void clear_epoch();
     win_open = 1'b0;
     win_beats = 0;
@@ -703,14 +726,13 @@ module hgs_tb_agent #(
       res_have[w] = 0;
       res_sent_round[w] = 0;
       wb_round[w] = 0;
-      gen_round[w] = 0;
       warp_count[w] = 0;
       warp_full[w] = 1'b0;
       wb_expect_valid[w] = 1'b0;
+      wb_was_cut[w] = 1'b0;
     end
     for (int t = 0; t < 1024; t++)
       store_known[t] = 1'b0;
-    next_warp = 0;
     wb_cur_warp = -1;
     rec_in = 0;
     rec_out = 0;
@@ -724,7 +746,7 @@ module hgs_tb_agent #(
   function automatic void step();
     int c;
     int p;
-    bit rst;
+    bit rst, lost;
     c = int'(cycle);
     p = pin_to_logic;
     rst = in_reset;
@@ -742,19 +764,27 @@ module hgs_tb_agent #(
     if (started)
       check_outputs(c, p);
 
-    // everything inside the slice is lost; the test may queue a new batch during the reset
-    if (rst && !h_rst[mod(c - 1)])
-      clear_epoch();
-    if (rst) begin
-      rst_release = c;
-      up_earliest = c + 34 + RESET_LAG;
+    // The unit runs on until it acts on the reset, and everything inside it is lost then.
+    // The test may queue a new batch during the reset.
+    if (rst && !h_rst[mod(c - 1)]) begin
+      rst_start = c;
+      start_epoch();
     end
+    if (c == rst_start + RESET_LAG)
+      clear_epoch();
+    if (rst)
+      rst_release = c;
     h_rst[mod(c)] = rst;
+    lost = rst;
+    for (int k = 1; k <= RESET_LAG; k++)
+      lost |= h_rst[mod(c - k)];
+    if (lost)
+      lost_until = c;
 
     dispatch_peer(c);
     result_peer(c);
     writeback_peer(c);
-    traversal(c, rst);
+    traversal(c, lost, rst);
 
     // inputs of the slice in this cycle
     h_dsp_peer[mod(c)] = dsp_peer_up;
@@ -775,25 +805,20 @@ module hgs_tb_agent #(
   // ---------------------------------------------------------------------------
   // Checks of the slice's outputs in this cycle
 
+  function automatic bit unit_in_reset(int c);
+    int acted;
+    acted = c - 1 - RESET_LAG;
+    return h_rst[mod(acted)] || (acted >= rst_start && acted < rst_start + RESET_HOLD_MIN);
+  endfunction
+
   function automatic void check_outputs(int c, int p);
     bit link, credit;
-    bit in_rst, shadow;
-    in_rst = h_rst[mod(c - 1 - RESET_LAG)];
-    shadow = 1'b0;
-    for (int k = 0; k < RESET_LAG; k++)
-      shadow |= h_rst[mod(c - 1 - k)];
+    bit in_rst;
+    in_rst = unit_in_reset(c);
 
-    // the last outputs of the cycles before a reset, after the scoreboard was cleared
-    if (shadow && !in_rst) begin
-      dut_dsp_count = 0;
-      dut_wb_count = 0;
-      dut_res_given = 0;
-      wb_cur_warp = -1;
-      return;
-    end
-
-    // idle in reset
+    // idle in reset, and up low for 32 cycles after it
     if (in_rst) begin
+      up_earliest = c + 33;
       if (trv_ready !== 1'b0) fail("trv_ready high in reset");
       if (dsp_valid !== 8'h00) fail("dsp_valid in reset");
       if (wb_valid !== 1'b0) fail("wb_valid in reset");
@@ -1001,7 +1026,7 @@ module hgs_tb_agent #(
       dsp_size = dsp_limit;
     link = dsp_up_b && h_dsp_up[mod(c - f)];
     beat = h_dsp_beat[mod(c - f)];
-    if (beat && c - f > rst_release) begin
+    if (beat && c - f > lost_until) begin
       for (int lane = 0; lane < 8; lane++)
         if (h_dsp_valid[mod(c - f)][lane])
           record_dispatched(h_dsp_rec[mod(c - f)][128 * lane +: 128]);
@@ -1097,8 +1122,9 @@ module hgs_tb_agent #(
   endfunction
 
   // traversal sender: the slice pins take every valid lane, and the sender keeps to at
-  // most trv_extra_max beats after ready falls; the top pins take a lane with ready
-  function automatic void traversal(int c, bit rst);
+  // most trv_extra_max beats after ready falls; the top pins take a lane with ready.
+  // rst marks the cycles whose transfers are lost to a reset, pin_rst those with the pin low.
+  function automatic void traversal(int c, bit rst, bit pin_rst);
     logic [7:0]    valid;
     logic [1023:0] rec;
     bit            send, taken, ready;
@@ -1137,7 +1163,8 @@ module hgs_tb_agent #(
         trv_gap_left = trv_queue[0].gap;
       if (!ready)
         fall_beats++;
-    end else if (trv_junk && (rst || (TOP && !ready)) && $urandom_range(3, 0) == 0) begin
+    end else if (trv_junk && (TOP ? (rst || !ready) : (pin_rst && (trv_ready === 1'b1 || unit_in_reset(c)))) &&
+                 $urandom_range(3, 0) == 0) begin
       valid = 8'($urandom);
       rec = {32{$urandom}};
       if (TOP && !rst && trv_queue.size() > 0 && $urandom_range(1, 0) == 0) begin
@@ -1203,6 +1230,7 @@ module hgs_tb_agent #(
       wb_expect_pin[w] = 0;
       wb_done_cycle[w] = 0;
       wb_first_at[w] = 0;
+      wb_was_cut[w] = 1'b0;
       res_have[w] = 0;
     end
     for (int t = 0; t < 1024; t++) begin

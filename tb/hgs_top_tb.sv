@@ -641,9 +641,11 @@ module hgs_top_tb;
         cycles(lengths[i] - 1);
       end
       core_rst_n = 1'b1;
-      cycles(1);
+      // the unit is in reset from the third cycle after the pin fell, for 3 cycles at least
+      cycles(3);
       wait_ready(0, 1'b1, 400, "after a core reset");
-      $display("core reset %0d: %0d cycles low, trv0_ready after %0d cycles", i, lengths[i], int'(agent0.cycle) - agent0.rst_release - 1);
+      $display("core reset %0d: %0d cycles low, trv0_ready %0d cycles after the pin rose", i, lengths[i],
+               int'(agent0.cycle) - agent0.rst_release - 1);
       if (lengths[i] > 40) begin
         cycles(300);
         if (trv_ready[3] !== 1'b0)
