@@ -178,6 +178,7 @@ module hgs_tb_agent #(
   bit          wb_was_cut[32];
   int          wb_cur_beat = 0;
   int          wb_last_cycle = 0;
+  int          wb_first_pin = 0;
   int          wb_done_cycle[32];
 
   // bench ends of the links
@@ -222,6 +223,7 @@ module hgs_tb_agent #(
   int          rst_start = -1000;
   int          lost_until = -1000;
   int          up_earliest = 0;
+  int unsigned wb_link_down_cycle = 0;
 
   // ---------------------------------------------------------------------------
   // Reporting
