@@ -749,10 +749,31 @@ module hgs_slice_tb;
     drain("reset", 8000);
   endtask
 
+  // A lone warp whose readout the writeback link cuts: the receiver drops its up so that the
+  // sender sees it fall at the warp's third beat, which leaves 7 cycles after the completing
+  // result beat reaches the pins
+  task automatic cut_readout(int warp);
+    int target, waited;
+    agent.res_policy = 2;
+    agent.push_warp_results(warp);
+    waited = 0;
+    while (!agent.wb_expect_valid[warp] && waited < 200) begin
+      cycles(1);
+      waited++;
+    end
+    target = agent.wb_expect_pin[warp] + 7 - agent.back_delay - 2 * agent.pin_to_logic;
+    while (int'(agent.cycle) < target)
+      cycles(1);
+    if (int'(agent.cycle) != target)
+      fail($sformatf("bench: the writeback link of warp %0d went down %0d cycles late", warp, int'(agent.cycle) - target));
+    agent.wb_peer_reset = 1'b1;
+    cycles(20);
+    agent.wb_peer_reset = 1'b0;
+  endtask
+
   task automatic run_links();
     agent.fwd_delay = 5;
     agent.back_delay = 6;
-    agent.wb_cut_allowed = 1'b1;
     start();
     wait_links();
     feed_mask_pct = 80;
@@ -780,7 +801,12 @@ module hgs_slice_tb;
     cycles(300);
     feeding = 1'b0;
     drain("links", 8000);
-    $display("links: %0d dispatch and %0d writeback beats arrived while down", agent.dsp_discarded, agent.wb_discarded);
+    cut_readout(17);
+    drain("a cut readout");
+    $display("links: %0d dispatch and %0d writeback beats arrived while down, %0d readouts cut and %0d of those warps sent whole later",
+             agent.dsp_discarded, agent.wb_discarded, agent.wb_cut, agent.wb_cut_whole);
+    if (agent.wb_cut == 0)
+      fail("links: no readout was cut by the writeback link going down");
   endtask
 
   task automatic run_enable();

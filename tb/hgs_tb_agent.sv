@@ -89,7 +89,6 @@ module hgs_tb_agent #(
   bit  trv_extra_random = 1'b1;
   bit  trv_junk       = 1'b1;
   bit  check_wb_order = 1'b0;
-  bit  wb_cut_allowed = 1'b0;
   int  flush_guard    = 0;
 
   // bench ends of the links, in reset while set
@@ -178,7 +177,6 @@ module hgs_tb_agent #(
   bit          wb_was_cut[32];
   int          wb_cur_beat = 0;
   int          wb_last_cycle = 0;
-  int          wb_first_pin = 0;
   int          wb_done_cycle[32];
 
   // bench ends of the links
@@ -223,7 +221,6 @@ module hgs_tb_agent #(
   int          rst_start = -1000;
   int          lost_until = -1000;
   int          up_earliest = 0;
-  int unsigned wb_link_down_cycle = 0;
 
   // ---------------------------------------------------------------------------
   // Reporting
@@ -881,11 +878,11 @@ module hgs_tb_agent #(
         dut_wb_count--;
       check_writeback(c);
     end else if (wb_cur_warp >= 0 && c == wb_last_cycle + 1) begin
-      if (!wb_cut_allowed)
+      if (link)
         fail($sformatf("writeback of warp %0d stopped after beat %0d", wb_cur_warp, wb_cur_beat));
+      else
+        cut_warp(wb_cur_warp);
     end
-    if (!link)
-      wb_link_down_cycle = c;
 
     // result receiver
     link = res_up && h_res_peer[mod(c - 2 * p)];
@@ -950,10 +947,8 @@ module hgs_tb_agent #(
     warp = int'(wb_warp);
     beat = int'(wb_beat);
     if (beat == 0) begin
-      if (wb_cur_warp >= 0 && !wb_cut_allowed)
-        fail($sformatf("writeback of warp %0d starts inside warp %0d", warp, wb_cur_warp));
       if (wb_cur_warp >= 0)
-        finish_warp(wb_cur_warp, c, 1'b0);
+        fail($sformatf("writeback of warp %0d starts inside warp %0d", warp, wb_cur_warp));
       if (!wb_expect_valid[warp]) begin
         fail($sformatf("writeback of warp %0d, which has not received 32 results", warp));
         wb_cur_warp = -1;
@@ -965,7 +960,6 @@ module hgs_tb_agent #(
             fail($sformatf("writeback of warp %0d ahead of warp %0d, complete since cycle %0d", warp, other, wb_expect_pin[other]));
       wb_cur_warp = warp;
       wb_cur_beat = 0;
-      wb_first_pin = c;
       wb_first_at[warp] = c;
     end else begin
       if (wb_cur_warp < 0) begin
@@ -974,7 +968,7 @@ module hgs_tb_agent #(
       end
       if (warp != wb_cur_warp || beat != wb_cur_beat + 1)
         fail($sformatf("writeback warp %0d beat %0d, expected warp %0d beat %0d", warp, beat, wb_cur_warp, wb_cur_beat + 1));
-      if (c != wb_last_cycle + 1 && !(wb_cut_allowed && wb_link_down_cycle >= wb_first_pin))
+      if (c != wb_last_cycle + 1)
         fail($sformatf("writeback beat %0d of warp %0d not in the cycle after beat %0d", beat, warp, beat - 1));
       wb_cur_beat = beat;
     end
@@ -984,22 +978,37 @@ module hgs_tb_agent #(
         fail($sformatf("writeback warp %0d beat %0d lane %0d: %016h, expected %016h", wb_cur_warp, beat, i,
                        wb_data[64 * i +: 64], wb_expect_data[wb_cur_warp][8 * beat + i]));
     if (beat == 3)
-      finish_warp(wb_cur_warp, c, 1'b1);
+      finish_warp(wb_cur_warp, c);
   endfunction
 
-  function automatic void finish_warp(int done, int c, bit whole);
+  function automatic void finish_warp(int done, int c);
     wb_expect_valid[done] = 1'b0;
     warp_full[done] = 1'b0;
     warp_count[done] = 0;
     settle_held(done, wb_first_at[done]);
     wb_round[done]++;
     wb_done_cycle[done] = c;
-    if (whole) begin
-      wb_warps++;
-      wb_warps_life++;
-    end else begin
-      wb_cut++;
-    end
+    wb_warps++;
+    wb_warps_life++;
+    if (wb_was_cut[done])
+      wb_cut_whole++;
+    wb_was_cut[done] = 1'b0;
+    wb_cur_warp = -1;
+  endfunction
+
+  // The writeback link went down during a readout. The warp is full again with its results
+  // in the store, and must later be read whole from beat 0.
+  function automatic void cut_warp(int warp);
+    int lag;
+    lag = 2 * (pin_to_logic - 1);
+    // a drop near the cut has no stated cycle, so the bench sends no result for a full warp here
+    for (int i = 0; i < held[warp].size(); i++)
+      if (held[warp][i].round > wb_first_at[warp] - 3 - lag)
+        fail($sformatf("bench: a result for warp %0d reached the pins during a readout that the link cut", warp));
+    if (trace)
+      $display("TRACE slice %0d cycle %0d: writeback of warp %0d cut after beat %0d", SLICE, cycle, warp, wb_cur_beat);
+    wb_cut++;
+    wb_was_cut[warp] = 1'b1;
     wb_cur_warp = -1;
   endfunction
 

@@ -1000,11 +1000,32 @@ module hgs_top_tb;
     check_counters("configuration changes");
   endtask
 
+  // A lone warp of slice 2 whose readout the writeback link cuts: the receiver drops its up
+  // so that the sender sees it fall at the warp's third beat, which leaves 11 cycles after the
+  // completing result beat reaches the pins
+  task automatic cut_readout(int warp);
+    int target, waited;
+    agent2.res_policy = 2;
+    agent2.push_warp_results(warp);
+    waited = 0;
+    while (!agent2.wb_expect_valid[warp] && waited < 200) begin
+      cycles(1);
+      waited++;
+    end
+    target = agent2.wb_expect_pin[warp] + 11 - agent2.back_delay - 2 * agent2.pin_to_logic;
+    while (int'(agent2.cycle) < target)
+      cycles(1);
+    if (int'(agent2.cycle) != target)
+      fail($sformatf("bench: the writeback link of warp %0d went down %0d cycles late", warp, int'(agent2.cycle) - target));
+    agent2.wb_peer_reset = 1'b1;
+    cycles(20);
+    agent2.wb_peer_reset = 1'b0;
+  endtask
+
   task automatic run_links();
     // the far ends add up to 5 cycles each way to the unit's own 3
     `EACH(fwd_delay = 4)
     `EACH(back_delay = 5)
-    `EACH(wb_cut_allowed = 1'b1)
     start();
     wait_links();
     feed_mask_pct = 80;
@@ -1032,7 +1053,13 @@ module hgs_top_tb;
     cycles(400);
     feeding = '{0, 0, 0, 0};
     drain("links", 10000);
+    cut_readout(17);
+    drain("a cut readout");
     check_counters("links");
+    $display("links: readouts cut %0d %0d %0d %0d, sent whole later %0d %0d %0d %0d", agent0.wb_cut, agent1.wb_cut, agent2.wb_cut,
+             agent3.wb_cut, agent0.wb_cut_whole, agent1.wb_cut_whole, agent2.wb_cut_whole, agent3.wb_cut_whole);
+    if (agent0.wb_cut + agent2.wb_cut + agent3.wb_cut == 0)
+      fail("links: no readout was cut by a writeback link going down");
   endtask
 
   initial begin
