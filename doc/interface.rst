@@ -36,8 +36,10 @@ Clocks and resets
      - Register-file reset, active low. Its assertion and release are
        synchronous to ``hclk``, as AHB requires of HRESETn.
 
-Both resets are timed inputs of their own clock, so each domain leaves reset
-in the cycle after its pin rises. No register in the unit has an asynchronous
+Both resets are timed inputs of their own clock. The register file leaves
+reset in the cycle after ``hresetn`` rises. The core domain acts on
+``core_rst_n`` 2 cycles after the pin and stays in reset until 3 cycles after
+it rises (Resets of one domain). No register in the unit has an asynchronous
 reset, because the kit's scan flop has none.
 
 Record format
@@ -568,5 +570,8 @@ its pins are on its spine-facing edge.
 
 Every slice input lands in a port register and every output leaves from one.
 At the slice pins the traversal sender may send up to 6 beats after
-``trv_ready`` falls, and every one is accepted. The ``cfg_*`` inputs are
+``trv_ready`` falls, and every one is accepted. ``rst_n`` must be held low for
+at least 3 cycles, which the top always does. The slice acts on it one cycle
+after its pin, so a transfer in the first low cycle or the next is lost with
+the rest. The ``cfg_*`` inputs are
 static while ``cfg_valid`` is low and may change at any time after.
