@@ -37,8 +37,10 @@ MACRO_LEFS := $(LEF_DIR)/fakeregfile_128x64.lef
 # gates are put in only by the scan swap and by the RTL's wrappers.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1* DHLx* DLLx*
 
-# Layout may size the scan flops once they are in.
-LAYOUT_DONT_USE := $(filter-out SDF*,$(DONT_USE))
+# Layout may size the scan flops and clock gates once they are in. The RTL's gates are
+# RVT ICGx1, and the clock tree balances every flop to the slowest gated branch: sized,
+# they took the insertion at SS from 327 to 275 ps (Slice, first clock tree).
+LAYOUT_DONT_USE := $(filter-out SDF* ICG*,$(DONT_USE))
 
 # $(call update_sum,FILES,SETTINGS): rewrite $@ only when the sum of the files' contents
 # and the settings changes
@@ -50,7 +52,7 @@ update_sum = mkdir -p $(@D); new=$$(mktemp $@.XXXXXX); \
 FORCE:
 
 help:
-	@echo 'slice: synth-slice floorplan-slice place-slice views-slice early-slice picture-slice'
+	@echo 'slice: synth-slice floorplan-slice place-slice cts-slice route-slice gds-slice views-slice early-slice picture-slice'
 
 # ---------------------------------------------------------------------------
 # slice
@@ -71,7 +73,7 @@ SLICE_LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) \
   CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(MACRO_LEFS)' DONT_USE='$(LAYOUT_DONT_USE)' \
   SDC=$(SLICE_SDC) HGS_SCAN_FREE=1 DESIGN=$(SLICE_TOP) FLOW=$(SLICE_FLOW)
 
-.PHONY: synth-slice floorplan-slice place-slice views-slice early-slice picture-slice
+.PHONY: synth-slice floorplan-slice place-slice cts-slice route-slice gds-slice views-slice early-slice picture-slice
 
 # synthesis
 synth-slice: $(SLICE)/1_synth.v
@@ -113,32 +115,80 @@ $(SLICE)/3_place.odb: $(SLICE)/sums/place.sum
 	  $(call layout,$(SLICE_FLOW)/place.tcl,$(SLICE)/3_place/place.log)
 	@sed -n '/GRT-0096/,/GRT-0018/p' $(SLICE)/3_place/place.log > $(SLICE)/3_place/congestion.txt
 
-# abstract for the top level: LEF, and a timing view for each corner from a session of its own
-views-slice: $(SLICE)/views/hgs_slice.lef $(SLICE)/views/hgs_slice_ss.lib $(SLICE)/views/hgs_slice_ff.lib
+# clock tree: the register files led on the register tree, port budgets from the built
+# tree, setup and hold repair with SS and FF loaded together
+cts-slice: $(SLICE)/4_cts.odb
 
-SLICE_VIEWS_DB := $(SLICE)/3_place.odb
+SLICE_CTS_SCRIPTS := $(addprefix $(SLICE_FLOW)/,common.tcl clock.tcl cts.tcl)
+SLICE_CORNERS_ENV = LIBS_SS='$(call corner_libs,SS) $(MACRO_LIBS)' LIBS_FF='$(call corner_libs,FF) $(MACRO_LIBS)'
 
-# The placed slice has no clock tree yet, so the views take the plan's insertion budget
-# to the flops, 280 ps at SS (Plan, Clock). At FF it is 160 ps: a chain of LVT BUFx12f
-# at 25 fF a stage takes 0.56 of its SS delay there.
-SLICE_VIEWS_SS_ENV := CLOCK_BUDGET_PS=280
-SLICE_VIEWS_FF_ENV := CLOCK_BUDGET_PS=160
+$(SLICE)/sums/cts.sum: FORCE $(SLICE)/3_place.odb
+	@$(call update_sum,$(SLICE)/3_place.odb $(SLICE_SDC_ALL) $(SLICE_CTS_SCRIPTS) $(LAYOUT_HOOK_FILES),$(LAYOUT_SETTINGS) $(SLICE_LAYOUT_ENV) $(SLICE_CORNERS_ENV))
+
+$(SLICE)/4_cts.odb: $(SLICE)/sums/cts.sum
+	@echo 'clock tree: $@'
+	@mkdir -p $(SLICE)/4_cts
+	@$(SLICE_LAYOUT_ENV) $(SLICE_CORNERS_ENV) IN=$(SLICE)/3_place.odb OUT=$@ REPORTS=$(SLICE)/4_cts \
+	  $(call layout,$(SLICE_FLOW)/cts.tcl,$(SLICE)/4_cts/cts.log)
+
+# routing: global route and repair on it, fill, detailed route; the routed database, DEF,
+# netlist and extracted SPEF
+route-slice: $(SLICE)/5_route.odb
+
+SLICE_ROUTE_SCRIPTS := $(addprefix $(SLICE_FLOW)/,common.tcl clock.tcl route.tcl)
+
+$(SLICE)/sums/route.sum: FORCE $(SLICE)/4_cts.odb
+	@$(call update_sum,$(SLICE)/4_cts.odb $(SLICE_SDC_ALL) $(SLICE_ROUTE_SCRIPTS) $(LAYOUT_HOOK_FILES),$(LAYOUT_SETTINGS) $(SLICE_LAYOUT_ENV) $(SLICE_CORNERS_ENV))
+
+$(SLICE)/5_route.odb: $(SLICE)/sums/route.sum
+	@echo 'routing: $@'
+	@mkdir -p $(SLICE)/5_route
+	@$(SLICE_LAYOUT_ENV) $(SLICE_CORNERS_ENV) IN=$(SLICE)/4_cts.odb OUT=$@ REPORTS=$(SLICE)/5_route \
+	  $(call layout,$(SLICE_FLOW)/route.tcl,$(SLICE)/5_route/route.log)
+
+# GDS: the routed DEF merged with the cells' layouts in KLayout, cells kept as instances.
+# The register file has no layout.
+gds-slice: $(SLICE)/5_route.gds
+
+GDS_PYTHON := $(or $(PYTHON_EXE),python3)
+SLICE_GDS_ENV = --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+  --gds $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) --allow-empty 'fakeregfile_.*'
+
+$(SLICE)/sums/gds.sum: FORCE $(SLICE)/5_route.odb
+	@$(call update_sum,$(SLICE)/5_route.def $(SLICE_FLOW)/gds.py,$(SLICE_GDS_ENV))
+
+$(SLICE)/5_route.gds: $(SLICE)/sums/gds.sum
+	@echo 'gds: $@'
+	@$(GDS_PYTHON) $(SLICE_FLOW)/gds.py --def $(SLICE)/5_route.def --top $(SLICE_TOP) $(SLICE_GDS_ENV) --out $@ \
+	  > $(SLICE)/5_route/gds.log 2>&1 || { tail -n 20 $(SLICE)/5_route/gds.log; exit 1; }
+	@tail -n 1 $(SLICE)/5_route/gds.log
+
+# abstract for the top level: LEF, and a timing view for each corner from a session of its
+# own, with the routed slice's extracted parasitics and its clock tree's insertion
+views-slice: $(SLICE)/views/hgs_slice.lef $(SLICE)/views/hgs_slice_ss.lib $(SLICE)/views/hgs_slice_tt.lib \
+  $(SLICE)/views/hgs_slice_ff.lib
+
+SLICE_VIEWS_DB := $(SLICE)/5_route.odb
+SLICE_VIEWS_ENV = $(SLICE_LAYOUT_ENV) IN=$(SLICE_VIEWS_DB) SPEF=$(SLICE)/5_route.spef
 
 $(SLICE)/sums/views.sum: FORCE $(SLICE_VIEWS_DB)
-	@$(call update_sum,$(SLICE_VIEWS_DB) $(SLICE_SDC_ALL) $(SLICE_FLOW)/common.tcl $(SLICE_FLOW)/views.tcl $(LAYOUT_HOOK_FILES),$(LAYOUT_SETTINGS) $(SLICE_LAYOUT_ENV) $(SLICE_VIEWS_SS_ENV) $(SLICE_VIEWS_FF_ENV))
+	@$(call update_sum,$(SLICE_VIEWS_DB) $(SLICE)/5_route.spef $(SLICE_SDC_ALL) $(SLICE_FLOW)/common.tcl $(SLICE_FLOW)/views.tcl $(LAYOUT_HOOK_FILES),$(LAYOUT_SETTINGS) $(SLICE_LAYOUT_ENV))
 
 $(SLICE)/views/hgs_slice.lef $(SLICE)/views/hgs_slice_ss.lib &: $(SLICE)/sums/views.sum
 	@echo 'views: $@'
 	@mkdir -p $(SLICE)/views
-	@$(SLICE_LAYOUT_ENV) $(SLICE_VIEWS_SS_ENV) LIBS='$(call corner_libs,SS) $(MACRO_LIBS)' CORNER=ss IN=$(SLICE_VIEWS_DB) \
+	@$(SLICE_VIEWS_ENV) LIBS='$(call corner_libs,SS) $(MACRO_LIBS)' CORNER=ss \
 	  OUT=$(SLICE)/views/hgs_slice_ss.lib LEF_OUT=$(SLICE)/views/hgs_slice.lef \
 	  $(call layout,$(SLICE_FLOW)/views.tcl,$(SLICE)/views/views_ss.log)
 
-$(SLICE)/views/hgs_slice_ff.lib: $(SLICE)/sums/views.sum
+$(SLICE)/views/hgs_slice_tt.lib: VIEW_CORNER := TT
+$(SLICE)/views/hgs_slice_ff.lib: VIEW_CORNER := FF
+
+$(SLICE)/views/hgs_slice_tt.lib $(SLICE)/views/hgs_slice_ff.lib: $(SLICE)/views/hgs_slice_%.lib: $(SLICE)/sums/views.sum
 	@echo 'views: $@'
 	@mkdir -p $(SLICE)/views
-	@$(SLICE_LAYOUT_ENV) $(SLICE_VIEWS_FF_ENV) LIBS='$(call corner_libs,FF) $(MACRO_LIBS)' CORNER=ff IN=$(SLICE_VIEWS_DB) OUT=$@ \
-	  $(call layout,$(SLICE_FLOW)/views.tcl,$(SLICE)/views/views_ff.log)
+	@$(SLICE_VIEWS_ENV) LIBS='$(call corner_libs,$(VIEW_CORNER)) $(MACRO_LIBS)' CORNER=$* OUT=$@ \
+	  $(call layout,$(SLICE_FLOW)/views.tcl,$(SLICE)/views/views_$*.log)
 
 # constraints and taps before routing, on the placed DEF; a failing run keeps its report
 early-slice: $(SLICE)/early/report.json

@@ -8,7 +8,8 @@ model = ["sim/fakeregfile_128x64.sv"]
 
 [files]
 synth = "build/slice/1_synth.v"
-def = "build/slice/3_place.def"
+def = "build/slice/5_route.def"
+gds = "build/slice/5_route.gds"
 
 [[mode]]
 name = "func"

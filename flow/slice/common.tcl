@@ -12,13 +12,30 @@ proc hook {name} {
   }
 }
 
-proc read_kit {} {
+proc read_lefs {} {
   read_lef $::env(TECH_LEF)
   foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
     read_lef $lef
   }
+}
+
+proc read_kit {} {
+  read_lefs
   foreach lib $::env(LIBS) {
     read_liberty $lib
+  }
+}
+
+# SS and FF in one session, for the repairs behind the clock tree. Each corner takes the
+# register file's typical view, which the constraints derate.
+proc read_corners {} {
+  read_lefs
+  define_corners ss ff
+  foreach lib $::env(LIBS_SS) {
+    read_liberty -corner ss $lib
+  }
+  foreach lib $::env(LIBS_FF) {
+    read_liberty -corner ff $lib
   }
 }
 
@@ -63,7 +80,8 @@ proc unit_areas {} {
 }
 
 # Cells, taps, areas and utilization (cells, taps and macros over the core), as the
-# placement check counts them.
+# placement check counts them, fill left out. Hold buffers are the repair's, named
+# holdN, with their share of the cell area.
 proc stage_figures {file} {
   set block [ord::get_db_block]
   set cells 0
@@ -73,10 +91,14 @@ proc stage_figures {file} {
   set cell_area 0.0
   set tap_area 0.0
   set macro_area 0.0
+  set hold_count 0
+  set hold_area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-    if {[$master isBlock]} {
+    if {[$master getType] eq "CORE_SPACER"} {
+      continue
+    } elseif {[$master isBlock]} {
       incr macros
       set macro_area [expr {$macro_area + $area}]
     } elseif {[string match TAPCELL* [$master getName]]} {
@@ -87,6 +109,10 @@ proc stage_figures {file} {
       set cell_area [expr {$cell_area + $area}]
       regexp {_ASAP7_75t_(\w+)$} [$master getName] -> flavour
       dict incr flavours $flavour
+      if {[regexp {^hold\d+$} [$inst getName]]} {
+        incr hold_count
+        set hold_area [expr {$hold_area + $area}]
+      }
     }
   }
   set core [$block getCoreArea]
@@ -100,6 +126,9 @@ proc stage_figures {file} {
   puts $out [format "macro_area_um2 %.1f" $macro_area]
   puts $out [format "core_um %.3f x %.3f" [um [$core dx]] [um [$core dy]]]
   puts $out [format "utilization_pct %.1f" [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]]
+  puts $out "hold_buffers $hold_count"
+  puts $out [format "hold_buffer_area_um2 %.1f" $hold_area]
+  puts $out [format "hold_buffer_pct %.2f" [expr {100.0 * $hold_area / $cell_area}]]
   dict for {flavour count} $flavours {
     puts $out [format "vt_%s_pct %.1f" $flavour [expr {100.0 * $count / $cells}]]
   }

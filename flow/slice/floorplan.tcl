@@ -9,10 +9,17 @@ set block [ord::get_db_block]
 set reports $::env(REPORTS)
 
 # outline
-# The core holds the synthesized cells, with every flop at its scan twin's area, and
-# the macros at 63% utilization, and is about 1.2 times wider than tall. Its width is a
-# multiple of 0.432 um and its height of 2.16 um, so that the M3, M4 and M5 tracks and
-# the rows repeat alike in every copy of the slice.
+# The routed slice must be 63% full, counting cells, taps and macros. The core holds
+# the synthesized cells, with every flop at its scan twin's area, grown by what the
+# layout adds to them, and the macros, and is about 1.2 times wider than tall. Its
+# width is a multiple of 0.432 um and its height of 2.16 um, so that the M3, M4 and M5
+# tracks and the rows repeat alike in every copy of the slice.
+#
+# Growth from the synthesized area to the routed cells and taps is 15.2%, as measured on
+# the first routed slice (Slice, first routing): placement added 7.9% (buffers, sizing,
+# port buffers and taps), the clock tree and the repairs behind it 2.1%, and hold
+# buffers 5.2%. The first outline had allowed 12%.
+set growth 1.152
 set utilization 0.63
 set aspect 1.2
 set cell_area 0.0
@@ -32,9 +39,9 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr {$cell_area + $area}]
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set core_area [expr {($cell_area * $growth + $macro_area) / $utilization}]
 set width [expr {ceil(sqrt($core_area * $aspect) / 0.432) * 0.432}]
-set height [expr {ceil($core_area / $width / 2.16) * 2.16}]
+set height [expr {round($core_area / $width / 2.16) * 2.16}]
 initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height]
 source [file join $::env(PLATFORM_DIR) openRoad make_tracks.tcl]
 set_routing_layers -signal M2-M6 -clock M4-M6
@@ -65,6 +72,7 @@ foreach inst [$block getInsts] {
 }
 set figures [open [file join $reports figures.txt] w]
 puts $figures [format "cell_area_scan_um2 %.1f" $cell_area]
+puts $figures [format "growth %.3f" $growth]
 puts $figures [format "macro_area_um2 %.1f" $macro_area]
 puts $figures [format "macros %d" $macro_count]
 puts $figures [format "core_target_um2 %.1f" $core_area]
