@@ -1,5 +1,5 @@
 # Targets that the sign-off command does not judge: threshold voltage mix, hold buffers,
-# utilization and channels of each level, and flat timing across the levels
+# utilization and channels of each level, flat timing across the levels, and the clock budget
 #
 # The flows' databases, netlists and parasitics are read, never rebuilt from here: they are no
 # prerequisites of these rules, whose sums of their contents (build/targets/sums) stand in
@@ -21,9 +21,9 @@ targets_layout = timeout $(TARGETS_TIMEOUT_S) env $(call layout,$(1),$(2))
 # $(call targets_stage,LEVEL,FOLDER,STAGE): the stage's layout must be there
 targets_stage = test -n '$(3)' -a -f $(2)/$(3).def || { echo '$(1): no layout $(2)/$(3).def'; exit 1; }
 
-.PHONY: targets check-targets-slice check-targets-top flat-timing targets-cases
+.PHONY: targets check-targets-slice check-targets-top flat-timing clock-budget targets-cases
 
-targets: check-targets-slice check-targets-top flat-timing
+targets: check-targets-slice check-targets-top flat-timing clock-budget
 
 # ---------------------------------------------------------------------------
 # threshold voltage mix, hold buffers and utilization, from the final DEF and the Liberty cell names
@@ -106,6 +106,14 @@ flat-timing: $(FLAT)/func_ss.txt .WAIT $(FLAT)/func_ff.txt .WAIT $(FLAT)/shift_s
 	@python3 scripts/flat_timing_report.py --stages '$(TARGETS_STAGES)' --table $(TARGETS)/flat_timing.rst $(FLAT_REPORTS)
 
 # ---------------------------------------------------------------------------
+# clock budget: arrival and insertion of each slice against the plan, skew in each slice, across
+# the unit and at the port registers across the spine, from the functional flat runs
+
+clock-budget: $(FLAT)/func_ss.txt .WAIT $(FLAT)/func_ff.txt
+	@python3 scripts/clock_budget.py --plan doc/plan.rst --ss $(FLAT)/clock_ss.tsv --ff $(FLAT)/clock_ff.tsv \
+	  --stages '$(TARGETS_STAGES)' --table $(TARGETS)/clock_budget.rst
+
+# ---------------------------------------------------------------------------
 # bad inputs, on which each check must fail
 
 targets-cases:
@@ -118,3 +126,4 @@ targets-cases:
 	  $(call targets_layout,scripts/flat_timing.tcl,$(TARGETS)/cases/flat_run.log)
 	@grep -m1 'flat timing: cannot read' $(TARGETS)/cases/flat_run.log
 	@echo 'as it must: the flat run stops on a file that it cannot read'
+	@tests/cases/clock_budget/run.sh
