@@ -66,16 +66,19 @@ $(TOP)/3_place.odb: $(TOP)/sums/place.sum
 # global routes
 cts-top: $(TOP)/4_cts.odb $(TOP)/4_cts/insertion_ss.txt $(TOP)/4_cts/insertion_ff.txt
 
-# Until the slice's clock tree is measured, the plan's budget: arrival at each slice clock pin,
-# and insertion inside the slice to its registers, 280 ps at SS and 160 ps at FF as the slice's
-# placed views take it. The trunk is SLVT, because LVT missed the arrival by 100 ps, and the
-# branches LVT; 150 um between cells gave the least delay on double-width M6 and M7, and a cell at
-# the pin saves 25 ps. The stations' subtrees take the slice's cells.
-SLICE_INSERTION_SS := SLICE_INSERTION_PS=280
-SLICE_INSERTION_FF := SLICE_INSERTION_PS=160
+# The plan's budget for the arrival at each slice clock pin, and the slice's insertion to its port
+# registers as its clock tree stage measures it, or else the budget: 280 ps at SS and 160 ps at FF.
+# The trunk is SLVT, because LVT missed the arrival by 100 ps, and the branches LVT; 150 um between
+# cells gave the least delay on double-width M6 and M7, and a cell at the pin saves 25 ps. The
+# stations' subtrees take the slice's cells.
+SLICE_CLOCK_REPORT := $(SLICE)/4_cts/clock.txt
+slice_insertion = $(or $(shell awk '$$1 == "$(1)" && $$2 == "port_registers" && $$5 == "mean" {print $$6}' \
+  $(SLICE_CLOCK_REPORT) 2>/dev/null),$(2))
+SLICE_INSERTION_SS := SLICE_INSERTION_PS=$(call slice_insertion,ss,280)
+SLICE_INSERTION_FF := SLICE_INSERTION_PS=$(call slice_insertion,ff,160)
 TOP_CLOCK_ENV := SLICE_ARRIVAL_PS=330 $(SLICE_INSERTION_SS) CLOCK_TRUNK_CELL=BUFx16f_ASAP7_75t_SL \
   CLOCK_TREE_CELL=BUFx16f_ASAP7_75t_L CLOCK_PIN_BUFFER=1 CLOCK_SPACING_UM=150 CLOCK_PIN_REACH_UM=1.5 \
-  CLOCK_DELAY_CELL=BUFx4f_ASAP7_75t_L CLOCK_DELAY_STAGE_PS=20 PORT_INPUT_LEAD_PS=25 \
+  CLOCK_DELAY_CELL=BUFx4f_ASAP7_75t_L CLOCK_DELAY_STAGE_PS=20 PORT_INPUT_LEAD_PS=30 WRITEBACK_LAG_PS=40 \
   CLOCK_SUBTREE_CELLS='BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L'
 
 TOP_CTS_SCRIPTS := $(addprefix $(TOP_FLOW)/,common.tcl cts.tcl clock_pin_view.py)

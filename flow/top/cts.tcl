@@ -432,10 +432,16 @@ puts [format "slice clock pins: %.1f ps, budget %s ps" [slice_arrival] $::env(SL
 # Each tap's registers get the arrival of the slice's own registers behind the pins. The port
 # stations that take traversal records and results from the pins are clocked earlier by the
 # input lead: their inputs' least delay counts from the mean arrival, and on time they missed
-# hold by up to 50 ps at FF, which took about 19,000 hold buffers.
+# hold by up to 50 ps at FF, which took about 19,000 hold buffers. The writeback port stations in
+# the north strip are clocked later by the writeback lag, for the wires from the slice stations
+# that cross a north slice on M7 without a buffer.
 set register_aim [expr {[slice_arrival] + $::env(SLICE_INSERTION_PS)}]
 set aims [dict map {tap place} $taps {
-  expr {$tap in {west east_res} ? $register_aim - $::env(PORT_INPUT_LEAD_PS) : $register_aim}
+  switch -glob -- $tap {
+    west - east_res {expr {$register_aim - $::env(PORT_INPUT_LEAD_PS)}}
+    north_* {expr {$register_aim + $::env(WRITEBACK_LAG_PS)}}
+    default {set register_aim}
+  }
 }]
 balance $aims $::env(CLOCK_DELAY_CELL)
 join_regions
