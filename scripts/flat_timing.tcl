@@ -142,7 +142,7 @@ if {[info exists ::env(CLOCKS)]} {
     if {[string match ICG* $master]} {
       continue
     }
-    set level [expr {[regexp {^(u_slice\d)/} $name -> slice] ? $slice : "top"}]
+    set level [expr {[regexp {^(u_slice\d)/} $name -> owner] ? $owner : "top"}]
     if {[string match fakeregfile* $master]} {
       continue
     } elseif {[dict exists $port_registers $name]} {
@@ -155,7 +155,9 @@ if {[info exists ::env(CLOCKS)]} {
     arrival_line $out flop $level $role $pin
   }
   foreach cell [get_cells -hierarchical -filter "ref_name == fakeregfile_128x64"] {
-    regexp {^(u_slice\d)/} [get_full_name $cell] -> level
+    if {![regexp {^(u_slice\d)/} [get_full_name $cell] -> level]} {
+      error "flat timing: register file [get_full_name $cell] outside the slices"
+    }
     foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
       if {[regexp {clk$} [file tail [get_full_name $pin]]]} {
         arrival_line $out register_file $level - $pin
