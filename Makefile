@@ -223,3 +223,4 @@ $(SLICE)/3_place.png: $(SLICE)/sums/picture.sum
 
 -include flow/top.mk
 -include checks.mk ci.mk
+include targets.mk
