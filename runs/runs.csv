@@ -10,3 +10,5 @@ top_place_4,87d4cda,top,place,-7.3,-7.3,30.2,0,,108022,16210,reset pin flops in 
 slice_synth_3,971cc1d,slice,synth,0.0,,,,,72872,11542,synthesis estimate of the layout (met with 0 ps to spare); clean export of the commit; 22325 registers 82 clock gates 24 macros
 slice_place_3,971cc1d,slice,place,22.4,0.0,22.3,0,,83702,14055,placed estimate at SS with ideal clocks after setup repair (-8.7 ps before it); utilization 65.4% against 62.7% at the floorplan; 194.832 x 164.16 um; early sign-off fails sdc for want of port entries in the configuration
 top_place_5,e71e1f5,top,place,39.3,0.0,29.4,0,,107984,16748,placement scripts of 87d4cda on the slice views of slice_place_3; worst path core_rst_n pin to the reset register; wb3 writeback data over slice 1 +68.2 ps; ideal clocks; hold before CTS
+top_place_6,a823c5d,top,place,25.8,0.0,29.9,0,,108164,16839,slice abstract and views of the routed slice (204.768 x 170.64 um); die 421.524 x 663.12 um; writeback pins by halves; worst path core_rst_n pin to the reset register; early sign-off passes sdc constrained exceptions and taps; ideal clocks
+top_cts_1,a823c5d,top,cts,-118.0,-1668.6,-1.1,,,124156,18234,fresh global routes at SS (FF: WNS +145.9 ps hold +0.4 ps); the run's own routes WNS -138.1 ps hold +4.4 ps; slice pins 412 to 415 ps at SS against 330 budgeted; stations 650 to 728 ps against slice registers at 690 ps; 11859 hold buffers 5.4%; not routed

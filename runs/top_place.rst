@@ -191,6 +191,12 @@ view (``-D slice_typical=build/slice/views/hgs_slice_ss.lib``) everything passes
 ``derate/func`` and ``derate/shift``: the slices then have a typical view only at SS, and
 a view that is typical only needs 10% of derate. Both go once the slice writes its TT view.
 
+The slice flow then wrote its views from the routed slice (204.768 x 170.64 um, with
+a typical view and its clock tree's insertion), and the die grew to 421.524 x 663.12 um.
+That placement (top_place_6, the one the clock tree is built on) meets by 25.8 ps at SS,
+its worst path again the reset pin's input. ``make early-top`` on it passes every
+item: sdc 23 of 23, constrained 19 of 19, exceptions 3 of 3 and the taps.
+
 Not checked: the clock tree (every figure here has ideal clocks, so the clock gate
 enables, which lose the gate's own insertion after the tree, are not yet judged), hold,
 routing, and timing at FF or with extracted parasitics.
