@@ -454,14 +454,14 @@ module hgs_top (
 
   hgs_station #(
     .DATA_WIDTH    (512),
-    .LANES         (1),
+    .LANES         (8),
     .CONTROL_WIDTH (11),
     .RESET_STAGE   (1'b1)
   ) u_wb0_port_station (
     .clk         (core_clk),
     .rst_n       (core_rst_n_q),
     .test_enable (scan_en),
-    .load        (wb0_slice_valid),
+    .load        ({8{wb0_slice_valid}}),
     .data_in     (wb0_slice_data),
     .data_out    (wb0_data),
     .control_in  ({wb0_slice_warp, wb0_slice_beat, wb0_peer_up, wb0_credit, wb0_slice_up, wb0_slice_valid}),
@@ -737,14 +737,14 @@ module hgs_top (
 
   hgs_station #(
     .DATA_WIDTH    (512),
-    .LANES         (1),
+    .LANES         (8),
     .CONTROL_WIDTH (11),
     .RESET_STAGE   (1'b1)
   ) u_wb1_port_station (
     .clk         (core_clk),
     .rst_n       (core_rst_n_q),
     .test_enable (scan_en),
-    .load        (wb1_slice_valid),
+    .load        ({8{wb1_slice_valid}}),
     .data_in     (wb1_slice_data),
     .data_out    (wb1_data),
     .control_in  ({wb1_slice_warp, wb1_slice_beat, wb1_peer_up, wb1_credit, wb1_slice_up, wb1_slice_valid}),
@@ -1020,14 +1020,14 @@ module hgs_top (
 
   hgs_station #(
     .DATA_WIDTH    (512),
-    .LANES         (1),
+    .LANES         (8),
     .CONTROL_WIDTH (11),
     .RESET_STAGE   (1'b1)
   ) u_wb2_port_station (
     .clk         (core_clk),
     .rst_n       (core_rst_n_q),
     .test_enable (scan_en),
-    .load        (wb2_slice_valid),
+    .load        ({8{wb2_slice_valid}}),
     .data_in     (wb2_slice_data),
     .data_out    (wb2_data),
     .control_in  ({wb2_slice_warp, wb2_slice_beat, wb2_peer_up, wb2_credit, wb2_slice_up, wb2_slice_valid}),
@@ -1303,14 +1303,14 @@ module hgs_top (
 
   hgs_station #(
     .DATA_WIDTH    (512),
-    .LANES         (1),
+    .LANES         (8),
     .CONTROL_WIDTH (11),
     .RESET_STAGE   (1'b1)
   ) u_wb3_port_station (
     .clk         (core_clk),
     .rst_n       (core_rst_n_q),
     .test_enable (scan_en),
-    .load        (wb3_slice_valid),
+    .load        ({8{wb3_slice_valid}}),
     .data_in     (wb3_slice_data),
     .data_out    (wb3_data),
     .control_in  ({wb3_slice_warp, wb3_slice_beat, wb3_peer_up, wb3_credit, wb3_slice_up, wb3_slice_valid}),
