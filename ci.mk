@@ -2,16 +2,26 @@
 #
 # The function checks of both levels (testbench, mutants) come from the sign-off
 # command, each run in a folder of its own. The flow runs at full size as far as it
-# reaches at each level, and its placed databases are held to the constraints, the
-# floorplan targets and the RTL.
+# reaches at each level, and its layouts are held to the constraints, the floorplan
+# targets, the RTL and the project's own targets. A miss of the project's own checks
+# passes only where signoff/pending lists its key.
 
 CI := build/ci
 UNIT_BENCHES := $(basename $(notdir $(wildcard tb/unit/*_tb.sv)))
 UNIT_FILES := $(CHECK_MODELS) $(SLICE_RTL) $(TOP_ONLY_RTL)
 
-.PHONY: ci ci-model ci-units ci-function ci-function-slice ci-function-top ci-flow ci-slack ci-layout-checks
+# last flow stage of each level that CI reaches
+CI_SLICE_STAGES := route-slice views-slice gds-slice
+CI_TOP_STAGE ?= 4_cts
+CI_TOP_TARGET := $(if $(filter 5_route,$(CI_TOP_STAGE)),route-top,cts-top)
 
-ci: ci-model ci-units ci-function ci-flow ci-slack ci-layout-checks
+# $(call ci_listed,KEY,COMMAND): the command passes, or its miss is listed under KEY
+ci_listed = { $(2); } || { grep -q '^$(1)[[:space:]]' signoff/pending && echo 'miss listed in signoff/pending: $(1)'; }
+
+.PHONY: ci ci-model ci-units ci-function ci-function-slice ci-function-top ci-flow ci-slack \
+  ci-layout-checks ci-targets
+
+ci: ci-model ci-units ci-function ci-flow ci-slack ci-layout-checks ci-targets
 
 # reference model
 ci-model:
@@ -31,22 +41,35 @@ $(CI)/units/%.log: tb/unit/%.sv $(UNIT_FILES) FORCE
 ci-function: ci-function-slice ci-function-top
 
 ci-function-slice:
-	signoff run signoff/hgs_slice.toml --only lock,design,bench,mutants --out $(CI)/function_slice
+	signoff run signoff/hgs_slice.toml --only lock,design,bench,mutants -j 4 --out $(CI)/function_slice
 
 ci-function-top:
-	signoff run signoff/hgs_top.toml --only lock,design,bench,mutants --out $(CI)/function_top
+	signoff run signoff/hgs_top.toml --only lock,design,bench,mutants -j 4 --out $(CI)/function_top
 
 # the flow at full size, both levels
-ci-flow: place-slice views-slice place-top
-
-# constraints before routing, floorplan and scan targets, equivalence, reset and scan simulations
-ci-layout-checks: ci-flow
-	$(MAKE) early-slice early-top check-floorplan checks
+ci-flow:
+	$(MAKE) $(CI_SLICE_STAGES)
+	$(MAKE) $(CI_TOP_TARGET)
 
 # negative slack of the flow's last stage at each level, unless signoff/pending lists it;
 # the bad case must fail first, so that the check is seen to work
 ci-slack: ci-flow
 	! python3 scripts/check_slack.py --level slice --stage place \
 	  --report tests/cases/check_slack/negative.txt --pending tests/cases/check_slack/empty_pending
-	python3 scripts/check_slack.py --level slice --stage place --report $(SLICE)/3_place/summary.txt
-	python3 scripts/check_slack.py --level top --stage place --report $(TOP)/3_place/wns.txt
+	python3 scripts/check_slack.py --level slice --stage route --hold --report $(SLICE)/5_route/summary.txt
+	python3 scripts/check_slack.py --level top --stage $(CI_TOP_STAGE) --hold --report $(TOP)/$(CI_TOP_STAGE)/wns_ss.txt
+
+# constraints before routing, floorplan and scan targets, equivalence of the routed slice,
+# reset and scan simulations
+ci-layout-checks: ci-flow
+	$(MAKE) early-slice early-top check-floorplan
+	$(MAKE) xcheck-slice xcheck-top scan-sim-slice scan-sim-top
+	$(MAKE) eq-slice EQ_SLICE_NETLIST=$(SLICE)/5_route.v
+	$(MAKE) eq-top
+
+# the project's own targets: Vt mix, hold buffers, utilization, flat timing, clock budget
+ci-targets: ci-flow ci-layout-checks
+	@$(call ci_listed,check_targets_slice,$(MAKE) check-targets-slice)
+	@$(call ci_listed,check_targets_top,$(MAKE) check-targets-top)
+	@$(call ci_listed,flat_timing,$(MAKE) flat-timing)
+	@$(call ci_listed,clock_budget,$(MAKE) clock-budget)
