@@ -148,26 +148,45 @@ Credit links
 Floorplan
 ---------
 
-The unit is bound by its I/O, not by its cells. The figures below are the
-plan's, and are recomputed from the first synthesis of each level (runs,
-First synthesis).
+The unit is bound by its I/O, not by its cells. The first column gives the
+figures planned before any synthesis, the second the figures derived from the
+first synthesis and placement of each level (runs ``slice_route_2`` and
+``top_place_6``).
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Planned
+     - Derived
    * - slice outline
-     - about 195 x 160 um at 63% utilization, pins on the spine-facing edge on
-       M3 and M5
+     - about 195 x 160 um at 63%
+     - 204.768 x 170.64 um, 63.1% routed
    * - spine
-     - about 300 um high, the full die width
+     - about 300 um high
+     - 301.32 um
    * - channels between slices 0 and 1, and 2 and 3
      - 12 um
+     - 11.952 um
    * - north and south strips
-     - about 10 um, for the writeback port stations and the register file
+     - about 10 um
+     - 10.26 um
    * - die
      - about 402 x 640 um (1.6)
+     - 421.524 x 663.12 um (1.57)
+
+The slice outline is sized so that the routed slice, not the synthesized one,
+is 63% full. Synthesis gives 13,224 um2 of cells with their scan flops, and the
+24 macros take 6,742 um2. Placement, the clock tree and hold repair add 15.7%
+to the cells (8.4% for placement buffers, sizing and taps, 1.9% for the tree
+and 5.8% for hold buffers), so the core is (13,224 x 1.157 + 6,742) / 0.63, or
+about 34,900 um2. At 1.2 times wider than tall, with the width on a 0.432 um
+grid and the height on 2.16 um, that gives 204.768 x 170.64 um.
+
+The die follows from the slice: two slices and a channel across, and two
+slices, the spine and the two strips from north to south, 10.26 + 170.64 +
+301.32 + 170.64 + 10.26 = 663.12 um. The channel is a little under 12 um so
+that the slices' M3 and M5 pins land on the top's tracks.
 
 Slices 0 (northwest) and 1 (northeast) are placed R0 north of the spine, and
 slices 2 and 3 are placed MX below it, so one abstract with every pin on its
@@ -176,15 +195,20 @@ result pins on the east, writeback on the north, and AHB-Lite, ``hclk`` and
 scan on the south, with ``core_clk`` and ``core_rst_n`` at its west end.
 
 The spine's height is set by the east pins. Dispatch and results of four
-slices take 6,584 pins on M4 and M6, which together give 36.5 tracks per um.
-At 60% of those tracks the pins need 301 um of edge. About 5,350 wires also
+slices take 6,584 pins on M4 (0.048 um pitch) and M6 (0.064 um), which together
+give 36.5 tracks per um. At 60% of those tracks the pins need 301.0 um of
+edge, rounded to 301.32 um, a whole number of row pairs. The 5,358 wires that
+cross the die west to east need 245 um at the same density, so the pins bind. About 5,350 wires also
 cross the middle of the die west to east, because the west slices' outputs
 and the east slices' inputs all cross it, and the top can route horizontally
 only in the spine (slices own M1 to M6, and M8 and M9 carry power).
 
-Inside a slice, ingress sits at the west end of the pin edge, dispatch at the
-east end, restore east of centre and the merge network between ingress and
-dispatch. The macros' pins are all on their left edge on M4, so a macro faces
+Inside a slice, ingress sits at the west end of the pin edge, the merge
+network and dispatch in the middle and restore at the east end, so that
+restore's eight macros get a channel of their own and the dispatch and result
+wires do not cross. The pins follow the same order along the south edge:
+traversal, then reset, configuration and scan, dispatch with ``core_clk`` near
+the middle, results and writeback. The macros' pins are all on their left edge on M4, so a macro faces
 the logic only when it stands upright. They stand in columns (R0 or MY) with
 their pin edges facing logic channels, the store columns between ingress and
 dispatch and the restore columns beside restore.
@@ -218,6 +242,36 @@ setup on the read path.
      - 610 ps, against 650 ps allowed
    * - station registers
      - 610 ps
+
+The slice's first clock tree (run ``slice_cts_1``) measured the inside of
+the budget:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Insertion in the slice
+     - SS
+     - FF
+   * - clock pin to flops, mean
+     - 276.3 ps
+     - 169.9 ps
+   * - clock pin to SRAM clock pins, mean
+     - 256.5 ps
+     - 156.4 ps
+   * - clock pin to port registers, mean
+     - 276.4 ps
+     - 169.2 ps
+   * - skew over all sinks
+     - 39.8 ps
+     - 35.6 ps
+
+The SRAM clock pins lead the flops by 20 ps at SS, rather than the planned
+30 ps, because the tree builder's skew bound of 45 ps keeps the tree to 1,258
+buffers. The top tree is built to these figures. Its first build (run
+``top_cts_1``, global-route estimates) brings the slice clock pins to 412 to
+415 ps, not the 330 ps planned, so every slice register lands near 690 ps from
+the corner pin, over the 650 ps allowed. This budget is open (signoff/pending,
+``clock_budget``).
 
 The budget is fixed from the slice's first clock tree and the top is built to
 it. Each slice must then measure within 15 ps of it, with skew held to 60 ps
