@@ -363,9 +363,18 @@ module hgs_slice_tb;
       send_and_wait(warp, -1, late_a, late_b);
       $display("lone warp %0d: last beat %0d cycles after its last result", warp, late_a);
       if (late_a > lone) lone = late_a;
-      if (late_a > 8) fail($sformatf("lone warp %0d left %0d cycles after its last result", warp, late_a));
+      if (late_a != 8) fail($sformatf("lone warp %0d left %0d cycles after its last result, expected 8", warp, late_a));
       cycles(30);
     end
+
+    // a lone warp in 32 beats of one result, whose idle lanes name the valid lane's bank
+    agent.push_warp_singles(21);
+    send_and_wait(21, -1, late_a, late_b);
+    $display("lone warp 21 in single results: last beat %0d cycles after its last result", late_a);
+    if (late_a > lone) lone = late_a;
+    if (late_a != 8)
+      fail($sformatf("lone warp 21 in single results left %0d cycles after its last result, expected 8", late_a));
+    cycles(30);
 
     // two warps completed by one beat, without bank conflicts
     pairs[0] = '{3, 7};
@@ -409,8 +418,8 @@ module hgs_slice_tb;
       $display("warps %0d and %0d on one beat: %0d and %0d cycles", low, high, late_low, late_high);
       if (agent.wb_done_cycle[low] > agent.wb_done_cycle[high])
         fail($sformatf("warp %0d written back after warp %0d", low, high));
-      if (late_high > 12)
-        fail($sformatf("second of two warps left %0d cycles after the beat", late_high));
+      if (late_high != 12)
+        fail($sformatf("second of two warps left %0d cycles after the beat, expected 12", late_high));
       if (late_low > lone) lone = late_low;
       if (late_high > second) second = late_high;
       cycles(30);
@@ -648,6 +657,16 @@ module hgs_slice_tb;
       if (i < 5 || i > 7)
         agent.push_one_result(10 * 32 + i);
     drain("warp read out at once");
+
+    // every warp counted up to 32 across beats that start at each offset within a beat, so
+    // that each lane meets counts of every residue; odd warps carry 33rd results behind the
+    // 32nd in their last beat, which is one ERR_EXTRA pulse each
+    extra0 = ev_extra_sum;
+    for (int w = 0; w < 32; w++)
+      agent.push_warp_steps(w, 1 + w % 7, (w % 2) ? 1 + w % 7 : 0);
+    drain("counts across beats");
+    if (ev_extra_sum - extra0 != 16)
+      fail($sformatf("counts across beats: ev_err_extra pulsed %0d times, expected 16", ev_extra_sum - extra0));
   endtask
 
   task automatic run_conflict();
@@ -747,6 +766,22 @@ module hgs_slice_tb;
       end
     end
     drain("reset", 8000);
+
+    // a reset clears every warp's count: each warp holds some results, then a reset, then
+    // every warp is sent whole and must be written back without a drop
+    agent.res_policy = 2;
+    for (int w = 0; w < 32; w++)
+      agent.push_first_results(w, 1 + (w * 13) % 31);
+    cycles(120);
+    if (!agent.idle())
+      fail($sformatf("bench: results before the reset still queued; %s", agent.state()));
+    reset_slice(3, 0);
+    wait_links();
+    for (int w = 0; w < 32; w++)
+      agent.push_warp_results(w);
+    drain("counts after a reset");
+    if (ev_extra_sum + ev_busy_sum != 0)
+      fail($sformatf("counts after a reset: %0d results dropped", ev_extra_sum + ev_busy_sum));
   endtask
 
   // A lone warp whose readout the writeback link cuts: the receiver drops its up so that the

@@ -694,6 +694,64 @@ module hgs_tb_agent #(
     push_result(8'h01, 80'(thread), 512'({$urandom, $urandom}));
   endfunction
 
+  // The first count results of a warp in thread order, in beats of up to 8
+  function automatic void push_first_results(int warp, int count);
+    for (int first = 0; first < count; first += 8) begin
+      logic [7:0]   valid;
+      logic [79:0]  thread;
+      logic [511:0] data;
+      valid = '0;
+      thread = 80'({$urandom, $urandom, $urandom});
+      data = {16{$urandom}};
+      for (int i = 0; i < 8 && first + i < count; i++) begin
+        valid[i] = 1'b1;
+        thread[10 * i +: 10] = 10'(warp * 32 + first + i);
+      end
+      push_result(valid, thread, data);
+    end
+  endfunction
+
+  // A whole warp in thread order: a first beat of lead results, then full beats, and a last
+  // beat that also carries extra repeated results, the 33rd and later, on its upper lanes
+  function automatic void push_warp_steps(int warp, int lead, int extra);
+    int next;
+    next = 0;
+    while (next < 32) begin
+      logic [7:0]   valid;
+      logic [79:0]  thread;
+      logic [511:0] data;
+      int           lanes;
+      lanes = (next == 0) ? lead : 8;
+      valid = '0;
+      thread = 80'({$urandom, $urandom, $urandom});
+      data = {16{$urandom}};
+      for (int i = 0; i < lanes && next < 32; i++) begin
+        valid[i] = 1'b1;
+        thread[10 * i +: 10] = 10'(warp * 32 + next);
+        next++;
+      end
+      if (next == 32)
+        for (int i = 0; i < 8 && extra > 0; i++)
+          if (!valid[i]) begin
+            valid[i] = 1'b1;
+            thread[10 * i +: 10] = 10'(warp * 32 + i);
+            extra--;
+          end
+      push_result(valid, thread, data);
+    end
+  endfunction
+
+  // A whole warp as 32 beats of one result each, on a lane that moves with the thread. The
+  // lanes without valid repeat the thread of the valid one, so every pair of lanes names the
+  // same bank although no two results meet in one.
+  function automatic void push_warp_singles(int warp);
+    for (int i = 0; i < 32; i++) begin
+      logic [9:0] thread;
+      thread = 10'(warp * 32 + i);
+      push_result(8'(1 << ((i * 3) % 8)), {8{thread}}, {16{$urandom}});
+    end
+  endfunction
+
   // ---------------------------------------------------------------------------
   // Epochs
 
