@@ -60,6 +60,12 @@ check_placement -verbose
 
 # fill
 # Decaps and fillers go in before detailed routing, which then sees their first metal.
+# The half-density keep-outs at the register files' pin edges served placement alone,
+# and go first: left empty, they cut the rows' n-wells in channel A, whose middle then
+# reached no tap (267 wells, Slice routed on the corrected outline).
+foreach blockage [$block getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
 # A gap takes fill of its neighbours' threshold voltage, so each flavour has its own.
 set fill {}
 foreach flavour {R L SL} {
