@@ -6,7 +6,8 @@ TOP_DESIGN := hgs_top
 
 TOP_RTL = rtl/hgs_pkg.sv rtl/hgs_sync.sv rtl/hgs_clock_gate.sv $(TOP_ONLY_RTL)
 TOP_SDC := constraints/hgs_top_func.sdc
-TOP_SDC_ALL := constraints/hgs_top_func.sdc constraints/hgs_top_shift.sdc
+TOP_SHIFT_SDC := constraints/hgs_top_shift.sdc
+TOP_SDC_ALL := constraints/hgs_top_func.sdc $(TOP_SHIFT_SDC)
 
 # the slice as a hardened block
 TOP_SLICE_VIEWS ?= build/slice/views
@@ -19,7 +20,8 @@ TOP_LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) \
   CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(TOP_SLICE_LEF)' DONT_USE='$(DONT_USE)' \
   SDC=$(TOP_SDC) HGS_SCAN_FREE=1 FLOW=$(TOP_FLOW)
 
-.PHONY: synth-top floorplan-top place-top cts-top bumps-top early-top picture-top check-floorplan
+.PHONY: synth-top floorplan-top place-top cts-top route-top gds-top bumps-top early-top picture-top picture-route-top \
+  check-floorplan
 
 # synthesis, with the slice as a block of its SS view
 synth-top: $(TOP)/1_synth.v
@@ -110,6 +112,51 @@ $(TOP)/4_cts/insertion_ff.txt: $(TOP)/sums/cts_report.sum
 	$(TOP_LAYOUT_ENV) $(SLICE_INSERTION_FF) CORNER=ff LIBS='$(call corner_libs,FF) $(TOP_CTS_SLICE_FF)' IN=$(TOP)/4_cts.odb REPORTS=$(TOP)/4_cts \
 	  $(call layout,$(TOP_FLOW)/cts_report.tcl,$(TOP)/4_cts/report_ff.log)
 
+# routing: global route and repair on it in both modes, fill, detailed route on M2 to M7;
+# the routed database, DEF, netlist, extracted SPEF and GDS, then insertion and timing from the
+# extracted parasitics at SS and FF, and shift hold at both
+route-top: $(TOP)/5_route.odb $(TOP)/5_route.gds $(addprefix $(TOP)/5_route/insertion_,ss.txt ff.txt shift_ss.txt shift_ff.txt)
+
+TOP_ROUTE_SCRIPTS := $(addprefix $(TOP_FLOW)/,common.tcl route.tcl)
+
+$(TOP)/sums/route.sum: FORCE $(TOP)/4_cts.odb
+	@$(call update_sum,$(TOP)/4_cts.odb $(TOP_SLICE_SS) $(TOP_SLICE_FF) $(TOP_SDC_ALL) $(TOP_ROUTE_SCRIPTS) $(LAYOUT_HOOK_FILES),$(LAYOUT_SETTINGS) $(TOP_LAYOUT_ENV))
+
+$(TOP)/5_route.odb: $(TOP)/sums/route.sum
+	mkdir -p $(TOP)/5_route
+	$(TOP_LAYOUT_ENV) LIBS='$(SYNTH_LIBS) $(TOP_CTS_SLICE_SS)' FAST_LIBS='$(call corner_libs,FF) $(TOP_CTS_SLICE_FF)' \
+	  IN=$(TOP)/4_cts.odb OUT=$@ REPORTS=$(TOP)/5_route $(call layout,$(TOP_FLOW)/route.tcl,$(TOP)/5_route/route.log)
+	sed -n '/GRT-0096/,/GRT-0018/p' $(TOP)/5_route/route.log > $(TOP)/5_route/congestion.txt
+
+$(TOP)/sums/route_report.sum: FORCE $(TOP)/5_route.odb
+	@$(call update_sum,$(TOP)/5_route.odb $(TOP)/5_route.spef $(TOP_SLICE_SS) $(TOP_SLICE_FF) $(TOP_SDC_ALL) $(TOP_FLOW)/cts_report.tcl,$(SLICE_INSERTION_SS) $(SLICE_INSERTION_FF))
+
+route_report_sdc = $(if $(filter shift_%,$(1)),$(TOP_SHIFT_SDC),$(TOP_SDC))
+route_report_libs = $(if $(filter %ff,$(1)),$(call corner_libs,FF) $(TOP_SLICE_FF),$(SYNTH_LIBS) $(TOP_SLICE_SS))
+route_report_insertion = $(if $(filter %ff,$(1)),$(SLICE_INSERTION_FF),$(SLICE_INSERTION_SS))
+
+$(TOP)/5_route/insertion_%.txt: $(TOP)/sums/route_report.sum
+	$(TOP_LAYOUT_ENV) SDC=$(call route_report_sdc,$*) $(call route_report_insertion,$*) CORNER=$* \
+	  LIBS='$(call route_report_libs,$*)' IN=$(TOP)/5_route.odb SPEF=$(TOP)/5_route.spef REPORTS=$(TOP)/5_route \
+	  $(call layout,$(TOP_FLOW)/cts_report.tcl,$(TOP)/5_route/report_$*.log)
+
+# GDS: the routed DEF with the kit's cells and the routed slice's own GDS, kept as instances;
+# the register files inside the slice have no layout
+gds-top: $(TOP)/5_route.gds
+
+TOP_SLICE_GDS ?= $(SLICE)/5_route.gds
+TOP_GDS_ENV = --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TECH_LEF) $(CELL_LEFS) $(TOP_SLICE_LEF) \
+  --gds $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) --block hgs_slice $(TOP_SLICE_GDS) \
+  --allow-empty '(hgs_slice_)?fakeregfile_.*'
+
+$(TOP)/sums/gds.sum: FORCE $(TOP)/5_route.odb
+	@$(call update_sum,$(TOP)/5_route.def $(TOP_SLICE_GDS) $(TOP_FLOW)/gds.py,$(TOP_GDS_ENV))
+
+$(TOP)/5_route.gds: $(TOP)/sums/gds.sum
+	$(GDS_PYTHON) $(TOP_FLOW)/gds.py --def $(TOP)/5_route.def --top $(TOP_DESIGN) $(TOP_GDS_ENV) --out $@ \
+	  > $(TOP)/5_route/gds.log 2>&1 || { tail -n 20 $(TOP)/5_route/gds.log; exit 1; }
+	tail -n 1 $(TOP)/5_route/gds.log
+
 # Bump feed points for the sign-off grid and drop checks. The floorplan derives them from the
 # die; a copy is committed in signoff/, because the sign-off configuration that includes it is
 # also read in a clean checkout, before any flow has run.
@@ -139,6 +186,14 @@ $(TOP)/sums/picture.sum: FORCE $(TOP)/3_place.odb
 $(TOP)/3_place.png: $(TOP)/sums/picture.sum
 	TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(TOP_SLICE_LEF)' DEF=$(TOP)/3_place.def OUT=$@ \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(TOP_FLOW)/picture.tcl > $(TOP)/picture.log 2>&1
+
+# routed picture, from the routed DEF, cut down in colours to keep the file small
+picture-route-top: $(TOP)/5_route.png
+
+$(TOP)/5_route.png: $(TOP)/5_route.odb
+	TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(TOP_SLICE_LEF)' DEF=$(TOP)/5_route.def OUT=$(@:.png=_full.png) \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(TOP_FLOW)/picture.tcl > $(TOP)/5_route/picture.log 2>&1
+	pngquant --force --quality 40-70 --output $@ $(@:.png=_full.png)
 
 # floorplan and scan targets of both levels, on the placed DEFs and the flows' settings
 check-floorplan:

@@ -34,12 +34,15 @@ proc read_kit {} {
 }
 
 # The platform leaves M8 and M9 without resistance, which stops the grid analysis. They
-# get the extraction rules' values.
+# get the extraction rules' values. Its layer values are those of a wire of one width, which
+# priced the clock trunk at double width on M6 and M7 well above its extraction, so estimates
+# are made from the extraction rules.
 proc read_constraints {} {
   read_sdc $::env(SDC)
   source [file join $::env(PLATFORM_DIR) setRC.tcl]
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
+  set_extraction_rules_file [file join $::env(PLATFORM_DIR) rcx_patterns.rules]
   set_dont_use $::env(DONT_USE)
   hook constraints
 }
@@ -147,4 +150,22 @@ proc off_slices {} {
     }
   }
   puts "off_slices: $moved cells moved off the slices"
+}
+
+# Hold repair in both modes. The shift mode gives every core input no least delay, against 30 ps
+# in the functional one, and otherwise differs in nothing that hold sees, because the layout flow
+# leaves the scan enable free. The second repair therefore runs on the functional constraints with
+# those inputs' least delay at 0, so that it keeps the functional setup in view; the functional
+# constraints are read again after it. The platform bars the delay cells (HB1xp67 to HB4xp67)
+# with its smallest cells; hold repair may take them, for about twice a buffer's delay per area.
+proc repair_hold {} {
+  set delay_cells [get_lib_cells {*/HB?xp67_ASAP7_75t_*}]
+  unset_dont_use $delay_cells
+  repair_timing -hold
+  set shift_inputs [get_ports {trv?_valid* trv?_rec* dsp?_credit dsp?_peer_up res?_valid* res?_thread* res?_data* res?_peer_up wb?_credit wb?_peer_up}]
+  set_input_delay {*}[at_mean_arrival core_clk] -min 0 $shift_inputs
+  repair_timing -hold
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+  set_dont_use $delay_cells
 }

@@ -469,7 +469,7 @@ global_route -allow_congestion
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup
-repair_timing -hold
+repair_hold
 off_slices
 join_regions
 detailed_placement

@@ -1,4 +1,5 @@
 # Insertion and skew of the top's clock tree, and timing on it, at one corner from global routes
+# or extracted parasitics
 source [file join $::env(FLOW) common.tcl]
 read_kit
 read_db $::env(IN)
@@ -9,10 +10,14 @@ set reports $::env(REPORTS)
 set corner $::env(CORNER)
 
 # Routes give the tree's wires their layers and rules, which a placement estimate of a saved
-# design prices as plain clock wire.
+# design prices as plain clock wire. A routed design brings its extracted parasitics.
 set_propagated_clock [all_clocks]
-global_route -allow_congestion
-estimate_parasitics -global_routing
+if {[info exists ::env(SPEF)]} {
+  read_spef $::env(SPEF)
+} else {
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
+}
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
@@ -66,6 +71,20 @@ puts $figures [format "slice registers at %.1f ps: pin mean and %s ps inside the
 puts $figures [format "stations from slice registers: mean %+.1f ps, earliest %+.1f ps, latest %+.1f ps" \
   [expr {[mean $all] - $slice_registers}] [expr {$low - $slice_registers}] [expr {$high - $slice_registers}]]
 close $figures
+
+# arrival at each cell of the H-tree, input and output, from the pin to the legs' ends
+set trunk [open [file join $reports trunk_$corner.txt] w]
+puts $trunk [format "%-28s %-24s %8s %8s %8s %8s" cell master x y input output]
+foreach inst [lsort -dictionary [lmap inst [$block getInsts] {
+  expr {[regexp {^clock_(trunk|bar|leg|tap)_} [$inst getName]] ? [$inst getName] : [continue]}
+}]] {
+  set cell [$block findInst $inst]
+  set box [$cell getBBox]
+  puts $trunk [format "%-28s %-24s %8.1f %8.1f %8.1f %8.1f" $inst [[$cell getMaster] getName] [um [$box xMin]] [um [$box yMin]] \
+    [get_property [get_pins $inst/A] arrival_max_rise] [get_property [get_pins $inst/Y] arrival_max_rise]]
+}
+close $trunk
+
 report_clock_skew -include_internal_latency > [file join $reports skew_$corner.txt]
 report_clock_latency -include_internal_latency >> [file join $reports skew_$corner.txt]
 

@@ -18,6 +18,11 @@ SITE = 0.054
 MACRO_X_GRID = 0.144
 MACRO_Y_GRID = 2 * ROW
 
+# The north slices stand 24 nm below the row pattern. On it, their M3 pins, 38 nm deep, began
+# exactly on an M4 track, and the router found no access to any of them; 24 nm lower their pin
+# edge meets the M4 tracks as the south slices' does (36 nm past a track, modulo 48).
+NORTH_SHIFT = 0.024
+
 # plan figures
 CHANNEL = 12.0          # at most, between slices 0 and 1 and between 2 and 3
 STRIP = 10.0            # north and south strips
@@ -140,7 +145,7 @@ def main():
     east_x = math.floor((slice_width + CHANNEL) / MACRO_X_GRID + 1e-9) * MACRO_X_GRID
     die_width = up(east_x + slice_width, SITE)
     south_y = strip
-    north_y = up(south_y + slice_height + spine, MACRO_Y_GRID)
+    north_y = up(south_y + slice_height + spine, MACRO_Y_GRID) - NORTH_SHIFT
     spine = north_y - (south_y + slice_height)
     die_height = up(north_y + slice_height + strip, MACRO_Y_GRID)
     spine_low, spine_high = south_y + slice_height, north_y

@@ -1,0 +1,70 @@
+# Top routing: global route and repair on it, fill, detailed route, extraction, routed timing
+source [file join $::env(FLOW) common.tcl]
+read_kit
+read_db $::env(IN)
+read_constraints
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set reports $::env(REPORTS)
+
+# global route
+routing_layers
+global_route -congestion_report_file [file join $reports congestion.rpt] -verbose -allow_congestion
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1 > [file join $reports global_route.txt]
+report_worst_slack -min -digits 1 >> [file join $reports global_route.txt]
+report_tns -digits 1 >> [file join $reports global_route.txt]
+
+# repair on the global routes, both modes for hold
+global_route -start_incremental
+repair_timing -setup
+repair_hold
+off_slices
+join_regions
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1 >> [file join $reports global_route.txt]
+report_worst_slack -min -digits 1 >> [file join $reports global_route.txt]
+
+# fill, each threshold voltage with its own
+set fill {}
+foreach flavour {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill ${cell}_ASAP7_75t_$flavour
+  }
+}
+filler_placement $fill
+global_connect
+
+# detailed route; M1 serves only to reach the cells' pins, and M8 and M9 carry the grid
+set route_limit [expr {[info exists ::env(ROUTE_TIME_LIMIT_S)] ? [list -droute_time_limit $::env(ROUTE_TIME_LIMIT_S)] : {}}]
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc [file join $reports drc.rpt] -verbose 1 {*}$route_limit
+hook routed
+
+set drc [open [file join $reports drc.rpt]]
+set violations [regexp -all -line {^violation type} [read $drc]]
+close $drc
+set antennas [check_antennas -report_file [file join $reports antenna.rpt]]
+set figures [open [file join $reports route.txt] w]
+puts $figures "router_violations $violations"
+puts $figures "antenna_violations $antennas"
+close $figures
+
+# The database and DEF are written before extraction, which drops the router's patches. A route
+# with violations left is still extracted, so that its clock and timing can be read, and then
+# stops the flow.
+save_stage
+write_verilog [file rootname $::env(OUT)].v
+
+# extracted parasitics; the kit has one set of rules for every corner
+set faults [expr {$violations || $antennas ? "-allow_connection_faults" : ""}]
+extract_parasitics -ext_model_file [file join $::env(PLATFORM_DIR) rcx_patterns.rules] {*}$faults
+write_spef [file rootname $::env(OUT)].spef
+report_design_area
+if {$violations || $antennas} {
+  error "routing: $violations router violations and $antennas antenna violations left"
+}
