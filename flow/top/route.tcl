@@ -43,7 +43,10 @@ global_connect
 # detailed route; M1 serves only to reach the cells' pins, and M8 and M9 carry the grid
 set route_limit [expr {[info exists ::env(ROUTE_TIME_LIMIT_S)] ? [list -droute_time_limit $::env(ROUTE_TIME_LIMIT_S)] : {}}]
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc [file join $reports drc.rpt] -verbose 1 {*}$route_limit
-hook routed
+
+# The wiring check of the hook stops the stage on what it finds; that waits until the routed
+# design is saved.
+set wiring_fault [catch {hook routed} wiring_message]
 
 set drc [open [file join $reports drc.rpt]]
 set violations [regexp -all -line {^violation type} [read $drc]]
@@ -61,10 +64,13 @@ save_stage
 write_verilog [file rootname $::env(OUT)].v
 
 # extracted parasitics; the kit has one set of rules for every corner
-set faults [expr {$violations || $antennas ? "-allow_connection_faults" : ""}]
+set faults [expr {$violations || $antennas || $wiring_fault ? "-allow_connection_faults" : ""}]
 extract_parasitics -ext_model_file [file join $::env(PLATFORM_DIR) rcx_patterns.rules] {*}$faults
 write_spef [file rootname $::env(OUT)].spef
 report_design_area
 if {$violations || $antennas} {
   error "routing: $violations router violations and $antennas antenna violations left"
+}
+if {$wiring_fault} {
+  error $wiring_message
 }
