@@ -12,3 +12,6 @@ slice_place_3,971cc1d,slice,place,22.4,0.0,22.3,0,,83702,14055,placed estimate a
 top_place_5,e71e1f5,top,place,39.3,0.0,29.4,0,,107984,16748,placement scripts of 87d4cda on the slice views of slice_place_3; worst path core_rst_n pin to the reset register; wb3 writeback data over slice 1 +68.2 ps; ideal clocks; hold before CTS
 top_place_6,a823c5d,top,place,25.8,0.0,29.9,0,,108164,16839,slice abstract and views of the routed slice (204.768 x 170.64 um); die 421.524 x 663.12 um; writeback pins by halves; worst path core_rst_n pin to the reset register; early sign-off passes sdc constrained exceptions and taps; ideal clocks
 top_cts_1,a823c5d,top,cts,-118.0,-1668.6,-1.1,,,124156,18234,fresh global routes at SS (FF: WNS +145.9 ps hold +0.4 ps); the run's own routes WNS -138.1 ps hold +4.4 ps; slice pins 412 to 415 ps at SS against 330 budgeted; stations 650 to 728 ps against slice registers at 690 ps; 11859 hold buffers 5.4%; not routed
+top_place_7,b387bbc,top,place,26.3,0.0,31.5,0,,,,RTL 0d87c4c (writeback stations behind eight clock gates); estimates from the extraction rules; north slices 24 nm below the row pattern; ideal clocks; hold before CTS
+top_cts_2,b387bbc,top,cts,-8.9,-55.6,5.2,,,130528,17459,stage's own global routes at SS; slice pins 370.5 to 377.6 ps; stations 591.8 to 703.7 ps; second hold repair at the shift mode's least input delay of 0 (-21.7 to +0.2 ps); 20444 hold cells 7.50%; fresh-session reports not rerun
+top_route_1,5219caa,top,route,-15.2,-83.3,9.0,0,39668,118497,17162,detailed route bounded to 300 s and not closed (shorts on M3 M5 M6 at the east edge and slice pin edges and the traversal region corners); extracted over shorts: slice pins 325.0 to 332.9 ps at SS; slice registers 604.6 ps; writeback stations to 669.4 ps; shift hold +22.7 SS +9.0 FF; hold buffers 7.33%

@@ -14,11 +14,13 @@ slice_typical = "build/slice/views/hgs_slice_tt.lib"
 [[macro]]
 name = "hgs_slice"
 lef = "build/slice/views/hgs_slice.lef"
+gds = "build/slice/5_route.gds"
 lib = { slow = "build/slice/views/hgs_slice_ss.lib", typical = "$slice_typical", fast = "build/slice/views/hgs_slice_ff.lib" }
 
 [files]
 synth = "build/top/1_synth.v"
-def = "build/top/3_place.def"
+def = "build/top/5_route.def"
+gds = "build/top/5_route.gds"
 
 [[mode]]
 name = "func"
