@@ -158,6 +158,7 @@ module hgs_tb_agent #(
   bit          store_known[1024];
   int          warp_count[32];
   bit          warp_full[32];
+  bit          round_has[1024];
   logic [63:0] wb_expect_data[32][32];
   bit          wb_expect_valid[32];
   int          wb_expect_pin[32];
@@ -499,6 +500,7 @@ module hgs_tb_agent #(
     warp = int'(thread[9:5]);
     store_model[thread] = data;
     store_known[thread] = 1'b1;
+    round_has[thread] = 1'b1;
     warp_count[warp]++;
     if (warp_count[warp] == 32)
       snapshot_warp(warp, pin);
@@ -741,6 +743,32 @@ module hgs_tb_agent #(
     end
   endfunction
 
+  // A whole warp in four beats without bank conflicts, lane i of beat m carrying thread
+  // 8m + (i + turn + m) mod 8, so that over turns 0 to 7 every lane writes every bank
+  function automatic void push_warp_rotated(int warp, int turn);
+    for (int m = 0; m < 4; m++) begin
+      logic [79:0]  thread;
+      logic [511:0] data;
+      for (int i = 0; i < 8; i++) begin
+        thread[10 * i +: 10] = 10'(warp * 32 + 8 * m + (i + turn + m) % 8);
+        data[64 * i +: 64] = {$urandom, $urandom};
+      end
+      push_result(8'hff, thread, data);
+    end
+  endfunction
+
+  // One result for each lane that the warp's current round has not counted; call with no
+  // result of the warp in flight
+  function automatic void push_rest_of_round(int warp);
+    int missing;
+    missing = 32 - warp_count[warp];
+    for (int i = 0; i < 32 && missing > 0; i++)
+      if (!round_has[warp * 32 + i]) begin
+        push_one_result(warp * 32 + i);
+        missing--;
+      end
+  endfunction
+
   // A whole warp as 32 beats of one result each, on a lane that moves with the thread. The
   // lanes without valid repeat the thread of the valid one, so every pair of lanes names the
   // same bank although no two results meet in one.
@@ -788,8 +816,10 @@ module hgs_tb_agent #(
       wb_expect_valid[w] = 1'b0;
       wb_was_cut[w] = 1'b0;
     end
-    for (int t = 0; t < 1024; t++)
+    for (int t = 0; t < 1024; t++) begin
       store_known[t] = 1'b0;
+      round_has[t] = 1'b0;
+    end
     wb_cur_warp = -1;
     rec_in = 0;
     rec_out = 0;
@@ -808,15 +838,17 @@ module hgs_tb_agent #(
     p = pin_to_logic;
     rst = in_reset;
 
-    // outputs of the slice in this cycle
-    h_dsp_up[mod(c)] = dsp_up;
-    h_dsp_beat[mod(c)] = (dsp_valid != 0) && !$isunknown(dsp_valid);
+    // Outputs of the slice in this cycle. Before the first reset has acted they are
+    // the registers' start values, which a gate-level run draws at random, so the
+    // peers see nothing from those cycles.
+    h_dsp_up[mod(c)] = started && (dsp_up === 1'b1);
+    h_dsp_beat[mod(c)] = started && (dsp_valid != 0) && !$isunknown(dsp_valid);
     h_dsp_valid[mod(c)] = dsp_valid;
     h_dsp_rec[mod(c)] = dsp_rec;
-    h_wb_up[mod(c)] = wb_up;
-    h_wb_beat[mod(c)] = (wb_valid === 1'b1);
-    h_res_up[mod(c)] = res_up;
-    h_res_credit[mod(c)] = (res_credit === 1'b1);
+    h_wb_up[mod(c)] = started && (wb_up === 1'b1);
+    h_wb_beat[mod(c)] = started && (wb_valid === 1'b1);
+    h_res_up[mod(c)] = started && (res_up === 1'b1);
+    h_res_credit[mod(c)] = started && (res_credit === 1'b1);
 
     if (started)
       check_outputs(c, p);
@@ -1043,6 +1075,8 @@ module hgs_tb_agent #(
     wb_expect_valid[done] = 1'b0;
     warp_full[done] = 1'b0;
     warp_count[done] = 0;
+    for (int i = 0; i < 32; i++)
+      round_has[done * 32 + i] = 1'b0;
     settle_held(done, wb_first_at[done]);
     wb_round[done]++;
     wb_done_cycle[done] = c;
@@ -1259,6 +1293,35 @@ module hgs_tb_agent #(
       window_cycle(taken ? valid : 8'h00, rec);
   endfunction
 
+  // A lone warp whose readout the writeback link cuts: the receiver drops its up so that the
+  // sender sees it fall at beat cut_beat (1 to 3) of the warp. Beat b of a lone warp leaves
+  // the slice 5 + b cycles after the completing result beat reaches it, 4 more at the top pins.
+  task automatic cut_readout(int warp, int cut_beat);
+    int target, waited, cuts;
+    cuts = wb_cut;
+    res_policy = 2;
+    push_warp_results(warp);
+    waited = 0;
+    while (!wb_expect_valid[warp] && waited < 200) begin
+      @(posedge clk);
+      #(skew_ns / 2);
+      waited++;
+    end
+    target = wb_expect_pin[warp] + (TOP ? 9 : 5) + cut_beat - back_delay - 2 * pin_to_logic;
+    while (int'(cycle) < target) begin
+      @(posedge clk);
+      #(skew_ns / 2);
+    end
+    if (int'(cycle) != target)
+      fail($sformatf("bench: the writeback link of warp %0d went down %0d cycles late", warp, int'(cycle) - target));
+    wb_peer_reset = 1'b1;
+    repeat (20) @(posedge clk);
+    #(skew_ns / 2);
+    wb_peer_reset = 1'b0;
+    if (wb_cut != cuts + 1)
+      fail($sformatf("the writeback link going down at beat %0d of warp %0d cut no readout", cut_beat, warp));
+  endtask
+
   // ---------------------------------------------------------------------------
   // Status for the test
 
@@ -1305,6 +1368,7 @@ module hgs_tb_agent #(
     for (int t = 0; t < 1024; t++) begin
       store_known[t] = 1'b0;
       store_model[t] = '0;
+      round_has[t] = 1'b0;
     end
     for (int s = 0; s < 64; s++) begin
       win_full[s] = 1'b0;
