@@ -149,6 +149,7 @@ on the routed DEF and GDS, with the slice's GDS under its macro entry::
           fail setup/func/SS: -0.032831 ns (at least 0), wb2_peer_up to u_wb2_port_station.control_out[3]$_DFF_P_/D;
           12 of 61746 endpoints miss, by 0.2589 ns in all
 
+The clocks check had not finished 30 minutes after the other two and is not recorded.
 Slew fails at every corner (24 to 335 pins), on wires that the router left shorted or
 detoured, and at slice inputs. Hold passes in both modes at every corner. Sign-off's own
 extraction reads the worst setup path 18 ps worse than ours.
@@ -181,4 +182,5 @@ Not checked
 -----------
 
 Routing DRC closure, antenna on a clean route, GDS against sign-off's decks, the flat
-timing across the levels and the sign-off checks beyond the quick run below.
+timing across the levels, sign-off's clocks check and every sign-off check beyond slack
+and electrical.
