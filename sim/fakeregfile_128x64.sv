@@ -28,8 +28,17 @@ module fakeregfile_128x64 (
   end
 
   // The macro gives no order between a read and a write of one word in one cycle.
+  // The check starts at the ninth clock edge: before the design's reset has acted,
+  // its enables hold their start values, which a gate-level run may set to all ones.
+  /* verilator lint_off PROCASSINIT */
+  int unsigned edges = 0;
+  /* verilator lint_on PROCASSINIT */
+
   always_ff @(posedge rclk) begin
-    if (ren_in && wen_in && (raddr_in == waddr_in)) begin
+    if (edges < 8) begin
+      edges <= edges + 1;
+    end
+    if (edges >= 8 && ren_in && wen_in && (raddr_in == waddr_in)) begin
       $error("fakeregfile_128x64: read and write of address %0d in one cycle", raddr_in);
     end
   end
