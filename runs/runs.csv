@@ -15,3 +15,9 @@ top_cts_1,a823c5d,top,cts,-118.0,-1668.6,-1.1,,,124156,18234,fresh global routes
 top_place_7,b387bbc,top,place,26.3,0.0,31.5,0,,,,RTL 0d87c4c (writeback stations behind eight clock gates); estimates from the extraction rules; north slices 24 nm below the row pattern; ideal clocks; hold before CTS
 top_cts_2,b387bbc,top,cts,-8.9,-55.6,5.2,,,130528,17459,stage's own global routes at SS; slice pins 370.5 to 377.6 ps; stations 591.8 to 703.7 ps; second hold repair at the shift mode's least input delay of 0 (-21.7 to +0.2 ps); 20444 hold cells 7.50%; fresh-session reports not rerun
 top_route_1,5219caa,top,route,-15.2,-83.3,9.0,0,39668,118497,17162,detailed route bounded to 300 s and not closed (shorts on M3 M5 M6 at the east edge and slice pin edges and the traversal region corners); extracted over shorts: slice pins 325.0 to 332.9 ps at SS; slice registers 604.6 ps; writeback stations to 669.4 ps; shift hold +22.7 SS +9.0 FF; hold buffers 7.33%
+slice_cts_1,541220d,slice,cts,5.5,0.0,5.7,,,91924,14906.5,placement estimate at SS and FF after repair; outline 203.04 x 168.48; work-tree flow before 9146d8c; gates sized and skew bound 30 ps; flops 275.0 ps and register files 252.7 ps at SS; 6748 hold buffers 3.5%; hanging the register files on the built tree gave 8.5 ps of lead
+slice_route_1,541220d,slice,route,25.2,0.0,5.0,0,0,93996,15106.1,extracted at SS and FF; work-tree flow before 9146d8c; 4931 router violations at the register files' pin edges until M5 was blocked over the pin strips; utilization 64.3% so growth 1.152 for the outline; 8728 hold buffers 4.6%
+slice_route_2,9146d8c,slice,route,24.3,0.0,4.1,0,0,94719,15170.3,extracted at SS and FF; 204.768 x 170.64 um; skew bound 45 ps (30 ps gave 64.8%); utilization 63.1%; 9534 hold buffers 5.0%; a clean clone gave the same files
+slice_signoff_1,9146d8c,slice,signoff,32.1,0.0,1.9,,,,,whole run killed by the memory limit at 64 min without a verdict; lvs wells 267 n-wells without a tap; ir 1.07% VDD 1.12% VSS; gatesim 0 of 22 (state before reset); clocks sdc constrained exceptions not finished
+slice_route_3,e86b20f,slice,route,17.0,0.0,4.2,0,0,94747,15198.8,extracted at SS and FF; fill in the keep-out strips; M5 straps 2.7 um and 1.08 um over the register files; scan inputs' earliest delay 0 ps; utilization 63.2%; 8394 hold buffers 4.3%; flops 280.1 ps and register files 254.5 ps at SS
+slice_signoff_2,e86b20f,slice,signoff,24.4,0.0,4.5,,,,,power ir and slack from a clean clone: ir 0.32% on both nets and 297.4 mW; placement grid macros routing drc and lvs passed on the 2b423c1 layout; clocks sdc constrained exceptions still to finish
