@@ -83,8 +83,9 @@ of the top testbench (``top:``), by its plusargs.
      - Station and slice port registers within 25 ps at SS and FF, station
        subtrees built like the slice's tree, SRAM clocks ahead of the flops,
        write masks tied high.
-     - Not built yet: flat timing at FF and the hold-buffer figure at each
-       level come with the clock trees.
+     - ``make flat-timing`` at FF and ``make check-targets-slice
+       check-targets-top`` (runs ``slice_route_2``, ``top_route_1``). Still
+       open at the top: FF hold -12.4 ps and hold buffers 7.33%
    * - DR-8
      - 18,000 scan flops and buffers make about 12,500 um2 of cells, which at
        63% needs 31,000 um2, against 27,200 planned. Upright macros face only
@@ -92,27 +93,32 @@ of the top testbench (``top:``), by its plusargs.
      - high
      - Slice outline from the first synthesis at 63%, macros upright in
        columns facing logic channels.
-     - First synthesis record in runs, floorplan check
+     - Run records ``slice_synthesis_1`` and ``slice_route_2``, and ``make
+       check-floorplan``
    * - DR-9
      - 6,568 east pins on a 280 um spine at 60% of the M4 and M6 tracks give
        6,125 places, 443 short.
      - medium
      - Spine height derived from the east pins (Plan, Floorplan).
-     - Top pin placement, global-route overflow at the east edge
+     - Runs ``top_place_6`` (no global-route overflow) and ``top_route_1``,
+       whose detailed route is not yet closed at the east edge
    * - DR-10
      - 724 to 770 um from the corner to slice 1's clock pin takes 310 to 350
        ps in RVT, against 250 ps budgeted.
      - medium
      - 330 ps of arrival on M6 and M7 with LVT buffers, 280 ps in the slice,
        610 ps in all.
-     - Not built yet: the slice's first clock tree fixes the budget.
+     - ``make clock-budget`` (runs ``slice_cts_1``, ``top_route_1``). The
+       routed trunk is faster than planned, so the slice pins now arrive up
+       to 24.9 ps early
    * - DR-11
      - A slice draws 78 to 118 mW, 3 to 4 W/mm2. The top's drop then comes
        to 1.5 to 2.3%, against its share of 1.5%.
      - medium
      - Slice 0.5%, top 2.0%, M7 straps sized for 160 mA per slice, bumps on
        a 40 um pitch per rail.
-     - Not built yet: ``signoff`` ir at each level with the bump sources.
+     - ``signoff`` ir at each level with the bump sources. The slice read
+       1.07% on its first grid, and the top has not been judged yet
    * - R2-1
      - At 8 records a cycle the one-window key buffer is full when a window
        starts to drain. When dispatch stops the network, the 6 beats in flight
