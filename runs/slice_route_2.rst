@@ -165,9 +165,8 @@ testbench that did not build):
 slack passed 36 of 36 items, power 3 of 3 (297.4 mW, of which 235.7 mW in
 the register files at their assumed load) and ir 2 of 2, with 2.21 mV (0.32%)
 on VDD and on VSS against 0.5%. Paths through the register files rest on
-their typical-only view, so those figures are estimates. placement, grid,
-macros, routing, drc and lvs passed on the layout of ``2b423c1``, which
-differs from this one only in the hold buffers that the scan input's new
-delay added. The clocks, sdc, constrained and exceptions checks have not
+their typical-only view, so those figures are estimates. ``--only
+placement,grid,macros,routing,drc,lvs`` passed every item on this layout
+(drc on 76 of the die's 378 windows). The clocks, sdc, constrained and exceptions checks have not
 finished on any layout of this outline: their audit ran over 40 minutes in
 each attempt (Slice, first sign-off).
