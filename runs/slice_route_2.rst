@@ -167,6 +167,8 @@ the register files at their assumed load) and ir 2 of 2, with 2.21 mV (0.32%)
 on VDD and on VSS against 0.5%. Paths through the register files rest on
 their typical-only view, so those figures are estimates. ``--only
 placement,grid,macros,routing,drc,lvs`` passed every item on this layout
-(drc on 76 of the die's 378 windows). The clocks, sdc, constrained and exceptions checks have not
-finished on any layout of this outline: their audit ran over 40 minutes in
-each attempt (Slice, first sign-off).
+(drc on 76 of the die's 378 windows). ``--only
+clocks,sdc,constrained,exceptions`` passed every item too, after 54 minutes,
+most of it in the audit of each port at SS. It measured the register clock
+arrival at 281.7 ps at SS, 214.1 ps at TT and 177.0 ps at FF, 32.4 ps of skew,
+port registers within 14.2 ps and a clock slew of 34.5 ps at TT.
