@@ -243,8 +243,8 @@ setup on the read path.
    * - station registers
      - 610 ps
 
-The slice's first clock tree (run ``slice_cts_1``) measured the inside of
-the budget:
+The routed slice (run ``slice_route_3``) measured the inside of the
+budget:
 
 .. list-table::
    :header-rows: 1
@@ -253,21 +253,20 @@ the budget:
      - SS
      - FF
    * - clock pin to flops, mean
-     - 276.3 ps
-     - 169.9 ps
+     - 280.1 ps
+     - 174.5 ps
    * - clock pin to SRAM clock pins, mean
-     - 256.5 ps
-     - 156.4 ps
-   * - clock pin to port registers, mean
-     - 276.4 ps
-     - 169.2 ps
-   * - skew over all sinks
-     - 39.8 ps
-     - 35.6 ps
+     - 254.5 ps
+     - 156.0 ps
+   * - port registers from their mean
+     - 11.5 ps
+     - 12.1 ps
+   * - skew over flops and SRAM clock pins
+     - 50.9 ps
+     - 42.7 ps
 
-The SRAM clock pins lead the flops by 20 ps at SS, rather than the planned
-30 ps, because the tree builder's skew bound of 45 ps keeps the tree to 1,258
-buffers. The top tree is built to these figures. Its first build (run
+The SRAM clock pins lead the flops by 25.6 ps at SS, against the planned
+30 ps, because the tree builder's skew bound of 45 ps keeps the tree small. The top tree is built to these figures. Its first build (run
 ``top_cts_1``, global-route estimates) brings the slice clock pins to 412 to
 415 ps, not the 330 ps planned, so every slice register lands near 690 ps from
 the corner pin, over the 650 ps allowed. This budget is open (signoff/pending,
