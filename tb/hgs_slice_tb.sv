@@ -367,13 +367,16 @@ module hgs_slice_tb;
       cycles(30);
     end
 
-    // a lone warp in 32 beats of one result, whose idle lanes name the valid lane's bank
-    agent.push_warp_singles(21);
+    // a lone warp whose last 8 results come one a beat, back to back on full credits after a
+    // pause, with the idle lanes naming the valid lane's bank in the first of them
+    agent.push_lone_primed(21, 22, 23, 1'b0);
+    cycles(40);
+    agent.push_lone_primed(21, 22, 23, 1'b1);
     send_and_wait(21, -1, late_a, late_b);
-    $display("lone warp 21 in single results: last beat %0d cycles after its last result", late_a);
+    $display("lone warp 21 ending in single results: last beat %0d cycles after its last result", late_a);
     if (late_a > lone) lone = late_a;
     if (late_a != 8)
-      fail($sformatf("lone warp 21 in single results left %0d cycles after its last result, expected 8", late_a));
+      fail($sformatf("lone warp 21 ending in single results left %0d cycles after its last result, expected 8", late_a));
     cycles(30);
 
     // two warps completed by one beat, without bank conflicts
@@ -784,28 +787,6 @@ module hgs_slice_tb;
       fail($sformatf("counts after a reset: %0d results dropped", ev_extra_sum + ev_busy_sum));
   endtask
 
-  // A lone warp whose readout the writeback link cuts: the receiver drops its up so that the
-  // sender sees it fall at the warp's third beat, which leaves 7 cycles after the completing
-  // result beat reaches the pins
-  task automatic cut_readout(int warp);
-    int target, waited;
-    agent.res_policy = 2;
-    agent.push_warp_results(warp);
-    waited = 0;
-    while (!agent.wb_expect_valid[warp] && waited < 200) begin
-      cycles(1);
-      waited++;
-    end
-    target = agent.wb_expect_pin[warp] + 7 - agent.back_delay - 2 * agent.pin_to_logic;
-    while (int'(agent.cycle) < target)
-      cycles(1);
-    if (int'(agent.cycle) != target)
-      fail($sformatf("bench: the writeback link of warp %0d went down %0d cycles late", warp, int'(agent.cycle) - target));
-    agent.wb_peer_reset = 1'b1;
-    cycles(20);
-    agent.wb_peer_reset = 1'b0;
-  endtask
-
   task automatic run_links();
     agent.fwd_delay = 5;
     agent.back_delay = 6;
@@ -836,8 +817,12 @@ module hgs_slice_tb;
     cycles(300);
     feeding = 1'b0;
     drain("links", 8000);
-    cut_readout(17);
+    agent.cut_readout(17, 2);
     drain("a cut readout");
+    for (int w = 0; w < 32; w++) begin
+      agent.cut_readout(w, 3);
+      drain($sformatf("warp %0d cut at its last beat", w));
+    end
     $display("links: %0d dispatch and %0d writeback beats arrived while down, %0d readouts cut and %0d of those warps sent whole later",
              agent.dsp_discarded, agent.wb_discarded, agent.wb_cut, agent.wb_cut_whole);
     if (agent.wb_cut == 0)

@@ -714,7 +714,8 @@ module hgs_tb_agent #(
   endfunction
 
   // A whole warp in thread order: a first beat of lead results, then full beats, and a last
-  // beat that also carries extra repeated results, the 33rd and later, on its upper lanes
+  // beat that also carries extra repeated results, the 33rd and later, on its upper lanes.
+  // With extra at most lead, the beat's banks stay distinct.
   function automatic void push_warp_steps(int warp, int lead, int extra);
     int next;
     next = 0;
@@ -732,13 +733,17 @@ module hgs_tb_agent #(
         thread[10 * i +: 10] = 10'(warp * 32 + next);
         next++;
       end
-      if (next == 32)
-        for (int i = 0; i < 8 && extra > 0; i++)
+      // the repeats name threads 0, 1 and so on, whose banks the last results leave free
+      if (next == 32) begin
+        int repeats;
+        repeats = 0;
+        for (int i = 0; i < 8 && repeats < extra; i++)
           if (!valid[i]) begin
             valid[i] = 1'b1;
-            thread[10 * i +: 10] = 10'(warp * 32 + i);
-            extra--;
+            thread[10 * i +: 10] = 10'(warp * 32 + repeats);
+            repeats++;
           end
+      end
       push_result(valid, thread, data);
     end
   endfunction
@@ -769,16 +774,117 @@ module hgs_tb_agent #(
       end
   endfunction
 
-  // A whole warp as 32 beats of one result each, on a lane that moves with the thread. The
-  // lanes without valid repeat the thread of the valid one, so every pair of lanes names the
-  // same bank although no two results meet in one.
-  function automatic void push_warp_singles(int warp);
-    for (int i = 0; i < 32; i++) begin
-      logic [9:0] thread;
-      thread = 10'(warp * 32 + i);
-      push_result(8'(1 << ((i * 3) % 8)), {8{thread}}, {16{$urandom}});
+  // Twelve beats whose results all fall in bank 0 (four of each of warps 0 to 23), then the
+  // rest of those warps in random order with conflicts, which fills the result buffer
+  function automatic void push_bank_pileup();
+    int rest[$];
+    for (int k = 0; k < 12; k++) begin
+      logic [79:0]  thread;
+      logic [511:0] data;
+      for (int l = 0; l < 8; l++) begin
+        int slot;
+        slot = 8 * k + l;
+        thread[10 * l +: 10] = 10'((slot / 4) * 32 + 8 * (slot % 4));
+      end
+      data = {16{$urandom}};
+      push_result(8'hff, thread, data);
+    end
+    for (int w = 0; w < 24; w++)
+      for (int l = 0; l < 32; l++)
+        if (l % 8 != 0)
+          rest.push_back(w * 32 + l);
+    rest.shuffle();
+    while (rest.size() > 0) begin
+      logic [7:0]   valid;
+      logic [79:0]  thread;
+      logic [511:0] data;
+      valid = '0;
+      thread = 80'({$urandom, $urandom, $urandom});
+      data = {16{$urandom}};
+      for (int l = 0; l < 8 && rest.size() > 0; l++) begin
+        valid[l] = 1'b1;
+        thread[10 * l +: 10] = 10'(rest.pop_front());
+      end
+      push_result(valid, thread, data);
     end
   endfunction
+
+  // A lone warp whose last 8 results come as single-result beats, lane n carrying thread
+  // 24 + n, after every lane last carried a bank-0 thread. Lanes without valid keep their last
+  // thread, as the spine stations do, so in the first of those beats every pair of lanes
+  // names bank 0 and only lane 0 has a result. The first part sends results 0 to 23 of the
+  // warp, then whole warps prime_a and prime_b, whose bank-0 threads go last, one a beat on
+  // lanes 0 to 7; the second part, sent after a pause, sends the last 8 back to back.
+  function automatic void push_lone_primed(int warp, int prime_a, int prime_b, bit second);
+    logic [79:0] thread;
+    thread = '0;
+    if (!second) begin
+      for (int m = 0; m < 3; m++) begin
+        for (int i = 0; i < 8; i++)
+          thread[10 * i +: 10] = 10'(warp * 32 + 8 * m + i);
+        push_result(8'hff, thread, {16{$urandom}});
+      end
+      for (int k = 0; k < 8; k++) begin
+        int prime;
+        prime = (k < 4) ? prime_a : prime_b;
+        for (int i = 1; i < 8; i++)
+          thread[10 * i +: 10] = 10'(prime * 32 + 8 * (k % 4) + i);
+        push_result(8'hfe, thread, {16{$urandom}});
+      end
+      for (int lane = 0; lane < 8; lane++) begin
+        thread[10 * lane +: 10] = 10'(((lane < 4) ? prime_a : prime_b) * 32 + 8 * (lane % 4));
+        push_result(8'(1 << lane), thread, {16{$urandom}});
+      end
+    end else begin
+      for (int lane = 0; lane < 8; lane++)
+        thread[10 * lane +: 10] = 10'(((lane < 4) ? prime_a : prime_b) * 32 + 8 * (lane % 4));
+      for (int lane = 0; lane < 8; lane++) begin
+        thread[10 * lane +: 10] = 10'(warp * 32 + 24 + lane);
+        push_result(8'(1 << lane), thread, {16{$urandom}});
+      end
+    end
+  endfunction
+
+  // Result patterns ordered by a test. The agent's own process queues them one cycle later,
+  // so that a pattern is compiled once for each agent instead of at every place a test
+  // names it; the simulator's compile time grows much faster than the size of a process.
+  typedef struct {
+    string kind;
+    int    warp;
+    int    arg;
+    int    extra;
+  } order_t;
+
+  order_t orders[$];
+
+  function automatic void order(string kind, int warp = 0, int arg = 0, int extra = 0);
+    order_t item;
+    item.kind = kind;
+    item.warp = warp;
+    item.arg = arg;
+    item.extra = extra;
+    orders.push_back(item);
+  endfunction
+
+  always @(posedge clk) begin
+    #(skew_ns / 2);
+    while (orders.size() > 0) begin
+      order_t item;
+      item = orders.pop_front();
+      case (item.kind)
+        "warp":    push_warp_results(item.warp);
+        "one":     push_one_result(item.warp * 32 + item.arg);
+        "first":   push_first_results(item.warp, item.arg);
+        "steps":   push_warp_steps(item.warp, item.arg, item.extra);
+        "rotated": push_warp_rotated(item.warp, item.arg);
+        "rest":    push_rest_of_round(item.warp);
+        "primed":  push_lone_primed(item.warp, item.arg, item.extra, 1'b0);
+        "last 8":  push_lone_primed(item.warp, item.arg, item.extra, 1'b1);
+        "pileup":  push_bank_pileup();
+        default:   fail($sformatf("bench: no result pattern named %s", item.kind));
+      endcase
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Epochs
@@ -1300,7 +1406,7 @@ module hgs_tb_agent #(
     int target, waited, cuts;
     cuts = wb_cut;
     res_policy = 2;
-    push_warp_results(warp);
+    order("warp", warp);
     waited = 0;
     while (!wb_expect_valid[warp] && waited < 200) begin
       @(posedge clk);
@@ -1327,7 +1433,7 @@ module hgs_tb_agent #(
 
   function automatic bit idle();
     bit busy;
-    busy = trv_queue.size() > 0 || win_open || dsp_expect.size() > 0 || res_queue.size() > 0 ||
+    busy = trv_queue.size() > 0 || orders.size() > 0 || win_open || dsp_expect.size() > 0 || res_queue.size() > 0 ||
            res_pool.size() > 0 || res_manual.size() > 0 || wb_cur_warp >= 0;
     for (int w = 0; w < 32; w++)
       busy |= wb_expect_valid[w] || res_pending[w].size() > 0 || held[w].size() > 0;
