@@ -715,6 +715,40 @@ module hgs_top_tb;
     feeding = '{0, 0, 0, 0};
     drain("hresetn");
     check_counters("hresetn");
+
+    // Both resets, the core's released first. The register file sends no configuration copy
+    // while it is in reset, so trv_ready and every up stay low until hresetn rises, and the
+    // ups for 32 core cycles after that.
+    @(posedge hclk);
+    #(HCLK_NS * 0.25);
+    hresetn = 1'b0;
+    cycles(1);
+    core_rst_n = 1'b0;
+    cycles(4);
+    core_rst_n = 1'b1;
+    for (int i = 0; i < 150; i++) begin
+      cycles(1);
+      for (int s = 0; s < 4; s++)
+        if (trv_ready[s] !== 1'b0 || dsp_up[s] !== 1'b0 || res_up[s] !== 1'b0 || wb_up[s] !== 1'b0)
+          fail($sformatf("slice %0d: trv_ready or an up output high with the register file in reset", s));
+    end
+    @(posedge hclk);
+    #(HCLK_NS * 0.25);
+    hresetn = 1'b1;
+    regs_to_reset_values();
+    `EACH(flush_cycles = 64)
+    for (int i = 0; i < 32; i++) begin
+      cycles(1);
+      for (int s = 0; s < 4; s++)
+        if (dsp_up[s] !== 1'b0 || res_up[s] !== 1'b0 || wb_up[s] !== 1'b0)
+          fail($sformatf("slice %0d: an up output high %0d core cycles after hresetn rose", s, i));
+    end
+    wait_links();
+    feeding = '{1, 1, 1, 1};
+    cycles(300);
+    feeding = '{0, 0, 0, 0};
+    drain("core released before hresetn");
+    check_counters("core released before hresetn");
   endtask
 
   task automatic run_drain();
@@ -901,6 +935,35 @@ module hgs_top_tb;
     ahb_write(12'h30c, 32'h1);
     read_expect(12'h30c, 32'h0, "ERROR after clearing ERR_EXTRA");
 
+    // every slice: a warp read out at once, with one more result for it in each of the 8
+    // cycles after its completing beat, sets both bits. They read set at every phase of the
+    // snapshot handshake, and each clears alone.
+    `EACH(order("warp", 20))
+    for (int i = 0; i < 8; i++)
+      `EACH(order("one", 20, i))
+    cycles(60);
+    hcycles(50);
+    for (int k = 0; k < 8; k++)
+      for (int s = 0; s < 4; s++) begin
+        read_expect(12'(12'h10c + 12'h100 * s), 32'h3, $sformatf("ERROR of slice %0d after extra and busy results, read %0d", s, k));
+        hcycles(k % 3);
+      end
+    for (int s = 0; s < 4; s++) begin
+      ahb_write(12'(12'h10c + 12'h100 * s), 32'h2);
+      read_expect(12'(12'h10c + 12'h100 * s), 32'h1, $sformatf("ERROR of slice %0d after clearing ERR_BUSY alone", s));
+    end
+    hcycles(50);
+    for (int s = 0; s < 4; s++) begin
+      read_expect(12'(12'h10c + 12'h100 * s), 32'h1, $sformatf("ERROR of slice %0d once ERR_BUSY's clear has arrived", s));
+      ahb_write(12'(12'h10c + 12'h100 * s), 32'h1);
+      read_expect(12'(12'h10c + 12'h100 * s), 32'h0, $sformatf("ERROR of slice %0d after clearing ERR_EXTRA", s));
+    end
+    hcycles(50);
+    for (int s = 0; s < 4; s++)
+      read_expect(12'(12'h10c + 12'h100 * s), 32'h0, $sformatf("ERROR of slice %0d once both clears have arrived", s));
+    `EACH(order("rest", 20))
+    drain("errors on every slice");
+
     // the warp is left filling with an unknown count; a core reset starts every slice afresh,
     // and a warp of results waits for the first result credits after it
     cycles(10);
@@ -1000,26 +1063,91 @@ module hgs_top_tb;
     check_counters("configuration changes");
   endtask
 
-  // A lone warp of slice 2 whose readout the writeback link cuts: the receiver drops its up
-  // so that the sender sees it fall at the warp's third beat, which leaves 11 cycles after the
-  // completing result beat reaches the pins
-  task automatic cut_readout(int warp);
-    int target, waited;
-    agent2.res_policy = 2;
-    agent2.push_warp_results(warp);
+  // A lone warp on every slice, in full beats or in single results; its last writeback beat
+  // leaves the top pins exactly 12 cycles after the beat that carried its last result
+  task automatic lone_warp(int warp, bit singles);
+    int    rounds[4], late[4], waited;
+    bit    done;
+    string what;
+    rounds = '{agent0.wb_round[warp], agent1.wb_round[warp], agent2.wb_round[warp], agent3.wb_round[warp]};
+    // the last 8 single results follow a pause, so that they leave the sender back to back
+    if (singles) begin
+      `EACH(order("primed", warp, warp + 1, warp + 2))
+      cycles(40);
+      `EACH(order("last 8", warp, warp + 1, warp + 2))
+    end else begin
+      `EACH(order("warp", warp))
+    end
     waited = 0;
-    while (!agent2.wb_expect_valid[warp] && waited < 200) begin
+    done = 1'b0;
+    while (!done && waited < 300) begin
       cycles(1);
       waited++;
+      done = agent0.wb_round[warp] != rounds[0] && agent1.wb_round[warp] != rounds[1] &&
+             agent2.wb_round[warp] != rounds[2] && agent3.wb_round[warp] != rounds[3];
     end
-    target = agent2.wb_expect_pin[warp] + 11 - agent2.back_delay - 2 * agent2.pin_to_logic;
-    while (int'(agent2.cycle) < target)
-      cycles(1);
-    if (int'(agent2.cycle) != target)
-      fail($sformatf("bench: the writeback link of warp %0d went down %0d cycles late", warp, int'(agent2.cycle) - target));
-    agent2.wb_peer_reset = 1'b1;
-    cycles(20);
-    agent2.wb_peer_reset = 1'b0;
+    if (!done)
+      fail($sformatf("lone warp %0d not written back on every slice", warp));
+    late = '{agent0.wb_done_cycle[warp] - agent0.wb_expect_pin[warp], agent1.wb_done_cycle[warp] - agent1.wb_expect_pin[warp],
+             agent2.wb_done_cycle[warp] - agent2.wb_expect_pin[warp], agent3.wb_done_cycle[warp] - agent3.wb_expect_pin[warp]};
+    what = singles ? $sformatf("lone warp %0d ending in single results", warp) : $sformatf("lone warp %0d", warp);
+    $display("%s: last beat %0d %0d %0d %0d cycles after its last result", what, late[0], late[1], late[2], late[3]);
+    for (int s = 0; s < 4; s++)
+      if (late[s] != 12)
+        fail($sformatf("slice %0d: %s left %0d cycles after its last result, expected 12", s, what, late[s]));
+    cycles(30);
+  endtask
+
+  // Restore on every slice, from a quiet unit: exact latency, every lane on every bank, a
+  // full result buffer behind conflicts, counts across beats, and counts cleared by a core reset
+  task automatic restore_checks();
+    `EACH(res_policy = 2)
+    `EACH(check_wb_order = 1'b1)
+    cycles(40);
+
+    // restore latency at the top pins
+    for (int i = 0; i < 3; i++)
+      lone_warp((i == 0) ? 6 : (i == 1) ? 21 : 9, i > 0);
+
+    // every lane writes every bank
+    for (int turn = 0; turn < 8; turn++)
+      `EACH(order("rotated", turn + 10, turn))
+    drain("every lane on every bank");
+
+    // a full result buffer: twelve beats that all write bank 0, then the rest of their warps
+    // in random order, with conflicts
+    // Conflicts change the order in which warps complete, so the writeback order is not held
+    // to the order of the last results here.
+    `EACH(check_wb_order = 1'b0)
+    `EACH(order("pileup"))
+    drain("a full result buffer");
+    `EACH(check_wb_order = 1'b1)
+
+    // counts that reach 32 across beats of every size, with 33rd results behind the 32nd
+    for (int w = 0; w < 32; w++)
+      `EACH(order("steps", w, 1 + w % 7, (w % 2) ? 1 + w % 7 : 0))
+    drain("counts across beats");
+
+    // a core reset clears every warp's count: each warp holds some results, then the reset,
+    // then every warp is sent whole and written back without a drop
+    for (int w = 0; w < 32; w++)
+      `EACH(order("first", w, 1 + (w * 13) % 31))
+    cycles(150);
+    core_rst_n = 1'b0;
+    cycles(3);
+    core_rst_n = 1'b1;
+    cycles(1);
+    wait_links();
+    for (int w = 0; w < 32; w++)
+      `EACH(order("warp", w))
+    drain("counts after a core reset");
+    if (agent0.extra_results + agent1.extra_results + agent2.extra_results + agent3.extra_results +
+        agent0.busy_results + agent1.busy_results + agent2.busy_results + agent3.busy_results != 0)
+      fail("counts after a core reset: results dropped");
+    hcycles(50);
+    for (int s = 0; s < 4; s++)
+      read_expect(12'(12'h10c + 12'h100 * s), 32'h0, "ERROR after whole warps that followed a core reset");
+    check_counters("restore");
   endtask
 
   task automatic run_links();
@@ -1053,8 +1181,18 @@ module hgs_top_tb;
     cycles(400);
     feeding = '{0, 0, 0, 0};
     drain("links", 10000);
-    cut_readout(17);
+    agent2.cut_readout(17, 2);
     drain("a cut readout");
+    // a readout cut at its last beat on every slice, for every warp, each read again whole later
+    for (int w = 0; w < 32; w++) begin
+      fork
+        agent0.cut_readout(w, 3);
+        agent1.cut_readout(w, 3);
+        agent2.cut_readout(w, 3);
+        agent3.cut_readout(w, 3);
+      join
+      drain($sformatf("warp %0d cut at its last beat", w));
+    end
     check_counters("links");
     $display("links: readouts cut %0d %0d %0d %0d, sent whole later %0d %0d %0d %0d", agent0.wb_cut, agent1.wb_cut, agent2.wb_cut,
              agent3.wb_cut, agent0.wb_cut_whole, agent1.wb_cut_whole, agent2.wb_cut_whole, agent3.wb_cut_whole);
@@ -1062,21 +1200,7 @@ module hgs_top_tb;
       fail("links: no readout was cut by a writeback link going down");
   endtask
 
-  initial begin
-    regs_to_reset_values();
-    cycles(1);
-    case (test)
-      "workload":   run_workload();
-      "regs":       run_regs();
-      "core_reset": run_core_reset();
-      "hreset":     run_hreset();
-      "drain":      run_drain();
-      "credits":    run_credits();
-      "errors":     run_errors();
-      "config":     run_config();
-      "links":      run_links();
-      default:      fail($sformatf("no test named %s", test));
-    endcase
+  task automatic finish_run();
     if (total_errors() == 0 && !all_idle())
       fail("traffic left over");
     $display("%0d cycles, records in %0d %0d %0d %0d", now, agent0.rec_in_life, agent1.rec_in_life, agent2.rec_in_life, agent3.rec_in_life);
@@ -1087,6 +1211,30 @@ module hgs_top_tb;
       $display("BENCH FAIL");
     end
     $finish;
+  endtask
+
+  // Each run is a process of its own, which keeps the simulator's compiled processes small.
+  // The errors run hands over to the restore checks through errors_done.
+  bit errors_done = 1'b0;
+
+  initial begin
+    regs_to_reset_values();
+    cycles(1);
+    if (!(test inside {"workload", "regs", "core_reset", "hreset", "drain", "credits", "errors", "config", "links"})) begin
+      fail($sformatf("no test named %s", test));
+      finish_run();
+    end
   end
+
+  initial begin cycles(1); if (test == "workload") begin run_workload(); finish_run(); end end
+  initial begin cycles(1); if (test == "regs") begin run_regs(); finish_run(); end end
+  initial begin cycles(1); if (test == "core_reset") begin run_core_reset(); finish_run(); end end
+  initial begin cycles(1); if (test == "hreset") begin run_hreset(); finish_run(); end end
+  initial begin cycles(1); if (test == "drain") begin run_drain(); finish_run(); end end
+  initial begin cycles(1); if (test == "credits") begin run_credits(); finish_run(); end end
+  initial begin cycles(1); if (test == "errors") begin run_errors(); errors_done = 1'b1; end end
+  initial begin cycles(1); if (test == "errors") begin wait (errors_done); restore_checks(); finish_run(); end end
+  initial begin cycles(1); if (test == "config") begin run_config(); finish_run(); end end
+  initial begin cycles(1); if (test == "links") begin run_links(); finish_run(); end end
 
 endmodule
