@@ -41,10 +41,10 @@ $(CI)/units/%.log: tb/unit/%.sv $(UNIT_FILES) FORCE
 ci-function: ci-function-slice ci-function-top
 
 ci-function-slice:
-	signoff run signoff/hgs_slice.toml --only lock,design,bench,mutants -j 4 --out $(CI)/function_slice
+	signoff run signoff/hgs_slice.toml --only lock,design,bench,mutants,coverage -j 4 --out $(CI)/function_slice
 
 ci-function-top:
-	signoff run signoff/hgs_top.toml --only lock,design,bench,mutants -j 4 --out $(CI)/function_top
+	signoff run signoff/hgs_top.toml --only lock,design,bench,mutants,coverage -j 4 --out $(CI)/function_top
 
 # the flow at full size, both levels
 ci-flow:

@@ -281,7 +281,8 @@ receiver must be able to give at least 4. Full rate needs at least 9 credits
 on dispatch and on writeback, because the
 credit loop through the stations and the sub-core is about 8 cycles. The
 result buffer holds 9 beats, and ``RES_CREDITS`` (default 9) sets the result
-link's credit limit. Fewer credits lower the rate and never lose a beat.
+link's credit limit. The register stores a value above 9 as 9, and a slice
+also takes a ``cfg_res_credits`` above 9 as 9. Fewer credits lower the rate and never lose a beat.
 
 Slice operation
 ---------------

@@ -539,7 +539,8 @@ module hgs_slice_tb;
     agent.dsp_drain_pct = 100;
     agent.wb_drain_pct = 100;
     agent.res_hold_pct = 0;
-    cfg_res_credits = 4'd9;
+    // a limit above the 9-beat result buffer counts as 9
+    cfg_res_credits = 4'd15;
     agent.res_limit_high = 9;
     cycles(600);
     feeding = 1'b0;
