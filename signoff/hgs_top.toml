@@ -35,3 +35,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and the chains stitched after placement"
+
+# At the top the register file stores a result credit limit above 9 as 9, so a slice never
+# sees one there; the slice's own bench drives its port above 9 and covers the clamp.
+[[coverage.exclude]]
+module = "hgs_restore"
+text = ["cfg_res_credits_q > BUFFER_BEATS", "res_limit <= BUFFER_BEATS"]
+reason = "the register file stores a result credit limit above 9 as 9, so no top-level input reaches the slice's own clamp (Interface, Register map, RES_CREDITS)"
