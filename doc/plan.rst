@@ -175,6 +175,16 @@ first synthesis and placement of each level (runs ``slice_route_2`` and
      - about 402 x 640 um (1.6)
      - 421.524 x 663.12 um (1.57)
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit ``0d87c4c``, the last to change ``rtl/``; every
+later change to it needs a reason tied to a run. The frozen RTL gives the
+outlines above at 63% utilization: the slice 204.768 x 170.64 um (63.2%
+routed, run ``slice_route_3``) and the die 421.524 x 663.12 um. From the freeze
+on, CI measures coverage of lines and branches at both levels with the
+function checks.
+
 The slice outline is sized so that the routed slice, not the synthesized one,
 is 63% full. Synthesis gives 13,224 um2 of cells with their scan flops, and the
 24 macros take 6,742 um2. Placement, the clock tree and hold repair add 15.7%
