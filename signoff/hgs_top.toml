@@ -40,5 +40,5 @@ reason = "scan flops are swapped in at the floorplan and the chains stitched aft
 # sees one there; the slice's own bench drives its port above 9 and covers the clamp.
 [[coverage.exclude]]
 module = "hgs_restore"
-text = ["cfg_res_credits_q > BUFFER_BEATS", "res_limit <= BUFFER_BEATS"]
+text = ["cfg_res_credits_q > BUFFER_BEATS"]
 reason = "the register file stores a result credit limit above 9 as 9, so no top-level input reaches the slice's own clamp (Interface, Register map, RES_CREDITS)"
