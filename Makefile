@@ -172,7 +172,7 @@ SLICE_VIEWS_DB := $(SLICE)/5_route.odb
 SLICE_VIEWS_ENV = $(SLICE_LAYOUT_ENV) IN=$(SLICE_VIEWS_DB) SPEF=$(SLICE)/5_route.spef
 
 $(SLICE)/sums/views.sum: FORCE $(SLICE_VIEWS_DB)
-	@$(call update_sum,$(SLICE_VIEWS_DB) $(SLICE)/5_route.spef $(SLICE_SDC_ALL) $(SLICE_FLOW)/common.tcl $(SLICE_FLOW)/views.tcl $(LAYOUT_HOOK_FILES),$(LAYOUT_SETTINGS) $(SLICE_LAYOUT_ENV))
+	@$(call update_sum,$(SLICE_VIEWS_DB) $(SLICE)/5_route.spef $(SLICE_SDC_ALL) $(SLICE_FLOW)/common.tcl $(SLICE_FLOW)/views.tcl $(SLICE_FLOW)/abstract.py $(LAYOUT_HOOK_FILES),$(LAYOUT_SETTINGS) $(SLICE_LAYOUT_ENV))
 
 $(SLICE)/views/hgs_slice.lef $(SLICE)/views/hgs_slice_ss.lib &: $(SLICE)/sums/views.sum
 	@echo 'views: $@'
@@ -180,6 +180,8 @@ $(SLICE)/views/hgs_slice.lef $(SLICE)/views/hgs_slice_ss.lib &: $(SLICE)/sums/vi
 	@$(SLICE_VIEWS_ENV) LIBS='$(call corner_libs,SS) $(MACRO_LIBS)' CORNER=ss \
 	  OUT=$(SLICE)/views/hgs_slice_ss.lib LEF_OUT=$(SLICE)/views/hgs_slice.lef \
 	  $(call layout,$(SLICE_FLOW)/views.tcl,$(SLICE)/views/views_ss.log)
+	@python3 $(SLICE_FLOW)/abstract.py --occupied $(SLICE)/views/hgs_slice.lef.occupied \
+	  --detailed $(SLICE)/views/hgs_slice.lef.detailed --tech $(TECH_LEF) --out $(SLICE)/views/hgs_slice.lef
 
 $(SLICE)/views/hgs_slice_tt.lib: VIEW_CORNER := TT
 $(SLICE)/views/hgs_slice_ff.lib: VIEW_CORNER := FF

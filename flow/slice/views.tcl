@@ -18,6 +18,9 @@ if {[info exists ::env(SPEF)]} {
 }
 
 write_timing_model -library_name hgs_slice_$::env(CORNER) -cell_name $::env(DESIGN) $::env(OUT)
+# The abstract is written twice: every layer in use blocked over the slice, and the slice's
+# shapes grown only to merge, from which abstract.py takes what stands outside the outline.
 if {[info exists ::env(LEF_OUT)]} {
-  write_abstract_lef -bloat_occupied_layers $::env(LEF_OUT)
+  write_abstract_lef -bloat_occupied_layers $::env(LEF_OUT).occupied
+  write_abstract_lef -bloat_factor 10 $::env(LEF_OUT).detailed
 }
