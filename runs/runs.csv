@@ -22,3 +22,4 @@ slice_signoff_1,9146d8c,slice,signoff,32.1,0.0,1.9,,,,,whole run killed by the m
 slice_route_3,e86b20f,slice,route,17.0,0.0,4.2,0,0,94747,15198.8,extracted at SS and FF; fill in the keep-out strips; M5 straps 2.7 um and 1.08 um over the register files; scan inputs' earliest delay 0 ps; utilization 63.2%; 8394 hold buffers 4.3%; flops 280.1 ps and register files 254.5 ps at SS
 slice_signoff_2,e86b20f,slice,signoff,24.4,0.0,4.5,,,,,power ir and slack from a clean clone: ir 0.32% on both nets and 297.4 mW; placement grid macros routing drc lvs clocks sdc constrained and exceptions passed in runs of their own; clock arrival 281.7 ps SS 177.0 ps FF; skew 32.4 ps; port skew 14.2 ps
 ci_clean_1,5cfed39,both,ci,17.0,,4.2,,0,94747,15198.8,make -j2 ci from a clean clone in 31 min: slice routed +17.0 ps setup +4.2 ps hold 63.2% full hold buffers 4.32%; top clock tree -347.9 ps setup +18.5 ps hold on global-route estimates; every miss listed in signoff/pending
+slice_signoff_3,c354fa0,slice,signoff,24.4,0.0,4.5,,0,,15199,whole run: SIGNOFF PASS hgs_slice (28 passed) from a clean build folder; 297.4 mW; drc on 76 of 378 windows; slice layout equal to slice_route_3
