@@ -44,16 +44,24 @@ global_connect
 set route_limit [expr {[info exists ::env(ROUTE_TIME_LIMIT_S)] ? [list -droute_time_limit $::env(ROUTE_TIME_LIMIT_S)] : {}}]
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc [file join $reports drc.rpt] -verbose 1 {*}$route_limit
 
-# The wiring check of the hook stops the stage on what it finds; that waits until the routed
-# design is saved.
-set wiring_fault [catch {hook routed} wiring_message]
-
 set drc [open [file join $reports drc.rpt]]
-set violations [regexp -all -line {^violation type} [read $drc]]
+set ::router_violations [regexp -all -line {^violation type} [read $drc]]
 close $drc
+set first_violations $::router_violations
+
+# the last markers, repaired on the routed design (route_repair.tcl gives the cause)
+if {$::router_violations} {
+  source [file join $::env(FLOW) route_repair.tcl]
+}
+
+# The hook mends what markers are left, and sets ::router_violations to the count that remains.
+# Its wiring check stops the stage on what it finds; that waits until the routed design is saved.
+set wiring_fault [catch {hook routed} wiring_message]
+set violations $::router_violations
 set antennas [check_antennas -report_file [file join $reports antenna.rpt]]
 set figures [open [file join $reports route.txt] w]
 puts $figures "router_violations $violations"
+puts $figures "router_violations_before_repair $first_violations"
 puts $figures "antenna_violations $antennas"
 close $figures
 
@@ -62,6 +70,11 @@ close $figures
 # stops the flow.
 save_stage
 write_verilog [file rootname $::env(OUT)].v
+# The stage's database is removed when the stage fails; a copy beside the reports keeps an
+# unclosed route for reading and for a repair stage.
+if {$violations || $antennas || $wiring_fault} {
+  write_db [file join $reports unclosed.odb]
+}
 
 # extracted parasitics; the kit has one set of rules for every corner
 set faults [expr {$violations || $antennas || $wiring_fault ? "-allow_connection_faults" : ""}]
