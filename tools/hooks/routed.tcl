@@ -4,8 +4,9 @@
 # markers that this leaves.
 # A stage that sets ::router_violations to the router's own count gets finish_route on those
 # markers too, and the count that remains back in ::router_violations; the stage then judges it.
-# At the top, after the repair of its last east-edge markers, the router's last iteration left
-# 13 markers that finish_route mended (a trial on the routed design of run top_route_2).
+# Its count leaves out a pin that overlaps a supply strap: at the top it returned 0 where eight
+# lengthened pins lay on a strap (run top_route_4), and only the extraction's connection check
+# that follows in the stage found them.
 set router_markers [expr {[info exists ::router_violations] ? $::router_violations : 0}]
 if {$router_markers || [check_wiring]} {
   set markers [finish_route]
