@@ -1,23 +1,16 @@
 # Repair of the router's last markers on the routed top, in the routing stage's session.
 #
-# Cause (run top_route_2): the ports at the east edge stand on M4 and M6 tracks, and an M6 pin
-# at the kit's least area is 70 nm long, room for one V5 at the die edge. Where three M6 pins on
-# neighbouring tracks, with an M4 pin between two of them, were all reached from M5, their vias
-# broke cut and end-of-line spacing, and the router could not mend them in its windows (five
-# places, 31 markers). Lengthening every M6 edge pin in the floorplan instead moved the whole
-# placement, and that route converged far slower (3,012 markers after ten iterations, at the
-# traversal region corners), so the repair touches only the nets in the markers:
+# The nets that the router's report names lose their wires and are routed again on the global
+# route's guides, around the rest of the routed design; the hook's finish_route then works on
+# what is left. Sets ::router_violations to the count that the second detailed route reports.
 #
-# - an M6 pin of such a net at the east or west die edge is lengthened inward to
-#   REPAIR_PIN_LENGTH_UM, so that it spans six M5 tracks and its via can move along it;
-# - the net's wires are removed and routed again on the global route's guides, around the
-#   rest of the routed design.
-#
-# Sets ::router_violations to the count that the second detailed route reports.
-set repair_pin_length [dbu 0.3]
+# What this was written for (run top_route_2): 31 markers in five places at the east edge,
+# where M6 pins stood under the end of an M6 supply strap and could be reached only by a via in
+# the 70 nm between the strap's end and the die edge. Re-routing those nets alone left the same
+# markers, and lengthening their pins ran them into the strap (run top_route_4, stopped by the
+# extraction's connection check). The cause is fixed in the floorplan, which now keeps pins off
+# the tracks under a strap; this stage stays for markers of other kinds.
 set block [ord::get_db_block]
-set die [$block getDieArea]
-
 set report [open [file join $reports drc.rpt]]
 set markers [read $report]
 close $report
@@ -29,47 +22,22 @@ foreach {line sources} [regexp -all -inline -line {srcs: (.*)$} $markers] {
     }
   }
 }
-set repair_nets [lsort -unique $repair_nets]
+set repair_nets [lsort -unique [lsearch -all -inline -not -exact $repair_nets VDD]]
+set repair_nets [lsearch -all -inline -not -exact $repair_nets VSS]
 if {![llength $repair_nets]} {
-  error "route repair: the router's report names no net"
+  error "route repair: the router's report names no signal net"
 }
-
-set lengthened 0
 foreach name $repair_nets {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
     error "route repair: no net $name"
-  }
-  foreach bterm [$net getBTerms] {
-    foreach bpin [$bterm getBPins] {
-      foreach box [$bpin getBoxes] {
-        set layer [$box getTechLayer]
-        if {[$layer getName] ne "M6"} {
-          continue
-        }
-        set y0 [$box yMin]
-        set y1 [$box yMax]
-        if {[$box xMax] == [$die xMax]} {
-          set x0 [expr {[$die xMax] - $repair_pin_length}]
-          set x1 [$die xMax]
-        } elseif {[$box xMin] == [$die xMin]} {
-          set x0 [$die xMin]
-          set x1 [expr {[$die xMin] + $repair_pin_length}]
-        } else {
-          continue
-        }
-        odb::dbBox_destroy $box
-        odb::dbBox_create $bpin $layer $x0 $y0 $x1 $y1
-        incr lengthened
-      }
-    }
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-puts "route repair: [llength $repair_nets] nets routed again, $lengthened M6 edge pins lengthened"
+puts "route repair: [llength $repair_nets] nets routed again"
 
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc [file join $reports drc_repair.rpt] -verbose 1
 set report [open [file join $reports drc_repair.rpt]]
