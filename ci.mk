@@ -12,7 +12,7 @@ UNIT_FILES := $(CHECK_MODELS) $(SLICE_RTL) $(TOP_ONLY_RTL)
 
 # last flow stage of each level that CI reaches
 CI_SLICE_STAGES := route-slice views-slice gds-slice
-CI_TOP_STAGE ?= 4_cts
+CI_TOP_STAGE ?= 5_route
 CI_TOP_TARGET := $(if $(filter 5_route,$(CI_TOP_STAGE)),route-top,cts-top)
 
 # $(call ci_listed,KEY,COMMAND): the command passes, or its miss is listed under KEY
@@ -51,13 +51,20 @@ ci-flow:
 	$(MAKE) $(CI_SLICE_STAGES)
 	$(MAKE) $(CI_TOP_TARGET)
 
-# negative slack of the flow's last stage at each level, unless signoff/pending lists it;
-# the bad case must fail first, so that the check is seen to work
+# negative slack of the flow's last stage at each level, and router or antenna violations
+# left by routing, unless signoff/pending lists them; the bad cases must fail first, so that
+# the checks are seen to work
 ci-slack: ci-flow
 	! python3 scripts/check_slack.py --level slice --stage place \
 	  --report tests/cases/check_slack/negative.txt --pending tests/cases/check_slack/empty_pending
 	python3 scripts/check_slack.py --level slice --stage route --hold --report $(SLICE)/5_route/summary.txt
 	python3 scripts/check_slack.py --level top --stage $(CI_TOP_STAGE) --hold --report $(TOP)/$(CI_TOP_STAGE)/wns_ss.txt
+	! python3 scripts/check_route.py --level top --report tests/cases/check_route/violations.txt \
+	  --pending tests/cases/check_slack/empty_pending
+	! python3 scripts/check_route.py --level top --report tests/cases/check_route/missing_antenna.txt \
+	  --pending tests/cases/check_slack/empty_pending
+	python3 scripts/check_route.py --level slice --report $(SLICE)/5_route/route.txt
+	$(if $(filter 5_route,$(CI_TOP_STAGE)),python3 scripts/check_route.py --level top --report $(TOP)/5_route/route.txt)
 
 # constraints before routing, floorplan and scan targets, equivalence of the routed slice,
 # reset and scan simulations

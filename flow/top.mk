@@ -117,7 +117,7 @@ $(TOP)/4_cts/insertion_ff.txt: $(TOP)/sums/cts_report.sum
 # extracted parasitics at SS and FF, and shift hold at both
 route-top: $(TOP)/5_route.odb $(TOP)/5_route.gds $(addprefix $(TOP)/5_route/insertion_,ss.txt ff.txt shift_ss.txt shift_ff.txt)
 
-TOP_ROUTE_SCRIPTS := $(addprefix $(TOP_FLOW)/,common.tcl route.tcl route_repair.tcl)
+TOP_ROUTE_SCRIPTS := $(addprefix $(TOP_FLOW)/,common.tcl route.tcl)
 
 $(TOP)/sums/route.sum: FORCE $(TOP)/4_cts.odb
 	@$(call update_sum,$(TOP)/4_cts.odb $(TOP_SLICE_SS) $(TOP_SLICE_FF) $(TOP_SDC_ALL) $(TOP_ROUTE_SCRIPTS) $(LAYOUT_HOOK_FILES),$(LAYOUT_SETTINGS) $(TOP_LAYOUT_ENV))

@@ -152,19 +152,14 @@ def main():
     core = (0.0, CORE_MARGIN, die_width, die_height - CORE_MARGIN)
 
     def under_straps(layer, low):
-        # Spans of the layer's straps, power and ground, with a track's clearance either side.
-        # The grid centres each strap on the offset and every half pitch after it. (Taking the
-        # offset for a strap's lower edge put pins on the two tracks under each M6 strap's lower
-        # half; at the east edge, between the strap's end and the die edge, such a pin can be
-        # reached only by a via, and five groups of them were left with spacing markers in run
-        # top_route_2.)
+        # spans of the layer's straps, power and ground, with a track's clearance either side
         width, pitch, offset = STRAPS[layer]
         clearance = TRACKS[layer][1]
         spans = []
         position = low + offset
         while position < max(die_width, die_height):
-            for centre in (position, position + pitch / 2):
-                spans.append((centre - width / 2 - clearance, centre + width / 2 + clearance))
+            for start in (position, position + pitch / 2):
+                spans.append((start - clearance, start + width + clearance))
             position += pitch
         return spans
 

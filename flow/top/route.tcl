@@ -49,41 +49,29 @@ set ::router_violations [regexp -all -line {^violation type} [read $drc]]
 close $drc
 set first_violations $::router_violations
 
-# the last markers, repaired on the routed design (route_repair.tcl gives the cause)
-if {$::router_violations} {
-  source [file join $::env(FLOW) route_repair.tcl]
-}
-
-# The hook mends what markers are left, and sets ::router_violations to the count that remains.
+# The hook mends what markers it can, and sets ::router_violations to the count that remains.
 # Its wiring check stops the stage on what it finds; that waits until the routed design is saved.
 set wiring_fault [catch {hook routed} wiring_message]
 set violations $::router_violations
 set antennas [check_antennas -report_file [file join $reports antenna.rpt]]
 set figures [open [file join $reports route.txt] w]
 puts $figures "router_violations $violations"
-puts $figures "router_violations_before_repair $first_violations"
+puts $figures "router_violations_before_mending $first_violations"
 puts $figures "antenna_violations $antennas"
 close $figures
 
-# The database and DEF are written before extraction, which drops the router's patches. A route
-# with violations left is still extracted, so that its clock and timing can be read, and then
-# stops the flow.
+# The database and DEF are written before extraction, which drops the router's patches.
 save_stage
 write_verilog [file rootname $::env(OUT)].v
-# The stage's database is removed when the stage fails; a copy beside the reports keeps an
-# unclosed route for reading and for a repair stage.
-if {$violations || $antennas || $wiring_fault} {
-  write_db [file join $reports unclosed.odb]
-}
 
-# extracted parasitics; the kit has one set of rules for every corner
+# Extracted parasitics; the kit has one set of rules for every corner. A route with markers
+# left is extracted over them, so that its clock, timing and sign-off can be read; the stage
+# then ends normally, and scripts/check_route.py fails on the counts of route.txt unless
+# signoff/pending lists the miss. Without markers, a connection fault stops the extraction.
 set faults [expr {$violations || $antennas || $wiring_fault ? "-allow_connection_faults" : ""}]
 extract_parasitics -ext_model_file [file join $::env(PLATFORM_DIR) rcx_patterns.rules] {*}$faults
 write_spef [file rootname $::env(OUT)].spef
 report_design_area
-if {$violations || $antennas} {
-  error "routing: $violations router violations and $antennas antenna violations left"
-}
 if {$wiring_fault} {
   error $wiring_message
 }
