@@ -66,13 +66,13 @@ ci-slack: ci-flow
 	python3 scripts/check_route.py --level slice --report $(SLICE)/5_route/route.txt
 	$(if $(filter 5_route,$(CI_TOP_STAGE)),python3 scripts/check_route.py --level top --report $(TOP)/5_route/route.txt)
 
-# constraints before routing, floorplan and scan targets, equivalence of the routed slice,
+# constraints before routing, floorplan and scan targets, equivalence of the routed slice and top,
 # reset and scan simulations
 ci-layout-checks: ci-flow
 	$(MAKE) early-slice early-top check-floorplan
 	$(MAKE) xcheck-slice xcheck-top scan-sim-slice scan-sim-top
 	$(MAKE) eq-slice EQ_SLICE_NETLIST=$(SLICE)/5_route.v
-	$(MAKE) eq-top
+	$(MAKE) eq-top $(if $(filter 5_route,$(CI_TOP_STAGE)),EQ_TOP_NETLIST=$(TOP)/5_route.v)
 
 # the project's own targets: Vt mix, hold buffers, utilization, flat timing, clock budget
 ci-targets: ci-flow ci-layout-checks
