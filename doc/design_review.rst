@@ -84,8 +84,9 @@ of the top testbench (``top:``), by its plusargs.
        subtrees built like the slice's tree, SRAM clocks ahead of the flops,
        write masks tied high.
      - ``make flat-timing`` at FF and ``make check-targets-slice
-       check-targets-top`` (runs ``slice_route_2``, ``top_route_1``). Still
-       open at the top: FF hold -12.4 ps and hold buffers 7.33%
+       check-targets-top`` (runs ``slice_route_3``, ``top_route_6``). FF hold
+       is met in flat timing (+4.2 ps); still open at the top: port stations
+       up to 56.2 ps from the slice port registers, and hold buffers 8.67%
    * - DR-8
      - 18,000 scan flops and buffers make about 12,500 um2 of cells, which at
        63% needs 31,000 um2, against 27,200 planned. Upright macros face only
@@ -100,17 +101,17 @@ of the top testbench (``top:``), by its plusargs.
        6,125 places, 443 short.
      - medium
      - Spine height derived from the east pins (Plan, Floorplan).
-     - Runs ``top_place_6`` (no global-route overflow) and ``top_route_1``,
-       whose detailed route is not yet closed at the east edge
+     - Runs ``top_place_6`` (no global-route overflow) and ``top_route_6``,
+       whose detailed route leaves 31 markers at five east-edge places where
+       pins stand under the end of an M6 supply strap
    * - DR-10
      - 724 to 770 um from the corner to slice 1's clock pin takes 310 to 350
        ps in RVT, against 250 ps budgeted.
      - medium
      - 330 ps of arrival on M6 and M7 with LVT buffers, 280 ps in the slice,
        610 ps in all.
-     - ``make clock-budget`` (runs ``slice_cts_1``, ``top_route_1``). The
-       routed trunk is faster than planned, so the slice pins now arrive up
-       to 24.9 ps early
+     - ``make clock-budget`` (runs ``slice_cts_1``, ``top_route_6``): the
+       slice pins arrive at 323.9 to 327.5 ps at SS, within the budget
    * - DR-11
      - A slice draws 78 to 118 mW, 3 to 4 W/mm2. The top's drop then comes
        to 1.5 to 2.3%, against its share of 1.5%.

@@ -277,10 +277,13 @@ budget:
 
 The SRAM clock pins lead the flops by 25.6 ps at SS, against the planned
 30 ps, because the tree builder's skew bound of 45 ps keeps the tree small. The top tree is built to these figures. Its first build (run
-``top_cts_1``, global-route estimates) brings the slice clock pins to 412 to
-415 ps, not the 330 ps planned, so every slice register lands near 690 ps from
-the corner pin, over the 650 ps allowed. This budget is open (signoff/pending,
-``clock_budget``).
+``top_cts_1``, global-route estimates) brought the slice clock pins to 412 to
+415 ps, not the 330 ps planned. On the routed top (run ``top_route_6``,
+extracted) they arrive at 323.9 to 327.5 ps at SS, within the budget, and the
+latest of 116,872 sinks at 647.7 ps from the corner pin, within the 650 ps
+allowed. The port stations stand 50.0 to 56.2 ps from the slice port
+registers, outside the 25 ps working target, which stays open
+(signoff/pending, ``clock_budget``).
 
 The budget is fixed from the slice's first clock tree and the top is built to
 it. Each slice must then measure within 15 ps of it, with skew held to 60 ps

@@ -23,3 +23,9 @@ slice_route_3,e86b20f,slice,route,17.0,0.0,4.2,0,0,94747,15198.8,extracted at SS
 slice_signoff_2,e86b20f,slice,signoff,24.4,0.0,4.5,,,,,power ir and slack from a clean clone: ir 0.32% on both nets and 297.4 mW; placement grid macros routing drc lvs clocks sdc constrained and exceptions passed in runs of their own; clock arrival 281.7 ps SS 177.0 ps FF; skew 32.4 ps; port skew 14.2 ps
 ci_clean_1,5cfed39,both,ci,17.0,,4.2,,0,94747,15198.8,make -j2 ci from a clean clone in 31 min: slice routed +17.0 ps setup +4.2 ps hold 63.2% full hold buffers 4.32%; top clock tree -347.9 ps setup +18.5 ps hold on global-route estimates; every miss listed in signoff/pending
 slice_signoff_3,c354fa0,slice,signoff,24.4,0.0,4.5,,0,,15199,whole run: SIGNOFF PASS hgs_slice (28 passed) from a clean build folder; 297.4 mW; drc on 76 of 378 windows; slice layout equal to slice_route_3
+top_route_2,c354fa0,top,route,,,,0,31,,,slotted slice abstract; full detailed route: 31 markers in five places at the east edge (pins under M6 strap ends); global routes after repair -25.1 ps setup +8.5 ps hold; database removed by the failing stage
+top_route_3,c354fa0,top,route,,,,,3012,,,every east and west M6 edge pin 0.3 um long in the floorplan; global route left overflow; 3012 markers after ten iterations at the traversal region corners; stopped
+top_route_4,69c6d4e,top,route,,,,0,0,,,in-stage repair on top_route_2's design (marked nets' M6 pins lengthened and re-routed): router and finish_route counted 0 but extraction found 8 nets on an M6 supply strap; stopped by the connection check
+top_route_5,89ee786,top,route,,,,36733,276694,,,floorplan strap spans corrected; placement moved and the route did not converge (east slice-band corners x 381 y 435 um); stopped at the fourth iteration
+top_route_6,9bb6256,top,route,-24.3,-92.4,7.1,0,31,123536,17435.9,same route as top_route_2 with the stage ending on its counts; extracted over the markers: SS hold +21.2 ps; slice pins 323.9 to 327.5 ps; insertion 647.7 ps; flat func SS -13.6 ps; hold buffers 8.67%; GDS written
+ci_clean_2,e753631,both,ci,-24.3,,21.2,,31,,,make -j2 ci from a clean clone with an empty HOME in 42 min: function checks of both levels; slice routed +17.0 ps setup +4.2 ps hold 0 markers; top routed -24.3 ps setup +21.2 ps hold and 31 markers (both listed); routed netlists of both levels EQUIVALENT; every miss listed in signoff/pending
