@@ -29,3 +29,4 @@ top_route_4,69c6d4e,top,route,,,,0,0,,,in-stage repair on top_route_2's design (
 top_route_5,89ee786,top,route,,,,36733,276694,,,floorplan strap spans corrected; placement moved and the route did not converge (east slice-band corners x 381 y 435 um); stopped at the fourth iteration
 top_route_6,9bb6256,top,route,-24.3,-92.4,7.1,0,31,123536,17435.9,same route as top_route_2 with the stage ending on its counts; extracted over the markers: SS hold +21.2 ps; slice pins 323.9 to 327.5 ps; insertion 647.7 ps; flat func SS -13.6 ps; hold buffers 8.67%; GDS written
 ci_clean_2,e753631,both,ci,-24.3,,21.2,,31,,,make -j2 ci from a clean clone with an empty HOME in 42 min: function checks of both levels; slice routed +17.0 ps setup +4.2 ps hold 0 markers; top routed -24.3 ps setup +21.2 ps hold and 31 markers (both listed); routed netlists of both levels EQUIVALENT; every miss listed in signoff/pending
+top_signoff_1,9bb6256,top,signoff,-10.1,-40.5,,,,,,whole run on top_route_6 not ended after 2 hours (drc on window 263); lock design size bench coverage grid macros corners mutants passed; gatesim (slice assertions before reset reaches them) lvs (3 router shorts) parasitics (23 clock trunk nets partial) electrical (398 slew pins at SS) slack (-10.1 ps setup at SS) failed

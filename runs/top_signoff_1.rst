@@ -41,8 +41,13 @@ Results
     FAIL  slack        35 of 36 items passed, 1770 s
             fail setup/func/SS: -0.010076 ns (at least 0), wb1_credit to u_wb1_port_station.control_out[2]$_SDFF_PP0_/D; 7 of 61746 endpoints miss, by 0.04053 ns in all
     PASS  corners      11 of 11 items passed, 1770 s
+    PASS  mutants      2 of 2 items passed, 6550 s
 
-Still running when this record was written: drc, power, ir, routing, placement, structure, crossings, equiv, rtl, clocks, sdc, constrained and exceptions (the audit of the SS corner had run 33 minutes).
+The run had not ended when this record was written, 2 hours in: drc was on its 263rd
+window, and routing, placement, structure, crossings, equiv, rtl, power, ir, clocks, sdc,
+constrained and exceptions had not reported (the audits of the SS corner behind the last
+four ran over 75 minutes). They are not recorded here: the run gives no verdict yet, and
+the top's IR drop, DRC and constraint checks are still to be judged.
 
 Diagnosis
 ---------
@@ -66,7 +71,9 @@ Diagnosis
 - **parasitics**: 23 of 136,482 loaded nets read as having no or partial parasitics, among
   them the clock trunk's bar and leg nets, which carry the double-width rule
   ``clock_double``. The flow's own extraction of the same design gives them full
-  parasitics; the cause is not yet found.
+  parasitics. In sign-off's own SPEF, ``clock_bar_east_1`` has a resistor network that
+  joins its driver to all four loads, with one load's pin node at zero capacitance; why
+  the check reads it as partial is not yet found.
 - **slack**: func SS setup -10.1 ps (``wb1_credit`` into the writeback port station's
   control register), 7 of 61,746 endpoints, 40.5 ps in all. The flow's own extraction read
   -24.3 ps and flat timing -13.6 ps, on other endpoints of the same kind (port inputs and
