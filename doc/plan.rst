@@ -178,8 +178,13 @@ first synthesis and placement of each level (runs ``slice_route_2`` and
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit ``0d87c4c``, the last to change ``rtl/``; every
-later change to it needs a reason tied to a run. The frozen RTL gives the
+The RTL is frozen at commit ``0d87c4c``; every later change to it needs a
+reason tied to a run. One has been made since, to simulation checks alone: the
+units' own assertions start at their first reset, since the top's gate-level
+runs from a random or all-ones state fired them in the slices before the reset,
+which reaches a slice through registers, had acted there (Top, first whole
+sign-off run). Synthesis reads none of it, and both levels' netlists are the
+same as before, byte for byte. The frozen RTL gives the
 outlines above at 63% utilization: the slice 204.768 x 170.64 um (63.2%
 routed, run ``slice_route_3``) and the die 421.524 x 663.12 um. From the freeze
 on, CI measures coverage of lines and branches at both levels with the

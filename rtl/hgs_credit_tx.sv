@@ -25,14 +25,29 @@ module hgs_credit_tx #(
     end
   end
 
+  // The checks below start at the first reset. A gate-level run of the top begins from any state,
+  // and the reset reaches a slice through registers some cycles after the bench gives it, so
+  // until then the unit's state means nothing (Top, first whole sign-off run, gatesim).
+  // Simulation only, as are the checks: synthesis reads none of it.
+`ifndef SYNTHESIS
+  /* verilator lint_off PROCASSINIT */
+  bit checks_on = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // A beat needs a live link and a credit, and the count must not wrap.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (!send || (live && (count != '0)))
         else $error("credit_tx: beat sent without a credit");
       assert (!(live && credit && !send && (count == '1)))
         else $error("credit_tx: credit count overflow");
     end
   end
+`endif
 
 endmodule

@@ -482,9 +482,23 @@ module hgs_dispatch
     .count   (credit_count)
   );
 
+  // The checks below start at the first reset. A gate-level run of the top begins from any state,
+  // and the reset reaches a slice through registers some cycles after the bench gives it, so
+  // until then the unit's state means nothing (Top, first whole sign-off run, gatesim).
+  // Simulation only, as are the checks: synthesis reads none of it.
+`ifndef SYNTHESIS
+  /* verilator lint_off PROCASSINIT */
+  bit checks_on = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // stream and queue checks
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (!take || (in_first == (take_beat == '0)))
         else $error("dispatch: window beats out of step");
       assert (hold == beat_wait)
@@ -493,5 +507,6 @@ module hgs_dispatch
         else $error("dispatch: window fills a queued half");
     end
   end
+`endif
 
 endmodule

@@ -360,9 +360,23 @@ module hgs_ingress
     end
   end
 
+  // The checks below start at the first reset. A gate-level run of the top begins from any state,
+  // and the reset reaches a slice through registers some cycles after the bench gives it, so
+  // until then the unit's state means nothing (Top, first whole sign-off run, gatesim).
+  // Simulation only, as are the checks: synthesis reads none of it.
+`ifndef SYNTHESIS
+  /* verilator lint_off PROCASSINIT */
+  bit checks_on = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // room checks
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (!(beat && !pop && (kb_count == KB_CNT_WIDTH'(KEY_BUFFER_BEATS))))
         else $error("ingress: key buffer overflow");
       assert (!(opening && !win_release && (windows_used == USED_WIDTH'(WINDOWS))))
@@ -373,5 +387,6 @@ module hgs_ingress
         else $error("ingress: key buffer read with no closed window");
     end
   end
+`endif
 
 endmodule

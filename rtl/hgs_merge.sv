@@ -192,14 +192,29 @@ module hgs_merge
   assign out_window = stage_window[STAGES];
   assign out_keys = stage_keys[STAGES];
 
+  // The checks below start at the first reset. A gate-level run of the top begins from any state,
+  // and the reset reaches a slice through registers some cycles after the bench gives it, so
+  // until then the unit's state means nothing (Top, first whole sign-off run, gatesim).
+  // Simulation only, as are the checks: synthesis reads none of it.
+`ifndef SYNTHESIS
+  /* verilator lint_off PROCASSINIT */
+  bit checks_on = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // output beat against the documented latency
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (holds_real == (|stage_inside));
       if (stage_valid[STAGES]) begin
         assert (stage_beat[STAGES] == BEAT_WIDTH'(phase - LATENCY));
       end
     end
   end
+`endif
 
 endmodule

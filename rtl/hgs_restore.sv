@@ -696,9 +696,23 @@ module hgs_restore
     end
   end
 
+  // The checks below start at the first reset. A gate-level run of the top begins from any state,
+  // and the reset reaches a slice through registers some cycles after the bench gives it, so
+  // until then the unit's state means nothing (Top, first whole sign-off run, gatesim).
+  // Simulation only, as are the checks: synthesis reads none of it.
+`ifndef SYNTHESIS
+  /* verilator lint_off PROCASSINIT */
+  bit checks_on = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // buffer bounds and counts
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (!(to_queue && !dequeue && (queue_count == 4'(QUEUE_DEPTH))))
         else $error("restore: result buffer overflow");
       for (int w = 0; w < WARPS; w++) begin
@@ -707,5 +721,6 @@ module hgs_restore
       end
     end
   end
+`endif
 
 endmodule
