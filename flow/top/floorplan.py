@@ -40,9 +40,14 @@ REGS_WIDTH = 120.0      # register file region, centred below the south channel
 # Power straps: width, pitch of each net's straps and offset of the first (power) strap's centre
 # from the core's corner. M5 and M6 feed the spine's cells only. M7 to M9 are sized for the slices (see the
 # derivation in the plan), and M9 runs under each rail's bumps.
+# The grid ends each M6 strap at the outer edge of the last M7 strap that it meets. With the M7 straps
+# at 1 um from the corner, the last stood at the east die edge, and the M6 straps ended 142 nm from it:
+# an east M6 pin on a track under a strap could then be reached only by a via in the 72 nm between
+# the strap's end and the pin, and the router left markers at five of them (run top_route_6). At
+# 3 um, the first and last M7 straps stand 2.5 and 3.0 um inside the west and east edges.
 STRAPS = {
     'M5': (0.12, 10.8, 2.0), 'M6': (0.288, 21.6, 4.0),
-    'M7': (1.0, 10.0, 1.0), 'M8': (2.0, 10.0, 1.0), 'M9': (2.0, 40.0, 20.0),
+    'M7': (1.0, 10.0, 3.0), 'M8': (2.0, 10.0, 1.0), 'M9': (2.0, 40.0, 20.0),
 }
 BUMP_PITCH, BUMP_SIZE = 40.0, 16.0
 
