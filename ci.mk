@@ -12,8 +12,9 @@ UNIT_FILES := $(CHECK_MODELS) $(SLICE_RTL) $(TOP_ONLY_RTL)
 
 # last flow stage of each level that CI reaches
 CI_SLICE_STAGES := route-slice views-slice gds-slice
-CI_TOP_STAGE ?= 5_route
-CI_TOP_TARGET := $(if $(filter 5_route,$(CI_TOP_STAGE)),route-top,cts-top)
+CI_TOP_STAGE ?= 6_final
+CI_TOP_TARGET := $(if $(filter 6_final,$(CI_TOP_STAGE)),final-top,$(if $(filter 5_route,$(CI_TOP_STAGE)),route-top,cts-top))
+CI_TOP_ROUTED := $(filter 5_route 6_final,$(CI_TOP_STAGE))
 
 # $(call ci_listed,KEY,COMMAND): the command passes, or its miss is listed under KEY
 ci_listed = { $(2); } || { grep -q '^$(1)[[:space:]]' signoff/pending && echo 'miss listed in signoff/pending: $(1)'; }
@@ -64,7 +65,7 @@ ci-slack: ci-flow
 	! python3 scripts/check_route.py --level top --report tests/cases/check_route/missing_antenna.txt \
 	  --pending tests/cases/check_slack/empty_pending
 	python3 scripts/check_route.py --level slice --report $(SLICE)/5_route/route.txt
-	$(if $(filter 5_route,$(CI_TOP_STAGE)),python3 scripts/check_route.py --level top --report $(TOP)/5_route/route.txt)
+	$(if $(CI_TOP_ROUTED),python3 scripts/check_route.py --level top --report $(TOP)/$(CI_TOP_STAGE)/route.txt)
 
 # constraints before routing, floorplan and scan targets, equivalence of the routed slice and top,
 # reset and scan simulations
@@ -72,7 +73,7 @@ ci-layout-checks: ci-flow
 	$(MAKE) early-slice early-top check-floorplan
 	$(MAKE) xcheck-slice xcheck-top scan-sim-slice scan-sim-top
 	$(MAKE) eq-slice EQ_SLICE_NETLIST=$(SLICE)/5_route.v
-	$(MAKE) eq-top $(if $(filter 5_route,$(CI_TOP_STAGE)),EQ_TOP_NETLIST=$(TOP)/5_route.v)
+	$(MAKE) eq-top $(if $(CI_TOP_ROUTED),EQ_TOP_NETLIST=$(TOP)/$(CI_TOP_STAGE).v)
 
 # the project's own targets: Vt mix, hold buffers, utilization, flat timing, clock budget
 ci-targets: ci-flow ci-layout-checks

@@ -8,11 +8,12 @@
 TARGETS := build/targets
 TARGETS_TIMEOUT_S := 1800
 
-# Stages judged: the slice's routed layout, and the top's latest stage unless one is named.
+# Stages judged: the slice's routed layout, and the top's latest stage unless one is named
+# (6_final, the ECO on the routed top, once it is there).
 # Until the top is routed its parasitics are estimated from its global routes.
 TARGETS_SLICE_STAGE ?= 5_route
-TARGETS_TOP_STAGE ?= $(lastword $(foreach stage,3_place 4_cts 5_route,$(if $(wildcard $(TOP)/$(stage).odb),$(stage))))
-TARGETS_TOP_ROUTED := $(filter 5_route,$(TARGETS_TOP_STAGE))
+TARGETS_TOP_STAGE ?= $(lastword $(foreach stage,3_place 4_cts 5_route 6_final,$(if $(wildcard $(TOP)/$(stage).odb),$(stage))))
+TARGETS_TOP_ROUTED := $(filter 5_route 6_final,$(TARGETS_TOP_STAGE))
 TARGETS_STAGES = top $(TARGETS_TOP_STAGE), parasitics $(FLAT_PARASITICS); slice $(TARGETS_SLICE_STAGE), extracted
 
 # $(call targets_layout,SCRIPT,LOG): a run of the layout tool, bounded in time
@@ -52,8 +53,8 @@ check-targets-top:
 FLAT := $(TARGETS)/flat_$(TARGETS_TOP_STAGE)
 FLAT_SLICE_NETLIST := $(SLICE)/$(TARGETS_SLICE_STAGE).v
 FLAT_SLICE_SPEF := $(SLICE)/$(TARGETS_SLICE_STAGE).spef
-FLAT_TOP_NETLIST = $(if $(TARGETS_TOP_ROUTED),$(TOP)/5_route.v,$(TOP_ESTIMATE).v)
-FLAT_TOP_SPEF = $(if $(TARGETS_TOP_ROUTED),$(TOP)/5_route.spef,$(TOP_ESTIMATE)_estimated.spef)
+FLAT_TOP_NETLIST = $(if $(TARGETS_TOP_ROUTED),$(TOP)/$(TARGETS_TOP_STAGE).v,$(TOP_ESTIMATE).v)
+FLAT_TOP_SPEF = $(if $(TARGETS_TOP_ROUTED),$(TOP)/$(TARGETS_TOP_STAGE).spef,$(TOP_ESTIMATE)_estimated.spef)
 FLAT_PARASITICS := $(if $(TARGETS_TOP_ROUTED),extracted,estimated from global routes)
 FLAT_RUNS := func_ss func_ff shift_ss shift_ff
 

@@ -20,7 +20,7 @@ TOP_LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) \
   CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(TOP_SLICE_LEF)' DONT_USE='$(DONT_USE)' \
   SDC=$(TOP_SDC) HGS_SCAN_FREE=1 FLOW=$(TOP_FLOW)
 
-.PHONY: synth-top floorplan-top place-top cts-top route-top gds-top bumps-top early-top picture-top picture-route-top \
+.PHONY: synth-top floorplan-top place-top cts-top route-top final-top gds-top bumps-top early-top picture-top picture-route-top \
   check-floorplan
 
 # synthesis, with the slice as a block of its SS view
@@ -140,6 +140,36 @@ $(TOP)/5_route/insertion_%.txt: $(TOP)/sums/route_report.sum
 	  LIBS='$(call route_report_libs,$*)' IN=$(TOP)/5_route.odb SPEF=$(TOP)/5_route.spef REPORTS=$(TOP)/5_route \
 	  $(call layout,$(TOP_FLOW)/cts_report.tcl,$(TOP)/5_route/report_$*.log)
 
+# ECO on the routed top (flow/top/eco.tcl): net names, rows in the channels, slew, load, setup and
+# hold repair on the routed design's own extraction, and a route of the nets that these changed;
+# the final database, DEF, netlist, SPEF and GDS, with the same reports as the routing stage's
+final-top: $(TOP)/6_final.odb $(TOP)/6_final.gds $(addprefix $(TOP)/6_final/insertion_,ss.txt ff.txt shift_ss.txt shift_ff.txt)
+
+TOP_FINAL_SCRIPTS := $(addprefix $(TOP_FLOW)/,common.tcl eco.tcl)
+
+# Repairs of the ECO: any of design (slew, load, fanout), setup and hold, or none. With design
+# alone, the route of the 562 nets that it changed left 640 markers at the two crowded corners of
+# the west traversal stations (x 39 um, y 220 and 441 um; run top_final_2), so none is made: the
+# stage renames nets and adds the channel rows, and the routing stays as the route stage left it.
+TOP_ECO_REPAIRS ?=
+
+$(TOP)/sums/final.sum: FORCE $(TOP)/5_route.odb
+	@$(call update_sum,$(TOP)/5_route.odb $(TOP)/5_route/route.txt $(TOP_SLICE_SS) $(TOP_SLICE_FF) $(TOP_SDC_ALL) $(TOP_FINAL_SCRIPTS) $(LAYOUT_HOOK_FILES),$(LAYOUT_SETTINGS) $(TOP_LAYOUT_ENV) $(TOP_ECO_REPAIRS))
+
+$(TOP)/6_final.odb: $(TOP)/sums/final.sum
+	mkdir -p $(TOP)/6_final
+	$(TOP_LAYOUT_ENV) LIBS='$(SYNTH_LIBS) $(TOP_CTS_SLICE_SS)' FAST_LIBS='$(call corner_libs,FF) $(TOP_CTS_SLICE_FF)' \
+	  ECO_REPAIRS='$(TOP_ECO_REPAIRS)' ROUTE_COUNTS=$(TOP)/5_route/route.txt \
+	  IN=$(TOP)/5_route.odb OUT=$@ REPORTS=$(TOP)/6_final $(call layout,$(TOP_FLOW)/eco.tcl,$(TOP)/6_final/eco.log)
+
+$(TOP)/sums/final_report.sum: FORCE $(TOP)/6_final.odb
+	@$(call update_sum,$(TOP)/6_final.odb $(TOP)/6_final.spef $(TOP_SLICE_SS) $(TOP_SLICE_FF) $(TOP_SDC_ALL) $(TOP_FLOW)/cts_report.tcl,$(SLICE_INSERTION_SS) $(SLICE_INSERTION_FF))
+
+$(TOP)/6_final/insertion_%.txt: $(TOP)/sums/final_report.sum
+	$(TOP_LAYOUT_ENV) SDC=$(call route_report_sdc,$*) $(call route_report_insertion,$*) CORNER=$* \
+	  LIBS='$(call route_report_libs,$*)' IN=$(TOP)/6_final.odb SPEF=$(TOP)/6_final.spef REPORTS=$(TOP)/6_final \
+	  $(call layout,$(TOP_FLOW)/cts_report.tcl,$(TOP)/6_final/report_$*.log)
+
 # GDS: the routed DEF with the kit's cells and the routed slice's own GDS, kept as instances;
 # the register files inside the slice have no layout
 gds-top: $(TOP)/5_route.gds
@@ -156,6 +186,14 @@ $(TOP)/5_route.gds: $(TOP)/sums/gds.sum
 	$(GDS_PYTHON) $(TOP_FLOW)/gds.py --def $(TOP)/5_route.def --top $(TOP_DESIGN) $(TOP_GDS_ENV) --out $@ \
 	  > $(TOP)/5_route/gds.log 2>&1 || { tail -n 20 $(TOP)/5_route/gds.log; exit 1; }
 	tail -n 1 $(TOP)/5_route/gds.log
+
+$(TOP)/sums/final_gds.sum: FORCE $(TOP)/6_final.odb
+	@$(call update_sum,$(TOP)/6_final.def $(TOP_SLICE_GDS) $(TOP_FLOW)/gds.py,$(TOP_GDS_ENV))
+
+$(TOP)/6_final.gds: $(TOP)/sums/final_gds.sum
+	$(GDS_PYTHON) $(TOP_FLOW)/gds.py --def $(TOP)/6_final.def --top $(TOP_DESIGN) $(TOP_GDS_ENV) --out $@ \
+	  > $(TOP)/6_final/gds.log 2>&1 || { tail -n 20 $(TOP)/6_final/gds.log; exit 1; }
+	tail -n 1 $(TOP)/6_final/gds.log
 
 # Bump feed points for the sign-off grid and drop checks. The floorplan derives them from the
 # die; a copy is committed in signoff/, because the sign-off configuration that includes it is

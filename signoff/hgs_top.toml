@@ -19,8 +19,8 @@ lib = { slow = "build/slice/views/hgs_slice_ss.lib", typical = "$slice_typical",
 
 [files]
 synth = "build/top/1_synth.v"
-def = "build/top/5_route.def"
-gds = "build/top/5_route.gds"
+def = "build/top/6_final.def"
+gds = "build/top/6_final.gds"
 
 [[mode]]
 name = "func"
