@@ -84,9 +84,9 @@ of the top testbench (``top:``), by its plusargs.
        subtrees built like the slice's tree, SRAM clocks ahead of the flops,
        write masks tied high.
      - ``make flat-timing`` at FF and ``make check-targets-slice
-       check-targets-top`` (runs ``slice_route_3``, ``top_route_6``). FF hold
+       check-targets-top`` (runs ``slice_route_3``, ``top_final_3``). FF hold
        is met in flat timing (+4.2 ps); still open at the top: port stations
-       up to 56.2 ps from the slice port registers, and hold buffers 8.67%
+       up to 57.6 ps from the slice port registers, and hold buffers 9.56%
    * - DR-8
      - 18,000 scan flops and buffers make about 12,500 um2 of cells, which at
        63% needs 31,000 um2, against 27,200 planned. Upright macros face only
@@ -101,17 +101,18 @@ of the top testbench (``top:``), by its plusargs.
        6,125 places, 443 short.
      - medium
      - Spine height derived from the east pins (Plan, Floorplan).
-     - Runs ``top_place_6`` (no global-route overflow) and ``top_route_6``,
-       whose detailed route leaves 31 markers at five east-edge places where
-       pins stand under the end of an M6 supply strap
+     - Runs ``top_place_6`` (no global-route overflow) and ``top_route_7``,
+       whose detailed route closes with no marker once the M6 supply straps
+       end 3 um inside the east edge (``top_route_6`` left 31 markers where
+       pins stood under a strap's end)
    * - DR-10
      - 724 to 770 um from the corner to slice 1's clock pin takes 310 to 350
        ps in RVT, against 250 ps budgeted.
      - medium
      - 330 ps of arrival on M6 and M7 with LVT buffers, 280 ps in the slice,
        610 ps in all.
-     - ``make clock-budget`` (runs ``slice_cts_1``, ``top_route_6``): the
-       slice pins arrive at 323.9 to 327.5 ps at SS, within the budget
+     - ``make clock-budget`` (runs ``slice_cts_1``, ``top_final_3``): the
+       slice pins arrive at 321.2 to 325.0 ps at SS, within the budget
    * - DR-11
      - A slice draws 78 to 118 mW, 3 to 4 W/mm2. The top's drop then comes
        to 1.5 to 2.3%, against its share of 1.5%.

@@ -283,11 +283,12 @@ budget:
 The SRAM clock pins lead the flops by 25.6 ps at SS, against the planned
 30 ps, because the tree builder's skew bound of 45 ps keeps the tree small. The top tree is built to these figures. Its first build (run
 ``top_cts_1``, global-route estimates) brought the slice clock pins to 412 to
-415 ps, not the 330 ps planned. On the routed top (run ``top_route_6``,
-extracted) they arrive at 323.9 to 327.5 ps at SS, within the budget, and the
-latest of 116,872 sinks at 647.7 ps from the corner pin, within the 650 ps
-allowed. The port stations stand 50.0 to 56.2 ps from the slice port
-registers, outside the 25 ps working target, which stays open
+415 ps, not the 330 ps planned. On the routed top (run ``top_final_3``,
+extracted) they arrive at 321.2 to 325.0 ps at SS, within the budget, and the
+latest of 116,872 sinks at 651.2 ps from the corner pin, 1.2 ps over the 650 ps
+allowed (``top_route_6`` had 647.7 ps; the route under the moved M7 straps
+differs). The port stations stand up to 57.6 ps from the slice port
+registers, outside the 25 ps working target. Both stay open
 (signoff/pending, ``clock_budget``).
 
 The budget is fixed from the slice's first clock tree and the top is built to

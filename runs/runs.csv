@@ -30,3 +30,10 @@ top_route_5,89ee786,top,route,,,,36733,276694,,,floorplan strap spans corrected;
 top_route_6,9bb6256,top,route,-24.3,-92.4,7.1,0,31,123536,17435.9,same route as top_route_2 with the stage ending on its counts; extracted over the markers: SS hold +21.2 ps; slice pins 323.9 to 327.5 ps; insertion 647.7 ps; flat func SS -13.6 ps; hold buffers 8.67%; GDS written
 ci_clean_2,e753631,both,ci,-24.3,,21.2,,31,,,make -j2 ci from a clean clone with an empty HOME in 42 min: function checks of both levels; slice routed +17.0 ps setup +4.2 ps hold 0 markers; top routed -24.3 ps setup +21.2 ps hold and 31 markers (both listed); routed netlists of both levels EQUIVALENT; every miss listed in signoff/pending
 top_signoff_1,9bb6256,top,signoff,-10.1,-40.5,,,,,,whole run on top_route_6 not ended after 2 hours (drc on window 263); lock design size bench coverage grid macros corners mutants passed; gatesim (slice assertions before reset reaches them) lvs (3 router shorts) parasitics (23 clock trunk nets partial) electrical (398 slew pins at SS) slack (-10.1 ps setup at SS) failed
+top_cts_3,c0f6090+,top,cts,-131.1,-65450.5,17.1,,,,,flow of c0f6090 with M7 straps from 3 um and trunk nets renamed and repair_design on the global routes (not committed as run): the layout tool's own noise cures in repair_design put 34368 buffers into 33560 nets over or into the slices; SS setup -131.1 ps after the repairs; stopped before routing; the cures are turned off for the repairs on global routes
+top_gatesim_1,575dfef,top,signoff,,,,,,,,signoff --only design gatesim on the routed top of top_route_6 with the RTL checks starting at the first reset: the synthesized netlist's runs pass from three random starts and all ones; the routed netlist's run stopped in the netlist reader on the clock trunk nets named as their driving instances (mended in 00003c9)
+top_signoff_2,9bb6256,top,signoff,-10.1,,,,,,,whole run on top_route_6 stopped after 56 minutes for the new layout (drc on window 116): as top_signoff_1 and also rtl structure crossings equiv power and ir stopped in the netlist reader on nets named as instances; placement: OpenROAD's check_placement stopped on a range error with no row across the slices' height
+top_route_7,73bd020,top,route,-6.2,-40.1,6.3,0,0,124553,17384.2,M7 straps from 3 um (M6 straps end 3 um inside the east edge): 0 router markers and 0 antenna faults; SS hold +19.2 ps; shift FF hold +3.1 ps; 607 slew and load violations at SS; flat func SS -4.9 ps (6 endpoints); latest clock sink 651.2 ps; hold buffers 9.56%
+top_final_1,73bd020+,top,final,,,,,1069,,,ECO on top_route_7 with slew and load repair and setup and hold repair on its extraction (not committed as run): 2158 nets rerouted; 1105 router violations left at the west traversal stations' corners (x 39 um y 220 and 441 um)
+top_final_2,73bd020+,top,final,-12.7,-474.8,-2.9,,640,,,ECO on top_route_7 with slew and load repair alone (not committed as run): limit violations 607 to 45 but 640 markers left at the same two corners and hold -2.9 ps
+top_final_3,00003c9,top,final,-6.2,-40.1,6.3,0,0,,,final stage without repairs: 23 nets renamed; 1280 channel rows under placement blockages; the routing of top_route_7 unchanged
