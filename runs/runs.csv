@@ -37,3 +37,4 @@ top_route_7,73bd020,top,route,-6.2,-40.1,6.3,0,0,124553,17384.2,M7 straps from 3
 top_final_1,73bd020+,top,final,,,,,1069,,,ECO on top_route_7 with slew and load repair and setup and hold repair on its extraction (not committed as run): 2158 nets rerouted; 1105 router violations left at the west traversal stations' corners (x 39 um y 220 and 441 um)
 top_final_2,73bd020+,top,final,-12.7,-474.8,-2.9,,640,,,ECO on top_route_7 with slew and load repair alone (not committed as run): limit violations 607 to 45 but 640 markers left at the same two corners and hold -2.9 ps
 top_final_3,00003c9,top,final,-6.2,-40.1,6.3,0,0,,,final stage without repairs: 23 nets renamed; 1280 channel rows under placement blockages; the routing of top_route_7 unchanged
+top_route_8,eaff51f+,top,route,-235.8,,0.8,,7063,,,route stage with slew and load repair after the hold repairs on the global routes and the noise cures off around it (not committed): 1658 buffers in 1650 nets; setup at SS fell to -235.8 ps on the global routes (repeaters over the slices are moved to the band edges before legalizing); stopped at the fifth iteration of the detailed route with 7063 violations; scripts reverted
