@@ -20,3 +20,15 @@ hgs_slice,setup_slack_ns,0.024354
 hgs_slice,synth_cells,72895
 hgs_slice,timed_endpoints,96998
 hgs_slice,wire_length_um,960779
+hgs_top,bench_cycles,4791
+hgs_top,bench_records_per_kcycle,32000
+hgs_top,bench_records_per_kcycle_min_credits,32000
+hgs_top,cell_area_um2,17384.2
+hgs_top,core_area_um2,278611
+hgs_top,die_area_um2,279521
+hgs_top,hold_slack_ns,-0.027716
+hgs_top,period_ns,0.709
+hgs_top,power_mw,149.048
+hgs_top,setup_slack_ns,0.005608
+hgs_top,synth_cells,58257
+hgs_top,wire_length_um,4.83574e+06

@@ -2,6 +2,10 @@
 include = ["signoff/hgs_top.limits.toml", "signoff/hgs_top.bumps.toml"]
 design = "designs/hgs_top.json"
 
+# The constraint audits of the whole top at SS ran over the 60 minutes that the default
+# patience of 3 allows (runs top_signoff_1 and top_signoff_3); 6 gives them two hours.
+patience = 6
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
