@@ -38,3 +38,8 @@ top_final_1,73bd020+,top,final,,,,,1069,,,ECO on top_route_7 with slew and load 
 top_final_2,73bd020+,top,final,-12.7,-474.8,-2.9,,640,,,ECO on top_route_7 with slew and load repair alone (not committed as run): limit violations 607 to 45 but 640 markers left at the same two corners and hold -2.9 ps
 top_final_3,00003c9,top,final,-6.2,-40.1,6.3,0,0,,,final stage without repairs: 23 nets renamed; 1280 channel rows under placement blockages; the routing of top_route_7 unchanged
 top_route_8,eaff51f+,top,route,-235.8,,0.8,,7063,,,route stage with slew and load repair after the hold repairs on the global routes and the noise cures off around it (not committed): 1658 buffers in 1650 nets; setup at SS fell to -235.8 ps on the global routes (repeaters over the slices are moved to the band edges before legalizing); stopped at the fifth iteration of the detailed route with 7063 violations; scripts reverted
+ci_clean_3,eb6c85e,both,ci,-6.2,,6.3,,0,,,make -j2 ci from a clean clone with an empty HOME in 47 min: function checks of both levels; slice routed 0 markers; top through the final stage with 0 markers and -6.2 ps setup at SS (listed); routed netlists of both levels EQUIVALENT; hold buffers flat timing and clock budget misses listed in signoff/pending
+slice_signoff_4,eb6c85e,slice,signoff,24.4,,4.5,,0,72895,15198.8,whole run at the current RTL: SIGNOFF PASS hgs_slice 28 passed; same layout and figures as slice_signoff_3; 118 min beside CI and the top's audits
+top_struct_1,4392480,top,signoff,,,,,,,,signoff --only structure crossings on top_final_3 with the AHB structure and the crossings listed: 7 of 7 and 7 of 7 pass
+top_levels_1,ab5a005,top,signoff,,,,,,,,signoff --only levels on top_final_3 after slice_signoff_4: the slice's run says PASS on the same GDS and RTL
+top_audit_1,ab5a005,top,signoff,,,,,,,,signoff --only sdc exceptions constrained clocks with patience 6 on top_final_3: the SS audits of both modes still running after 130 minutes when recorded
