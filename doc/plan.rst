@@ -235,7 +235,9 @@ Clock
 so slice 1 is the farthest. The top tree is an H-tree: one trunk from the
 corner to the spine centre, then equal branches to the four slice clock pins
 at the middle of each slice's pin edge, about 770 um of wire to each. Clock
-wires run on M6 and M7 at double width and spacing with LVT buffers. Stations
+wires run on M6 and M7 at double spacing with LVT buffers, at the least width:
+the deck's widths on M6 and M7 go from 32 nm to 160 nm, with no double width,
+and the router keeps no wider rule there. Stations
 hang on the same branches through subtrees of the same cells and wire as the
 slice's tree, so that their arrival tracks the slice port registers at SS and
 at FF. SRAM clock pins are taken off the macro tree and put on the register

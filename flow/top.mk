@@ -72,7 +72,10 @@ cts-top: $(TOP)/4_cts.odb $(TOP)/4_cts/insertion_ss.txt $(TOP)/4_cts/insertion_f
 # registers as its clock tree stage measures it, or else the budget: 280 ps at SS and 160 ps at FF.
 # The trunk is SLVT, because LVT missed the arrival by 100 ps, and the branches LVT; 150 um between
 # cells gave the least delay on double-width M6 and M7, and a cell at the pin saves 25 ps. The
-# stations' subtrees take the slice's cells.
+# stations' subtrees take the slice's cells. The north writeback stations' lag is 25 ps: at 40 ps
+# their aim, 330 ps at the slice pins + the slice's own insertion + the lag, stood above the 650 ps
+# insertion limit by itself (651.2 ps latest in run top_route_7), while sign-off's setup from the
+# north inputs into them had 32 ps to spare at SS (run top_signoff_3).
 SLICE_CLOCK_REPORT := $(SLICE)/4_cts/clock.txt
 slice_insertion = $(or $(shell awk '$$1 == "$(1)" && $$2 == "port_registers" && $$5 == "mean" {print $$6}' \
   $(SLICE_CLOCK_REPORT) 2>/dev/null),$(2))
@@ -80,7 +83,7 @@ SLICE_INSERTION_SS := SLICE_INSERTION_PS=$(call slice_insertion,ss,280)
 SLICE_INSERTION_FF := SLICE_INSERTION_PS=$(call slice_insertion,ff,160)
 TOP_CLOCK_ENV := SLICE_ARRIVAL_PS=330 $(SLICE_INSERTION_SS) CLOCK_TRUNK_CELL=BUFx16f_ASAP7_75t_SL \
   CLOCK_TREE_CELL=BUFx16f_ASAP7_75t_L CLOCK_PIN_BUFFER=1 CLOCK_SPACING_UM=150 CLOCK_PIN_REACH_UM=1.5 \
-  CLOCK_DELAY_CELL=BUFx4f_ASAP7_75t_L CLOCK_DELAY_STAGE_PS=20 PORT_INPUT_LEAD_PS=30 WRITEBACK_LAG_PS=40 \
+  CLOCK_DELAY_CELL=BUFx4f_ASAP7_75t_L CLOCK_DELAY_STAGE_PS=20 PORT_INPUT_LEAD_PS=30 WRITEBACK_LAG_PS=25 \
   CLOCK_SUBTREE_CELLS='BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L'
 
 TOP_CTS_SCRIPTS := $(addprefix $(TOP_FLOW)/,common.tcl cts.tcl clock_pin_view.py)

@@ -3,8 +3,10 @@ include = ["signoff/hgs_top.limits.toml", "signoff/hgs_top.bumps.toml"]
 design = "designs/hgs_top.json"
 
 # The constraint audits of the whole top at SS ran over the 60 minutes that the default
-# patience of 3 allows (runs top_signoff_1 and top_signoff_3); 6 gives them two hours.
-patience = 6
+# patience of 3 allows (runs top_signoff_1 and top_signoff_3), and over the two hours of a
+# patience of 6 (run top_audit_1): they trace the paths from each of the 6,654 ports on its own,
+# before and after the exceptions, at about 0.6 s a port, some 2.3 hours in all. 12 gives them four.
+patience = 12
 
 [[macro]]
 name = "fakeregfile_128x64"

@@ -35,7 +35,7 @@ proc read_kit {} {
 
 # The platform leaves M8 and M9 without resistance, which stops the grid analysis. They
 # get the extraction rules' values. Its layer values are those of a wire of one width, which
-# priced the clock trunk at double width on M6 and M7 well above its extraction, so estimates
+# priced the clock trunk on M6 and M7 well above its extraction, so estimates
 # are made from the extraction rules.
 proc read_constraints {} {
   read_sdc $::env(SDC)
@@ -152,20 +152,23 @@ proc off_slices {} {
   puts "off_slices: $moved cells moved off the slices"
 }
 
-# Hold repair in both modes. The shift mode gives every core input no least delay, against 30 ps
-# in the functional one, and otherwise differs in nothing that hold sees, because the layout flow
-# leaves the scan enable free. The second repair therefore runs on the functional constraints with
-# those inputs' least delay at 0, so that it keeps the functional setup in view; the functional
-# constraints are read again after it. The platform bars the delay cells (HB1xp67 to HB4xp67)
-# with its smallest cells; hold repair may take them, for about twice a buffer's delay per area.
+# Hold repair. Both modes give the core inputs a least delay of 30 ps, and otherwise differ in
+# nothing that hold sees, because the layout flow leaves the scan enable free: one repair on the
+# functional constraints serves both. The platform bars the delay cells (HB1xp67 to HB4xp67) with
+# its smallest cells; hold repair may take them, for about twice a buffer's delay per area.
+#
+# The north-west writeback port stations (wb0, wb2) take their clock over a wire of about 175 um
+# on M7 across slice 0, with no room for a buffer. Sign-off's extraction of that wire gave the
+# buffer behind it 78 ps at FF where the flow's gave 53 ps, with the same resistance and
+# capacitance in total, and those stations missed hold by up to 16.4 ps at FF in sign-off while
+# the flow read +6.3 ps (run top_signoff_3). Their registers get 25 ps more hold uncertainty for
+# the repair alone.
 proc repair_hold {} {
   set delay_cells [get_lib_cells {*/HB?xp67_ASAP7_75t_*}]
   unset_dont_use $delay_cells
+  set far_clock_pins [get_pins -quiet {u_wb0_port_station.*/CLK u_wb2_port_station.*/CLK}]
+  set_clock_uncertainty -hold [expr {8 + 25}] $far_clock_pins
   repair_timing -hold
-  set shift_inputs [get_ports {trv?_valid* trv?_rec* dsp?_credit dsp?_peer_up res?_valid* res?_thread* res?_data* res?_peer_up wb?_credit wb?_peer_up}]
-  set_input_delay {*}[at_mean_arrival core_clk] -min 0 $shift_inputs
-  repair_timing -hold
-  read_sdc $::env(SDC)
-  set_propagated_clock [all_clocks]
+  unset_clock_uncertainty -hold $far_clock_pins
   set_dont_use $delay_cells
 }

@@ -141,8 +141,19 @@ proc htree_chain {name input points spacing cell {start 0}} {
 set tree_cells {}
 set tree_nets {}
 
-# H-tree wires at double width and spacing on M6 and M7
+# H-tree wires on M6 and M7 at double spacing. The deck's width table on M6 and M7 has 32 nm and
+# then 160 nm, with no double width, and the router keeps a wider rule's width nowhere there (its
+# cuts would have to be as wide as the metal): under a rule of double width and spacing it wrote
+# every trunk wire at the least width as taper, which drops the rule's spacing too (runs
+# top_route_7 and top_signoff_3), and the wire across slice 0 to the north-west stations then had
+# as much coupling as ground capacitance. The routing stage therefore gives these nets the rule
+# clock_spaced, of the least width and double spacing. The tree is built and balanced under
+# clock_double, double width and spacing, because the estimates price the least width on these
+# long wires far above their extraction (a 149 um trunk wire at 74 ps against 22 ps extracted;
+# the slice clock pins at 406.7 ps against the 330 ps budget), and price double width close to it
+# (run top_route_7: 321.2 to 325.0 ps extracted at the slice clock pins).
 create_ndr -name clock_double -width {M6:M7 *2} -spacing {M6:M7 *2}
+create_ndr -name clock_spaced -spacing {M6:M7 *2}
 
 # geometry, from the slices and the pin
 set root [$block findBTerm core_clk]
@@ -456,7 +467,12 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_design
+# Slew and load are repaired with 35% of the slew limit and 20% of the load limit in hand:
+# the routed top extracted up to 460 ps of slew against the 320 ps limit on 607 pins, where
+# the repairs had aimed at the limit itself (run top_route_7), most on wires that detour round the
+# traversal corners or cross a slice, and on scan flops whose output also feeds the next
+# scan input.
+repair_design -slew_margin 35 -cap_margin 20
 repair_timing -setup
 repair_timing -hold
 off_slices

@@ -37,17 +37,29 @@ COPY_SIZE = (120.0, 24.0)  # core copy of the register file and the configuratio
 SLICE_BUSES = {'trv': r'trv_', 'dsp': r'dsp_', 'res': r'res_', 'wb': r'wb_', 'cfg': r'(cfg_|ev_|rst_n$)'}
 REGS_WIDTH = 120.0      # register file region, centred below the south channel
 
-# Power straps: width, pitch of each net's straps and offset of the first (power) strap's centre
-# from the core's corner. M5 and M6 feed the spine's cells only. M7 to M9 are sized for the slices (see the
-# derivation in the plan), and M9 runs under each rail's bumps.
+# Power straps: width, pitch of each net's straps and offset of the first (power) strap from the
+# core's corner. M5 and M6 feed the spine's cells; M7 to M9 also the slices (see the derivation in
+# the plan), and M9 runs under each rail's bumps. Each size is one of the deck's widths.
 # The grid ends each M6 strap at the outer edge of the last M7 strap that it meets. With the M7 straps
 # at 1 um from the corner, the last stood at the east die edge, and the M6 straps ended 142 nm from it:
 # an east M6 pin on a track under a strap could then be reached only by a via in the 72 nm between
-# the strap's end and the pin, and the router left markers at five of them (run top_route_6). At
-# 3 um, the first and last M7 straps stand 2.5 and 3.0 um inside the west and east edges.
+# the strap's end and the pin, and the router left markers at five of them (run top_route_6). The
+# first and last M7 straps stand 3.0 and 3.3 um inside the west and east edges.
+# Run top_signoff_3 read 3.99% (VDD) and 4.72% (VSS) of static drop, worst in the dense station
+# bands and at the east port stations: each M5 strap (then 0.12 um at 10.8 um) carried a 10.8 um
+# wide column of cells up to 10.8 um to the M6 straps (then at 21.6 um), and the east-most
+# cells' VDD rails ended 9 um past the last VDD strap. M5 at twice the count (2.7 um apart) and
+# M6 at twice the count quarter that travel; M7 is held to the deck's 0.64 um width (rule M7.W.2)
+# at 0.544 um, at about the same conductance; M8, which carries no signal, is closer.
+# With M5 at 2.688 um, the last straps 2.9 and 5.6 um inside the east edge, the router stood at
+# 1,600 violations after ten passes, 445 of them at the east pins, which had no room to leave M4
+# before the first strap's via stack (run top_route_9). At 2.7 um the last strap stands 3.7 um
+# inside the edge, where the old grid's last strap stood, and the route closed (run top_route_10).
+# The layout tool's own analysis of the same cells read 36.5 and 21.3 mV of drop with the old
+# grid and 8.3 and 7.0 mV with this one.
 STRAPS = {
-    'M5': (0.12, 10.8, 2.0), 'M6': (0.288, 21.6, 4.0),
-    'M7': (1.0, 10.0, 3.0), 'M8': (2.0, 10.0, 1.0), 'M9': (2.0, 40.0, 20.0),
+    'M5': (0.12, 5.4, 2.0), 'M6': (0.288, 10.8, 4.0),
+    'M7': (0.544, 5.8, 3.0), 'M8': (2.0, 8.0, 1.0), 'M9': (2.0, 40.0, 20.0),
 }
 BUMP_PITCH, BUMP_SIZE = 40.0, 16.0
 

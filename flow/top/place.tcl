@@ -102,7 +102,12 @@ proc split_reset_fanout {} {
 global_placement -incremental -density 0.45 -bin_grid_count 256
 split_reset_fanout
 estimate_parasitics -placement
-repair_design
+# Slew and load are repaired with 35% of the slew limit and 20% of the load limit in hand:
+# the routed top extracted up to 460 ps of slew against the 320 ps limit on 607 pins, where
+# the repairs had aimed at the limit itself (run top_route_7), most on wires that detour round the
+# traversal corners or cross a slice, and on scan flops whose output also feeds the next
+# scan input.
+repair_design -slew_margin 35 -cap_margin 20
 off_slices
 join_regions
 detailed_placement

@@ -30,6 +30,19 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1 >> [file join $reports global_route.txt]
 report_worst_slack -min -digits 1 >> [file join $reports global_route.txt]
 
+# The H-tree's nets are routed in detail under the rule clock_spaced, which the router keeps;
+# the global routes and the repairs on them keep clock_double, under which the tree was built
+# and balanced (see flow/top/cts.tcl).
+set respaced 0
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [$rule getName] eq "clock_double"} {
+    assign_ndr -ndr clock_spaced -net [$net getName]
+    incr respaced
+  }
+}
+puts "clock nets given the rule clock_spaced: $respaced"
+
 # fill, each threshold voltage with its own
 set fill {}
 foreach flavour {R L SL} {
