@@ -24,10 +24,7 @@ set_case_analysis 1 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
-# port budgets count from the mean clock arrival at the registers. The least delay of the
-# functional inputs is the sending unit's clock-to-output at FF, 30 ps, in this mode as in func:
-# the sending unit's registers shift on the same clock; the reset and the scan pins, driven by
-# the test equipment, keep 0.
+# port budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set fabric [at_mean_arrival hclk]
@@ -38,7 +35,7 @@ set_input_delay {*}$core -min 0 [get_ports core_rst_n]
 
 # traversal, west edge
 set_input_delay {*}$core -max 320 [get_ports {trv?_valid* trv?_rec*}]
-set_input_delay {*}$core -min 30 [get_ports {trv?_valid* trv?_rec*}]
+set_input_delay {*}$core -min 0 [get_ports {trv?_valid* trv?_rec*}]
 set_output_delay {*}$core -max 355 [get_ports trv?_ready]
 set_output_delay {*}$core -min 0 [get_ports trv?_ready]
 
@@ -46,11 +43,11 @@ set_output_delay {*}$core -min 0 [get_ports trv?_ready]
 set_output_delay {*}$core -max 355 [get_ports {dsp?_valid* dsp?_rec* dsp?_first* dsp?_up}]
 set_output_delay {*}$core -min 0 [get_ports {dsp?_valid* dsp?_rec* dsp?_first* dsp?_up}]
 set_input_delay {*}$core -max 320 [get_ports {dsp?_credit dsp?_peer_up}]
-set_input_delay {*}$core -min 30 [get_ports {dsp?_credit dsp?_peer_up}]
+set_input_delay {*}$core -min 0 [get_ports {dsp?_credit dsp?_peer_up}]
 
 # results, east edge
 set_input_delay {*}$core -max 320 [get_ports {res?_valid* res?_thread* res?_data* res?_peer_up}]
-set_input_delay {*}$core -min 30 [get_ports {res?_valid* res?_thread* res?_data* res?_peer_up}]
+set_input_delay {*}$core -min 0 [get_ports {res?_valid* res?_thread* res?_data* res?_peer_up}]
 set_output_delay {*}$core -max 355 [get_ports {res?_credit res?_up}]
 set_output_delay {*}$core -min 0 [get_ports {res?_credit res?_up}]
 
@@ -58,7 +55,7 @@ set_output_delay {*}$core -min 0 [get_ports {res?_credit res?_up}]
 set_output_delay {*}$core -max 355 [get_ports {wb?_valid wb?_warp* wb?_beat* wb?_data* wb?_up}]
 set_output_delay {*}$core -min 0 [get_ports {wb?_valid wb?_warp* wb?_beat* wb?_data* wb?_up}]
 set_input_delay {*}$core -max 320 [get_ports {wb?_credit wb?_peer_up}]
-set_input_delay {*}$core -min 30 [get_ports {wb?_credit wb?_peer_up}]
+set_input_delay {*}$core -min 0 [get_ports {wb?_credit wb?_peer_up}]
 
 # AHB-Lite and its reset, south edge, half the hclk period each way
 set_input_delay {*}$fabric -max 1250 [get_ports {hresetn ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hwdata* ahb_hready}]

@@ -152,10 +152,14 @@ proc off_slices {} {
   puts "off_slices: $moved cells moved off the slices"
 }
 
-# Hold repair. Both modes give the core inputs a least delay of 30 ps, and otherwise differ in
-# nothing that hold sees, because the layout flow leaves the scan enable free: one repair on the
-# functional constraints serves both. The platform bars the delay cells (HB1xp67 to HB4xp67) with
-# its smallest cells; hold repair may take them, for about twice a buffer's delay per area.
+# Hold repair, on the functional constraints, whose core inputs have a least delay of 30 ps. The
+# shift mode gives them none, as the specification's limits ask for that mode; the layout flow
+# leaves the scan enable free, so that the scan paths get their hold repair here too. A second
+# repair with the core inputs' least delay at 0 took 13,558 buffers and the top's hold buffers to
+# 9.56% of its cell area (run top_final_3); without it they are 5.21% (run top_final_4), and the
+# shift mode's hold at those inputs is sign-off's to read (run top_signoff_5). The platform bars
+# the delay cells (HB1xp67 to HB4xp67) with its smallest cells; hold repair may take them, for
+# about twice a buffer's delay per area.
 #
 # The north-west writeback port stations (wb0, wb2) take their clock over a wire of about 175 um
 # on M7 across slice 0, with no room for a buffer. Sign-off's extraction of that wire gave the

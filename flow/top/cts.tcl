@@ -149,9 +149,10 @@ set tree_nets {}
 # as much coupling as ground capacitance. The routing stage therefore gives these nets the rule
 # clock_spaced, of the least width and double spacing. The tree is built and balanced under
 # clock_double, double width and spacing, because the estimates price the least width on these
-# long wires far above their extraction (a 149 um trunk wire at 74 ps against 22 ps extracted;
-# the slice clock pins at 406.7 ps against the 330 ps budget), and price double width close to it
-# (run top_route_7: 321.2 to 325.0 ps extracted at the slice clock pins).
+# long wires far above their extraction (run top_cts_4: a 149 um trunk wire at 74 ps, 22 ps
+# extracted in run top_route_7, and the slice clock pins at 406.7 ps against the 330 ps budget),
+# and price double width close to it (run top_route_7: 321.2 to 325.0 ps extracted at the slice
+# clock pins).
 create_ndr -name clock_double -width {M6:M7 *2} -spacing {M6:M7 *2}
 create_ndr -name clock_spaced -spacing {M6:M7 *2}
 
