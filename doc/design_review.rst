@@ -84,9 +84,11 @@ of the top testbench (``top:``), by its plusargs.
        subtrees built like the slice's tree, SRAM clocks ahead of the flops,
        write masks tied high.
      - ``make flat-timing`` at FF and ``make check-targets-slice
-       check-targets-top`` (runs ``slice_route_3``, ``top_final_3``). FF hold
-       is met in flat timing (+4.2 ps); still open at the top: port stations
-       up to 57.6 ps from the slice port registers, and hold buffers 9.56%
+       check-targets-top`` (runs ``slice_route_3``, ``top_final_4``). FF hold
+       is met in flat timing (+4.2 ps) and hold buffers are 5.21% of the top's
+       cell area; still open at the top: port stations up to 54.5 ps from the
+       slice port registers (clocked early or late on purpose, for hold at
+       the input ports and for the wires across the north slices)
    * - DR-8
      - 18,000 scan flops and buffers make about 12,500 um2 of cells, which at
        63% needs 31,000 um2, against 27,200 planned. Upright macros face only
@@ -111,16 +113,20 @@ of the top testbench (``top:``), by its plusargs.
      - medium
      - 330 ps of arrival on M6 and M7 with LVT buffers, 280 ps in the slice,
        610 ps in all.
-     - ``make clock-budget`` (runs ``slice_cts_1``, ``top_final_3``): the
-       slice pins arrive at 321.2 to 325.0 ps at SS, within the budget
+     - ``make clock-budget`` (runs ``slice_cts_1``, ``top_final_4``): the
+       slice pins arrive at 320.2 to 322.3 ps at SS, within the budget
    * - DR-11
      - A slice draws 78 to 118 mW, 3 to 4 W/mm2. The top's drop then comes
        to 1.5 to 2.3%, against its share of 1.5%.
      - medium
      - Slice 0.5%, top 2.0%, M7 straps sized for 160 mA per slice, bumps on
        a 40 um pitch per rail.
-     - ``signoff`` ir at each level with the bump sources. The slice read
-       1.07% on its first grid, and the top has not been judged yet
+     - ``signoff`` ir at each level with the bump sources. The slice reads
+       0.32% (``slice_signoff_4``). The top read 3.99% and 4.72% with its own
+       cells alone on its first grid (``top_signoff_3``), and 2.95% and 3.49%
+       with the slices' power counted on the reworked grid
+       (``top_signoff_4``): still open, the drop now in the grid above the
+       slices
    * - R2-1
      - At 8 records a cycle the one-window key buffer is full when a window
        starts to drain. When dispatch stops the network, the 6 beats in flight

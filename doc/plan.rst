@@ -285,12 +285,15 @@ budget:
 The SRAM clock pins lead the flops by 25.6 ps at SS, against the planned
 30 ps, because the tree builder's skew bound of 45 ps keeps the tree small. The top tree is built to these figures. Its first build (run
 ``top_cts_1``, global-route estimates) brought the slice clock pins to 412 to
-415 ps, not the 330 ps planned. On the routed top (run ``top_final_3``,
-extracted) they arrive at 321.2 to 325.0 ps at SS, within the budget, and the
-latest of 116,872 sinks at 651.2 ps from the corner pin, 1.2 ps over the 650 ps
-allowed (``top_route_6`` had 647.7 ps; the route under the moved M7 straps
-differs). The port stations stand up to 57.6 ps from the slice port
-registers, outside the 25 ps working target. Both stay open
+415 ps, not the 330 ps planned. On the routed top (run ``top_final_4``,
+extracted, flat timing) they arrive at 320.2 to 322.3 ps at SS, within the
+budget, and the latest of 116,872 sinks at 631.2 ps from the corner pin, within
+the 650 ps allowed. The stations that take traversal records and results from
+the pins are clocked 30 ps early, for hold at their inputs, and the north
+writeback stations 25 ps late, for the wires that cross a north slice to them
+(40 ps until run ``top_route_7``, which put their aim alone above 650 ps). So the
+port stations stand up to 54.5 ps from the slice port registers, outside the
+25 ps working target and within the 120 ps limit; that stays open
 (signoff/pending, ``clock_budget``).
 
 The budget is fixed from the slice's first clock tree and the top is built to
@@ -308,3 +311,19 @@ modelled as 16 um pads on a 40 um pitch per rail on M9. Each macro is taken
 at 2 mW, so a slice draws about 90 to 120 mW, or 3 to 4 W/mm2. The drops of
 the two levels add, so the 2.5% static limit is shared out as 0.5% for the
 slice and 2.0% for the top.
+
+Over the spine the top grid also has M1 and M2 rails and M5 and M6 straps for
+its own cells, which crowd in the slice station bands along the spine's north
+and south edges and at the east port stations. With M5 straps of 0.12 um every
+10.8 um per net and M6 straps every 21.6 um, sign-off read 3.99% of drop on
+VDD and 4.72% on VSS (run ``top_signoff_3``): each M5 strap carried a column of
+cells up to 10.8 um to an M6 strap. The grid now has M5 straps every 5.4 um
+per net (2.7 um apart, the last 3.7 um inside the east edge, so that the east
+pins' wires leave M4 before its via stacks), M6 straps of 0.288 um every
+10.8 um, M7 straps of 0.544 um every 5.8 um (the deck allows at most 0.64 um
+of M7 across), M8 straps of 2 um every 8 um and M9 straps of 2 um under each
+rail's bumps (run ``top_route_10``; ``runs/top_route_9.rst`` compares the grids
+that were tried). Sign-off then read 2.95% on VDD and 3.49% on VSS (run
+``top_signoff_4``), now with each slice's own power drawn through the top grid
+(1,340 mW in all); the worst drop has moved to the M7 to M9 grid above the
+slices, whose M8 and M9 straps carry no signal and can be widened.

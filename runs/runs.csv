@@ -43,3 +43,8 @@ slice_signoff_4,eb6c85e,slice,signoff,24.4,,4.5,,0,72895,15198.8,whole run at th
 top_struct_1,4392480,top,signoff,,,,,,,,signoff --only structure crossings on top_final_3 with the AHB structure and the crossings listed: 7 of 7 and 7 of 7 pass
 top_levels_1,ab5a005,top,signoff,,,,,,,,signoff --only levels on top_final_3 after slice_signoff_4: the slice's run says PASS on the same GDS and RTL
 top_audit_1,ab5a005,top,signoff,,,,,,,,signoff --only sdc exceptions constrained clocks with patience 6 on top_final_3: the SS audits of both modes still running after 130 minutes when recorded
+top_cts_4,743adf4+,top,cts,,,,,,,,shift constraints at 30 ps least input delay and one hold repair; north-west writeback hold margin; slew and load repaired with 35%/20% in hand; H-tree built under the double-spacing rule at the least width; grid with M5 at 2.688 um: estimates put the slice clock pins at 406.7 ps against the 330 ps budget; stopped after the clock tree stage (not committed as run)
+top_route_9,743adf4+,top,route,-45.5,,6.9,,1567,,,as top_cts_4 with the tree built under the double-width rule and routed under the double-spacing one and a writeback lag of 25 ps: global routes -45.5 ps after repair; detailed route at 1567 violations after ten passes (445 at the east pins before the M5 via stacks 2.9 and 5.6 um inside the edge); stopped (not committed as run)
+top_route_10,ad528e1,top,route,-5.9,,5.3,0,0,116593,17263.4,M5 straps every 2.7 um (last 3.7 um inside the east edge): global routes -5.9 ps after repair and +5.3 ps hold; 0 router markers and 0 antenna faults; 121 um of H-tree wire as taper
+top_final_4,ad528e1,top,final,-6.2,-40.2,5.7,0,0,116593,17263.4,final stage without repairs: flow SS setup -6.2 ps (port station to east outputs) hold +8.3 ps SS +5.7 ps FF; 432 slew and load violations at SS; hold buffers 5.21%; SLVT 6.4%; flat func SS +4.0 ps hold +14.6 ps SS +4.2 ps FF; slice clock pins 320.2 to 322.3 ps; latest sink 631.2 ps; port stations up to 54.5 ps from the port registers' mean
+top_signoff_4,ad528e1,top,signoff,29.1,,3.5,,2,116593,17263.4,whole run on top_final_4 in 2 h 24 min (audits judged at patience 12): SIGNOFF FAIL with 20 passed; slack constrained exceptions fail only on stale pending rows; open: electrical (208 slew pins at SS and 3 port buffers) ir (2.95% VDD 3.49% VSS with the slices' power) drc (2 M5.S.2 markers) clocks (port skew 62.1 ps against 35.45) sdc (shift least input delay 30 ps against 0); record stale
