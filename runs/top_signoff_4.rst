@@ -66,7 +66,11 @@ Diagnosis and next fix
 - **ir**: the run counts each slice at the 297.4 mW of its own run (1,340 mW in all; 149 mW,
   the top's cells alone, in ``top_signoff_3``), and the worst drop is now where the slices
   draw their current through the M7 to M9 grid above them. The spine's own drop fell with the
-  denser M5 and M6 straps. Next: wider M8 and M9 straps over the slices, which carry no signal.
+  denser M5 and M6 straps. The slice's current enters the grid at one point 37.5 um inside its
+  pin edge, where sign-off finds the worst drop. The layout tool's own analysis of this layout
+  with the slices' power read 20.1 mV on VDD and 19.5 mV on VSS, and 18.6 and 16.4 mV with M8
+  straps every 6 um per net instead of 8 (M8 and M9 are at the deck's 2 um width limit), not
+  enough alone. Next: more M7 to M9 straps and vias above the slices' feed points.
 - **drc**: M7.W.2 is gone (M7 straps of 0.544 um). Two M5 spacing markers remain at one place
   on the slice 1 pin edge (384.40, 482.16).
 - **clocks**: sign-off holds port registers within 5% of the period (35.45 ps) of their mean.
