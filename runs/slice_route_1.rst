@@ -13,7 +13,7 @@ Pin strips of the register files
 --------------------------------
 
 The first detailed route finished in one minute with 4,931 violations left
-after four rounds, and the router gave up on them as fixed (``DRT-9910``):
+after four rounds, and the router gave up on them as fixed (its message in tools/README.rst):
 
 ::
 

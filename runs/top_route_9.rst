@@ -71,7 +71,7 @@ across slice 0 to the north-west writeback stations had about 2.36 kOhm and 35 f
 distributed differently, and OpenROAD's timer gave the buffer behind it 53.1 ps with the
 flow's parasitics and 78 ps with sign-off's (the same -16.4 ps as sign-off with the latter). The
 router had written every H-tree wire at the least width as taper, without the rule's double
-spacing (DRT-9973: the deck's M6 and M7 widths go from 32 nm to 160 nm, and the router keeps
+spacing (the router's message is in tools/README.rst: the deck's M6 and M7 widths go from 32 nm to 160 nm, and it keeps
 no wider rule there), so that wire ran beside a long neighbour at the least spacing, with 26
 to 28 fF of its 35 fF as coupling.
 
