@@ -5,7 +5,7 @@ The clock tree of ``top_cts_2`` was routed with ``flow/top/route.tcl`` of ``5219
 (global route, setup and both modes' hold repair on it, fill, detailed route on M2 to M7),
 saved, extracted with the kit's rules and timed at SS and FF in both modes by
 ``cts_report.tcl`` on the SPEF. The detailed route was bounded to 300 s
-(``ROUTE_TIME_LIMIT_S=300``, the layout command of ``make -n route-top`` run by hand), so
+(``ROUTE_TIME_LIMIT_S=300``, the layout command of ``make -n route-top`` run on its own), so
 that its layout could be read; a run without the bound made the same counts for its
 first five iterations. The route does not close: 39,668 violations are left, so every
 timing figure below comes from an extraction over shorts
