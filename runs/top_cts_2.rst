@@ -34,7 +34,7 @@ extraction. On the tree of ``top_cts_1``, a fresh global route gives at the slic
      - 370.8 ps
      - 373.1 ps
 
-Setting the clock wire values by hand (``set_wire_rc -clock``) changes nothing for the
+Setting the clock wire values explicitly (``set_wire_rc -clock``) changes nothing for the
 trunk: the router's estimate prices trunks by the layers they will be routed on, and only
 the subtrees took the hand values. That trial was stopped and is not recorded.
 

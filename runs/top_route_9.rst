@@ -22,7 +22,7 @@ Diagnosis
 and 13 to 33 mV in the slice station bands along the north and south edges of the spine and at
 the east port stations. The grid there was M1 and M2 rails, M5 straps of 0.12 um every 10.8 um
 per net and M6 straps of 0.288 um every 21.6 um per net: each M5 strap carried a 10.8 um wide
-column of cells for up to 10.8 um to an M6 strap of its net, which by hand is about 12 mV in the
+column of cells for up to 10.8 um to an M6 strap of its net, which a hand estimate puts at about 12 mV in the
 station bands, and the east-most cells' VDD rails ran 9 um past the last VDD strap. The drop
 analysis of the layout tool on the routed top of ``top_final_3`` (the same cells, an input
 activity of 0.2, the kit's layer resistances, the bump feed points of signoff/hgs_top.bumps.toml)
