@@ -71,7 +71,8 @@ cts-top: $(TOP)/4_cts.odb $(TOP)/4_cts/insertion_ss.txt $(TOP)/4_cts/insertion_f
 # The plan's budget for the arrival at each slice clock pin, and the slice's insertion to its port
 # registers as its clock tree stage measures it, or else the budget: 280 ps at SS and 160 ps at FF.
 # The trunk is SLVT, because LVT missed the arrival by 100 ps, and the branches LVT; 150 um between
-# cells gave the least delay on double-width M6 and M7, and a cell at the pin saves 25 ps. The
+# cells gave the least delay in the estimates of the double-width rule under which the tree is built
+# (flow/top/cts.tcl), and a cell at the pin saves 25 ps. The
 # stations' subtrees take the slice's cells. The north writeback stations' lag is 25 ps: at 40 ps
 # their aim, 330 ps at the slice pins + the slice's own insertion + the lag, stood above the 650 ps
 # insertion limit by itself (651.2 ps latest in run top_route_7), while sign-off's setup from the
