@@ -84,3 +84,23 @@ Diagnosis and next fix
   constraints and the shift mode's hold again.
 - **record**: ``runs/signoff.csv`` holds ``top_signoff_3``'s figures; ``top_signoff_5`` runs
   with ``--record``.
+
+Run ``top_signoff_5``
+---------------------
+
+``signoff run signoff/hgs_top.toml --only slack,sdc,constrained,exceptions,clocks,power
+--record`` at commit ``865cb11`` (the shift constraints back at 0 ps of least input delay), on
+the same layout. Power passed (1,340 mW with the slices). Slack:
+
+::
+
+    OPEN  slack        33 of 36 items passed, 897 s
+        fail hold/shift/SS: -0.026472 ns (at least 0), trv1_rec[61] to u_trv1_port_station.g_lane[0].lane_data[61]$_DFF_P_/D; 3224 of 61786 endpoints miss, by 31.66 ns in all
+        fail hold/shift/TT: -0.024855 ns (at least 0), trv1_rec[45] to u_trv1_port_station.g_lane[0].lane_data[45]$_DFF_P_/D; 4010 of 61786 endpoints miss, by 35.82 ns in all
+        fail hold/shift/FF: -0.026025 ns (at least 0), wb3_credit to u_wb3_port_station.control_out[2]$_DFF_P_/D; 4925 of 61786 endpoints miss, by 49.55 ns in all
+
+The scan flops' hold checks on their functional input stand in the shift mode too, so the
+inputs' 0 ps of least delay in that mode needs the hold repair that the flow ran a second time
+up to ``top_final_3`` (13,558 buffers, hold buffers 9.56% against 7%). Next: repair the shift
+mode's hold at the input ports within the 7%, for example with delay cells at the ports'
+first registers. The run's constraint audits had not ended when this was written.
