@@ -142,6 +142,11 @@ Own checks on ``top_final_4``
     PASS clock skew unit SS: 91.3 ps over every flop and register file clock pin, at most 120
     FAIL clock port registers u_slice3 FF: slice port registers 12.1, slice station 19.5, port station 54.5 ps from the port registers' mean 400.9 ps; working target 25
 
+These flat timing figures are under the shift constraints of ``ad528e1`` (30 ps of least input
+delay). Under those of ``865cb11`` (0 ps, the specification's limit for that mode) the shift
+mode's hold reads -11.5 ps at SS (862 endpoints) and -4.1 ps at FF (92), from the core inputs
+into the port stations (clean-clone CI run of ``f143c77``).
+
 The slice clock pins arrive at 320.2 to 322.3 ps in flat timing; the final stage's own report,
 which reads the slices' timing views with the clock pin's load alone, gives 341.1 to 343.3 ps.
 
