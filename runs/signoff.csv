@@ -26,9 +26,9 @@ hgs_top,bench_records_per_kcycle_min_credits,32000
 hgs_top,cell_area_um2,17384.2
 hgs_top,core_area_um2,278611
 hgs_top,die_area_um2,279521
-hgs_top,hold_slack_ns,-0.027716
+hgs_top,hold_slack_ns,-0.026472
 hgs_top,period_ns,0.709
-hgs_top,power_mw,149.048
-hgs_top,setup_slack_ns,0.005608
+hgs_top,power_mw,1340.14
+hgs_top,setup_slack_ns,0.029074
 hgs_top,synth_cells,58257
 hgs_top,wire_length_um,4.83574e+06
