@@ -49,4 +49,4 @@ top_route_10,ad528e1,top,route,-5.9,,5.3,0,0,116593,17263.4,M5 straps every 2.7 
 top_final_4,ad528e1,top,final,-6.2,-40.2,5.7,0,0,116593,17263.4,final stage without repairs: flow SS setup -6.2 ps (port station to east outputs) hold +8.3 ps SS +5.7 ps FF; 432 slew and load violations at SS; hold buffers 5.21%; SLVT 6.4%; flat func SS +4.0 ps hold +14.6 ps SS +4.2 ps FF; slice clock pins 320.2 to 322.3 ps; latest sink 631.2 ps; port stations up to 54.5 ps from the port registers' mean
 top_signoff_4,ad528e1,top,signoff,29.1,,3.5,,2,116593,17263.4,whole run on top_final_4 in 2 h 24 min (audits judged at patience 12): SIGNOFF FAIL with 20 passed; slack constrained exceptions fail only on stale pending rows; open: electrical (208 slew pins at SS and 3 port buffers) ir (2.95% VDD 3.49% VSS with the slices' power) drc (2 M5.S.2 markers) clocks (port skew 62.1 ps against 35.45) sdc (shift least input delay 30 ps against 0); record stale
 top_signoff_5,865cb11,top,signoff,,,-26.5,,,,,signoff --only slack sdc constrained exceptions clocks power --record on the layout of top_signoff_4 with the shift constraints at 0 ps least input delay: power passes 1340 mW; shift hold -26.5 ps SS -24.9 ps TT -26.0 ps FF from the core inputs into the port stations (3224 to 4925 endpoints); functional mode and setup met; audits not ended when recorded
-top_signoff_6,b743c20,top,signoff,29.1,,-26.5,,,,,signoff --only slack power --record on the layout of top_signoff_4: runs/signoff.csv takes setup 29.1 ps hold -26.5 ps (shift at the core inputs) and 1340.1 mW
+top_signoff_6,066b137,top,signoff,29.1,,-26.5,,,,,signoff --only slack power --record on the layout of top_signoff_4: runs/signoff.csv takes setup 29.1 ps hold -26.5 ps (shift at the core inputs) and 1340.1 mW
