@@ -50,3 +50,5 @@ top_final_4,ad528e1,top,final,-6.2,-40.2,5.7,0,0,116593,17263.4,final stage with
 top_signoff_4,ad528e1,top,signoff,29.1,,3.5,,2,116593,17263.4,whole run on top_final_4 in 2 h 24 min (audits judged at patience 12): SIGNOFF FAIL with 20 passed; slack constrained exceptions fail only on stale pending rows; open: electrical (208 slew pins at SS and 3 port buffers) ir (2.95% VDD 3.49% VSS with the slices' power) drc (2 M5.S.2 markers) clocks (port skew 62.1 ps against 35.45) sdc (shift least input delay 30 ps against 0); record stale
 top_signoff_5,865cb11,top,signoff,,,-26.5,,,,,signoff --only slack sdc constrained exceptions clocks power --record on the layout of top_signoff_4 with the shift constraints at 0 ps least input delay: power passes 1340 mW; shift hold -26.5 ps SS -24.9 ps TT -26.0 ps FF from the core inputs into the port stations (3224 to 4925 endpoints); functional mode and setup met; audits not ended when recorded
 top_signoff_6,066b137,top,signoff,29.1,,-26.5,,,,,signoff --only slack power --record on the layout of top_signoff_4: runs/signoff.csv takes setup 29.1 ps hold -26.5 ps (shift at the core inputs) and 1340.1 mW
+ci_clean_4,f143c77,both,ci,,,,,,,,make -j2 ci from a clean clone with an empty HOME: failed in 29 min on flat timing's shift-mode hold (-11.5 ps SS, -4.1 ps FF) with no pending row; row added at 75d0cb2
+ci_clean_5,75d0cb2,both,ci,-6.2,,5.7,,0,,,make -j2 ci from a clean clone with an empty HOME in 28 min: function checks, both levels through routing and the final stage with 0 markers, own checks; every miss (flat_timing clock_budget flow_setup_top_6_final) listed in signoff/pending
