@@ -15,8 +15,10 @@ SLICE_UTILIZATION_PCT = 63.0
 # way allows for that, and still fails a core sized for another density.
 UTILIZATION_TOLERANCE = 1.0
 
-# Hold repair names every buffer that it inserts holdN, at the top of the level's hierarchy.
-HOLD_NAME = re.compile(r'^hold\d+$')
+# Hold repair names every buffer that it inserts holdN, at the top of the level's hierarchy, and
+# the layout flow the delay cells that it puts at the top's record and result registers
+# port_hold_N.
+HOLD_NAME = re.compile(r'^(hold|port_hold_)\d+$')
 
 FLAVOURS = {'R': 'RVT', 'L': 'LVT', 'SL': 'SLVT'}
 FLAVOUR = re.compile(r'_ASAP7_75t_(R|L|SL)$')

@@ -152,14 +152,16 @@ proc off_slices {} {
   puts "off_slices: $moved cells moved off the slices"
 }
 
-# Hold repair, on the functional constraints, whose core inputs have a least delay of 30 ps. The
-# shift mode gives them none, as the specification's limits ask for that mode; the layout flow
-# leaves the scan enable free, so that the scan paths get their hold repair here too. A second
-# repair with the core inputs' least delay at 0 took 13,558 buffers and the top's hold buffers to
-# 9.56% of its cell area (run top_final_3); without it they are 5.21% (run top_final_4), and the
-# shift mode's hold at those inputs is sign-off's to read (run top_signoff_5). The platform bars
-# the delay cells (HB1xp67 to HB4xp67) with its smallest cells; hold repair may take them, for
-# about twice a buffer's delay per area.
+# Hold repair, on the functional constraints, whose core inputs have a least delay of 30 ps, with
+# those inputs at the shift mode's least delay of 0 ps less SHIFT_INPUT_HOLD_MARGIN_PS: the
+# specification's limits give that mode 0 ps, and the layout flow leaves the scan enable free, so
+# that the scan paths get their hold repair here too. The margin covers what sign-off read worse
+# than the final stage's own timing of the same layout at those inputs (about 5 ps: -26.5 against -21.7
+# ps at SS, runs top_signoff_5 and top_final_4). A repair to 0 ps with plain port buffers took
+# 13,558 buffers and the hold buffers to 9.56% (run top_final_3); the record and result inputs now
+# have delay cells as port buffers (flow/top/place.tcl), which leave little to repair. The
+# platform bars the delay cells (HB1xp67 to HB4xp67) with its smallest cells; hold repair may
+# take them, for about twice a buffer's delay per area.
 #
 # The north-west writeback port stations (wb0, wb2) take their clock over a wire of about 175 um
 # on M7 across slice 0, with no room for a buffer. Sign-off's extraction of that wire gave the
@@ -172,7 +174,11 @@ proc repair_hold {} {
   unset_dont_use $delay_cells
   set far_clock_pins [get_pins -quiet {u_wb0_port_station.*/CLK u_wb2_port_station.*/CLK}]
   set_clock_uncertainty -hold [expr {8 + 25}] $far_clock_pins
+  set core_inputs [get_ports {trv?_valid* trv?_rec* dsp?_credit dsp?_peer_up res?_valid* res?_thread* res?_data* \
+    res?_peer_up wb?_credit wb?_peer_up}]
+  set_input_delay {*}$::core -min [expr {-$::env(SHIFT_INPUT_HOLD_MARGIN_PS)}] $core_inputs
   repair_timing -hold
+  set_input_delay {*}$::core -min 30 $core_inputs
   unset_clock_uncertainty -hold $far_clock_pins
   set_dont_use $delay_cells
 }

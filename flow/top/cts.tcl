@@ -445,13 +445,19 @@ puts [format "slice clock pins: %.1f ps, budget %s ps" [slice_arrival] $::env(SL
 # stations that take traversal records and results from the pins are clocked earlier by the
 # input lead: their inputs' least delay counts from the mean arrival, and on time they missed
 # hold by up to 50 ps at FF, which took about 19,000 hold buffers. The writeback port stations in
-# the north strip are clocked later by the writeback lag, for the wires from the slice stations
-# that cross a north slice on M7 without a buffer.
+# the north strip take the writeback lag: aimed 25 ps late, they came 40 to 51 ps after the port
+# registers' mean at SS once routed, 14 ps later than the placement estimate (run top_final_4),
+# and sign-off's port skew allows 35.45 ps (5% of the period). Aimed 10 ps early, the north-west
+# stations came on their aim and the north-east ones 11.8 ps after it (routed, run top_route_11);
+# those are now aimed 22 ps early. The input lead of 35 ps brings the traversal and result
+# stations within the same port skew, 27 ps before the port registers' mean (run top_route_11
+# with 30 ps, and the others' arrivals).
 set register_aim [expr {[slice_arrival] + $::env(SLICE_INSERTION_PS)}]
 set aims [dict map {tap place} $taps {
   switch -glob -- $tap {
     west - east_res {expr {$register_aim - $::env(PORT_INPUT_LEAD_PS)}}
-    north_* {expr {$register_aim + $::env(WRITEBACK_LAG_PS)}}
+    north_west {expr {$register_aim + $::env(WRITEBACK_LAG_PS)}}
+    north_east {expr {$register_aim + $::env(WRITEBACK_LAG_EAST_PS)}}
     default {set register_aim}
   }
 }]
@@ -467,6 +473,47 @@ set_dont_touch [get_cells [lmap inst $tree_cells {$inst getName}]]
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+
+# The record and result inputs (trv?_rec, res?_data, res?_thread) go straight to a port
+# station's register, whose hold counts from the port registers' mean clock arrival with the
+# 5% derates and no common path: in the shift mode, whose least input delay is 0 ps, they
+# missed hold by up to 26.5 ps at SS and 26.0 ps at FF on 3,224 to 4,925 endpoints (run
+# top_signoff_5), and a repair with buffers took the hold buffers to 9.56% (run top_final_3).
+# Each of those registers gets one delay cell (PORT_DELAY_CELL) at its data pin, beside it:
+# about 75 ps at SS and 36 ps at FF on that one pin, counted with the hold buffers. As the port
+# buffer itself, a delay cell drove the wire to the register, up to 11 fF, and took up to 204
+# ps, which missed setup by 56.9 ps (runs top_route_11 and top_route_12).
+set port_delay_cell [get_lib_cells */$::env(PORT_DELAY_CELL)]
+unset_dont_use $port_delay_cell
+set delayed 0
+foreach port [get_ports -quiet {trv?_rec* res?_data* res?_thread*}] {
+  foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $port]] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $pin direction] ne "input" || ![string match input* [get_full_name $cell]]} {
+      continue
+    }
+    set out_net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
+    foreach load_pin [get_pins -of_objects $out_net -filter "direction==input"] {
+      if {[get_property $load_pin lib_pin_name] ne "D"} {
+        continue
+      }
+      set load [$block findInst [get_full_name [get_cells -of_objects $load_pin]]]
+      lassign [box_centre [$load getBBox]] x y
+      set new [insert_buffer -buffer_cell $::env(PORT_DELAY_CELL) -load_pins $load_pin -location [list $x $y] \
+        -buffer_name port_hold_ -net_name port_hold_]
+      set_dont_touch $new
+      # beside its register, in the register's station region, which the legalizer keeps it to
+      set delay_inst [$block findInst [get_full_name $new]]
+      $delay_inst setPlacementStatus PLACED
+      if {[$load getGroup] ne "NULL"} {
+        [$load getGroup] addInst $delay_inst
+      }
+      incr delayed
+    }
+  }
+}
+set_dont_use $port_delay_cell
+puts "cts: $delayed record and result registers given a delay cell at their data pin"
 estimate_parasitics -placement
 # Slew and load are repaired with 35% of the slew limit and 20% of the load limit in hand:
 # the routed top extracted up to 460 ps of slew against the 320 ps limit on 607 pins, where

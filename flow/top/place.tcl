@@ -23,6 +23,21 @@ scan_through_slices [file join $reports scan_chains.tsv]
 # a buffer at every port that switches
 buffer_ports -buffer_cell BUFx4_ASAP7_75t_R
 
+# Every input port buffer is kept from resizing and removal, which had taken three of them in the
+# setup repair on global routes (run top_signoff_4); some become delay cells once the clock tree
+# stands (flow/top/cts.tcl).
+set kept 0
+foreach port [all_inputs] {
+  foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $port]] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $pin direction] eq "input" && [string match input* [get_full_name $cell]]} {
+      set_dont_touch $cell
+      incr kept
+    }
+  }
+}
+puts "place: $kept input port buffers kept"
+
 # The buffers and inverters between a pin and its station's register join that register's
 # region, or the density beside a slice pushes them across it into the spine.
 proc station_behind {bterm} {

@@ -28,6 +28,7 @@ expect() {
 expect slice good.def '' 0 'PASS slice utilization: 63.0%'
 expect slice slvt.def '' 1 'FAIL slice slvt: 53.8%'
 expect slice hold.def '' 1 'FAIL slice hold_buffers'
+expect slice port_hold.def '' 1 'FAIL slice hold_buffers'
 expect slice utilization.def '' 1 'FAIL slice utilization: 52.5%'
 expect slice count.def '' 1 'COMPONENTS says 20, 19 read'
 expect slice unparsed.def '' 1 'unparsed component: - u_broken'
