@@ -285,16 +285,21 @@ budget:
 The SRAM clock pins lead the flops by 25.6 ps at SS, against the planned
 30 ps, because the tree builder's skew bound of 45 ps keeps the tree small. The top tree is built to these figures. Its first build (run
 ``top_cts_1``, global-route estimates) brought the slice clock pins to 412 to
-415 ps, not the 330 ps planned. On the routed top (run ``top_final_4``,
-extracted, flat timing) they arrive at 320.2 to 322.3 ps at SS, within the
-budget, and the latest of 116,872 sinks at 631.2 ps from the corner pin, within
-the 650 ps allowed. The stations that take traversal records and results from
-the pins are clocked 30 ps early, for hold at their inputs, and the north
-writeback stations 25 ps late, for the wires that cross a north slice to them
-(40 ps until run ``top_route_7``, which put their aim alone above 650 ps). So the
-port stations stand up to 54.5 ps from the slice port registers, outside the
-25 ps working target and within the 120 ps limit; that stays open
-(signoff/pending, ``clock_budget``).
+415 ps, not the 330 ps planned. On the routed top of run ``top_final_4``
+(extracted, flat timing) they arrived at 320.2 to 322.3 ps at SS, within the
+budget; on that of run ``top_final_5`` at 303.5 to 306.6 ps, 8.5 to 11.5 ps
+outside it (signoff/pending, ``clock_budget``), with the latest of 116,872 sinks
+at 595.8 ps from the corner pin, within the 650 ps allowed. The stations that
+take traversal records and results from the pins are clocked 35 ps early, for
+hold at their inputs, and the writeback stations 10 ps (north-west) and 22 ps
+(north-east) early, which brings the port registers within sign-off's port skew
+of 5% of the period (27 ps either side of their mean at SS in the final stage's own timing, run ``top_final_5``;
+with the writeback stations 25 ps late they stood up to 62.1 ps from it, run
+``top_signoff_4``). The shift mode's inputs, with 0 ps of least delay, also need
+one delay cell at each record and result register's data pin (counted with the hold buffers). So the port stations
+stand up to 58.3 ps from the slice port registers, outside the 25 ps working
+target and within the 120 ps limit; that stays open (signoff/pending,
+``clock_budget``).
 
 The budget is fixed from the slice's first clock tree and the top is built to
 it. Each slice must then measure within 15 ps of it, with skew held to 60 ps

@@ -52,3 +52,9 @@ top_signoff_5,865cb11,top,signoff,,,-26.5,,,,,signoff --only slack sdc constrain
 top_signoff_6,066b137,top,signoff,29.1,,-26.5,,,,,signoff --only slack power --record on the layout of top_signoff_4: runs/signoff.csv takes setup 29.1 ps hold -26.5 ps (shift at the core inputs) and 1340.1 mW
 ci_clean_4,f143c77,both,ci,,,,,,,,make -j2 ci from a clean clone with an empty HOME: failed in 29 min on flat timing's shift-mode hold (-11.5 ps SS, -4.1 ps FF) with no pending row; row added at 75d0cb2
 ci_clean_5,75d0cb2,both,ci,-6.2,,5.7,,0,,,make -j2 ci from a clean clone with an empty HOME in 28 min: function checks, both levels through routing and the final stage with 0 markers, own checks; every miss (flat_timing clock_budget flow_setup_top_6_final) listed in signoff/pending
+top_route_11,5c560e5+,top,route,-15.5,,7.0,0,34,,,record and result port buffers made HB4xp67 delay cells and hold repair with the core inputs at -10 ps (not committed as run): 34 router markers at the west traversal corner; hold +18.9 ps SS +7.0 ps FF in both modes; hold buffers 7.58%; north-east writeback stations +38.5 ps from the port registers' mean
+top_route_12,5c560e5+,top,route,-56.9,-415.2,8.3,0,0,,,delay cells only on port buffers whose loads were within 10 um; input lead 35 ps; north-east writeback stations 22 ps early (not committed as run): a delay cell driving 11.4 fF missed setup by 56.9 ps; hold buffers 7.21%
+top_route_13,5c560e5+,top,route,,,,,,,,a delay cell beside each record and result register's data pin: stopped in routing on a misread path (the global-route estimate at the congested west corner)
+top_route_14,3d5a860,top,route,-48.7,,8.7,0,0,,,as top_route_13 with the delay cells in their station regions: 0 router markers and 0 antenna faults; global routes -140.1 ps before repair and -48.7 ps after
+top_final_5,3d5a860,top,final,-20.0,-161.6,8.4,0,0,120567,17912.3,final stage without repairs: SS setup -20.0 ps (traversal valid inputs to the station clock gate enables) hold +20.7 ps SS +8.4 ps FF in both modes; hold buffers 7.05% (16224 cells with the 6464 delay cells); SLVT 6.9%; port registers -27.0 to +27.1 ps from their mean at SS and -20.4 to +33.2 ps at FF
+ir_probe_1,5c560e5,top,ir,,,,,,,,layout tool's own static drop analysis of the top_final_4 layout with the slices at 297.4 mW each and the grid rebuilt (experiment outside the flow): 20.1 mV VDD 19.5 mV VSS; two M9 straps per net under each bump pad (4 um either side of its centre) 15.6 and 15.4 mV; with M8 every 6 um as well 14.7 and 13.0 mV
