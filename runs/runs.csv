@@ -58,3 +58,5 @@ top_route_13,5c560e5+,top,route,,,,,,,,a delay cell beside each record and resul
 top_route_14,3d5a860,top,route,-48.7,,8.7,0,0,,,as top_route_13 with the delay cells in their station regions: 0 router markers and 0 antenna faults; global routes -140.1 ps before repair and -48.7 ps after
 top_final_5,3d5a860,top,final,-20.0,-161.6,8.4,0,0,120567,17912.3,final stage without repairs: SS setup -20.0 ps (traversal valid inputs to the station clock gate enables) hold +20.7 ps SS +8.4 ps FF in both modes; hold buffers 7.05% (16224 cells with the 6464 delay cells); SLVT 6.9%; port registers -27.0 to +27.1 ps from their mean at SS and -20.4 to +33.2 ps at FF
 ir_probe_1,5c560e5,top,ir,,,,,,,,layout tool's own static drop analysis of the top_final_4 layout with the slices at 297.4 mW each and the grid rebuilt (experiment outside the flow): 20.1 mV VDD 19.5 mV VSS; two M9 straps per net under each bump pad (4 um either side of its centre) 15.6 and 15.4 mV; with M8 every 6 um as well 14.7 and 13.0 mV
+ci_clean_6,0f6c346,both,ci,-20.0,,8.4,,0,,,make -j2 ci from a clean clone with an empty HOME in 52 min (beside the sign-off run top_signoff_7): function checks, both levels through routing and the final stage with 0 markers and a top DEF identical to top_final_5's; every miss (check_targets_top flat_timing clock_budget flow_setup_top_6_final) listed in signoff/pending
+top_signoff_7,3d5a860,top,signoff,-15.4,-121.1,,,2,120567,17912.3,whole run on top_final_5 with --record: hold met at every corner in both modes (shift inputs at 0 ps included); open: slack (setup -15.4 ps at SS at 14 traversal clock gate enables and 2 more) electrical (slew 273 pins at SS and one load; port buffers pass) ir (2.95% VDD 3.49% VSS) drc (2 M5.S.2 markers) clocks (port skew 38.8 ps at SS against 35.45); sdc fails only on a stale pending row; 19 checks passed when recorded

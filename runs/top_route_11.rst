@@ -70,3 +70,8 @@ Runs
        120,567 cells, SLVT 6.9%; port registers at SS from 559.0 to 613.1 ps about a mean of
        586.0 ps (-27.0 to +27.1 ps), at FF from 361.4 to 415.0 ps about 381.8 ps (-20.4 to
        +33.2 ps)
+
+The routed top of ``top_route_14`` (``make picture-route-top``):
+
+.. image:: top_route_14.png
+   :width: 320
