@@ -332,3 +332,15 @@ that were tried). Sign-off then read 2.95% on VDD and 3.49% on VSS (run
 ``top_signoff_4``), now with each slice's own power drawn through the top grid
 (1,340 mW in all); the worst drop has moved to the M7 to M9 grid above the
 slices, whose M8 and M9 straps carry no signal and can be widened.
+
+M8 and M9 now take as much metal as the deck allows at its 2 um greatest
+width and 1 um spacing of wide wires: M8 straps of 2 um every 6 um per net and
+M9 straps of 2 um every 8 um per net, so that a strap of each rail runs under
+the centre of each of its bumps and each 16 um pad feeds three. Drawn at the
+floorplan, the denser grid went with a placement whose west traversal corner
+jammed the detailed route (runs ``top_route_15`` to ``top_route_18``), so the
+final stage draws M8 and M9 anew on the routed database, where no signal
+wire changes, and writes the bump feed points from them
+(``runs/top_route_15.rst``). The layout tool's own analysis of the floorplan
+(``ir_probe_2``) read 9.3 mV on VDD and 7.6 mV on VSS with this grid against
+14.1 and 16.1 mV with the old one; sign-off's figures stand in the README.

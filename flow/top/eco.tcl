@@ -116,6 +116,30 @@ proc extracted {tag} {
 }
 extracted before
 
+# Repairs that keep the routing (flow/top/eco_fix.tcl), from ECO_FIXES: any of grid (M8 and M9
+# anew, and the bump feed points), clock (port station lanes that come too early), setup and
+# slew (cells of the same outline), or none.
+set fixes [expr {[info exists ::env(ECO_FIXES)] ? $::env(ECO_FIXES) : ""}]
+if {[llength $fixes]} {
+  source [file join $::env(FLOW) eco_fix.tcl]
+}
+if {"grid" in $fixes} {
+  puts $figures "grid [upper_grid [file join $reports bumps.toml]]"
+}
+if {"clock" in $fixes} {
+  puts $figures "clock mean_ps,registers_early,cells_slowed,still_early [port_clock_aims $::env(PORT_SKEW_LIMIT_PS) $::env(PORT_SKEW_MARGIN_PS)]"
+}
+if {"setup" in $fixes} {
+  puts $figures "setup cells_swapped,taken_back [setup_vt_swaps $::env(SETUP_MARGIN_PS)]"
+}
+if {"slew" in $fixes} {
+  puts $figures "slew drivers_changed,taken_back,slvt_instead,taken_back [slew_swaps [file join $reports electrical_before.txt]]"
+}
+if {[llength $fixes]} {
+  puts $figures [format "fixed worst slack max %.1f min %.1f" [worst max] [worst min]]
+  flush $figures
+}
+
 # The repairs that this run makes, from ECO_REPAIRS: any of design (slew, load and fanout), setup
 # and hold, or none. Without one, the routing stays as the route stage left it, and its counts of
 # router and antenna faults (ROUTE_COUNTS) stand.
@@ -142,6 +166,12 @@ if {[llength $repairs]} {
   if {"hold" in $repairs} {
     repair_hold
   }
+  set joined {}
+  if {"unhold" in $repairs} {
+    source [file join $::env(FLOW) eco_fix.tcl]
+    lassign [hold_unbuffer $::env(UNHOLD_COUNT) $::env(UNHOLD_WEST_X)] unheld joined unhold_worst
+    puts $figures "unhold cells_removed $unheld nets_joined [llength $joined] worst_hold_shift_inputs [format %.1f $unhold_worst]"
+  }
   off_slices
   join_regions
   detailed_placement
@@ -161,6 +191,12 @@ if {[llength $repairs]} {
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
         dict set dirty [$net getName] $net
       }
+    }
+  }
+  foreach name $joined {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      dict set dirty $name $net
     }
   }
   set cut 0

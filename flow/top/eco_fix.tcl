@@ -1,0 +1,492 @@
+# Repairs of the routed top that keep every signal wire where the router put it, sourced by
+# flow/top/eco.tcl. Cells change only to their twins of another threshold voltage (or, for hold
+# cells, to the buffer of the same width), whose outlines and pins are the same, so no cell moves
+# and no wire is touched; the grid's M8 and M9, which carry no signal, are drawn anew.
+#
+# Why here: every change that was made before routing instead (the valid inputs' port buffers at
+# their pins, a denser grid at the floorplan, other clock aims, less hold padding) moved the
+# placement, and the west traversal corner then jammed the detailed route (runs top_route_15 to
+# top_route_18, 4,000 to 12,000 markers where the layout of top_route_14 routes clean).
+
+# the cell of another threshold voltage with the same outline, or ""
+proc vt_twin {master vt} {
+  set name [$master getName]
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $name -> stem old] || $old eq $vt} {
+    return ""
+  }
+  set twin [[ord::get_db] findMaster $stem$vt]
+  if {$twin eq "NULL" || [$twin getWidth] != [$master getWidth]} {
+    return ""
+  }
+  return $twin
+}
+
+proc swap_cell {inst master} {
+  set cell [get_cells [$inst getName]]
+  set kept [$inst isDoNotTouch]
+  if {$kept} {
+    unset_dont_touch $cell
+  }
+  $inst swapMaster $master
+  if {$kept} {
+    set_dont_touch $cell
+  }
+}
+
+proc sequential_or_block {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isBlock] || [regexp {^(DFF|SDF|ICG|DHL|DLL|ASYNC)} [$master getName]]}]
+}
+
+# worst slack in ps
+proc worst {kind} {
+  expr {[sta::worst_slack_cmd $kind] * 1e12}
+}
+
+# Hold as the flow's repair sees it: the core inputs at the shift mode's least delay less the
+# margin (flow/top/common.tcl, repair_hold).
+proc shift_inputs {on} {
+  set core_inputs [get_ports {trv?_valid* trv?_rec* dsp?_credit dsp?_peer_up res?_valid* res?_thread* res?_data* \
+    res?_peer_up wb?_credit wb?_peer_up}]
+  set_input_delay {*}$::core -min [expr {$on ? -$::env(SHIFT_INPUT_HOLD_MARGIN_PS) : 30}] $core_inputs
+}
+
+# Cells on the paths that miss setup by less than the margin (ps) take their SLVT twin; a swap
+# that leaves any hold end under HOLD_KEEP_PS, with the shift mode's inputs, is taken back.
+proc setup_vt_swaps {margin} {
+  set block [ord::get_db_block]
+  set swapped 0
+  set undone 0
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set changed {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
+        -slack_max $margin -sort_by_slack] {
+      foreach pin [[$path_end path] pins] {
+        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+        # a clock gate whose enable is the end takes its twin too: the SLVT gate's enable setup is shorter
+        set gate_end [expr {$inst ne "NULL" && [get_full_name $pin] eq [get_full_name [$path_end pin]] &&
+          [string match ICG* [[$inst getMaster] getName]]}]
+        if {$inst eq "NULL" || [dict exists $changed [$inst getName]] || ([sequential_or_block $inst] && !$gate_end) ||
+            [regexp {^(clock_|clkbuf)} [$inst getName]]} {
+          continue
+        }
+        set twin [vt_twin [$inst getMaster] SL]
+        if {$twin ne ""} {
+          dict set changed [$inst getName] [list $inst [$inst getMaster]]
+          swap_cell $inst $twin
+        }
+      }
+    }
+    if {![dict size $changed]} {
+      break
+    }
+    incr swapped [dict size $changed]
+    incr undone [hold_guard $changed]
+  }
+  return [list $swapped $undone]
+}
+
+# Takes back the swaps of $changed (name -> inst, old master) that lie on a path whose hold slack,
+# with the shift mode's inputs, fell under HOLD_KEEP_PS; returns how many.
+proc hold_guard {changed} {
+  set block [ord::get_db_block]
+  set keep $::env(HOLD_KEEP_PS)
+  shift_inputs 1
+  set undone 0
+  for {set round 0} {$round < 4} {incr round} {
+    set back 0
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
+        -slack_max $keep -sort_by_slack] {
+      foreach pin [[$path_end path] pins] {
+        set name [get_full_name [get_cells -of_objects $pin]]
+        if {[dict exists $changed $name]} {
+          lassign [dict get $changed $name] inst master
+          if {[$inst getMaster] ne $master} {
+            swap_cell $inst $master
+            incr back
+          }
+        }
+      }
+    }
+    incr undone $back
+    if {!$back} {
+      break
+    }
+  }
+  shift_inputs 0
+  return $undone
+}
+
+# Port skew: sign-off holds each port register within the limit of the port registers' mean clock
+# arrival. A port station register that comes earlier than the port station registers' mean less
+# the limit plus the margin
+# takes, one cell at a time from its register up towards its tap, the regular-Vt twins of the
+# clock cells on its path (delay cells, its clock gate's subtree), each a few ps slower at SS,
+# until it arrives within that bound. The traversal and result stations are clocked early on
+# purpose, for hold at their inputs, so no more is slowed than the bound asks.
+# The cells of a register's own lane: its clock gate's subtree, and the delay cells that feed that
+# gate alone. Cells above them are shared with lanes that are on time, and with the register whose
+# arrival the port budgets count from: slowed, they moved the traversal stations' hold at FF in
+# the shift mode to -3.4 ps (run top_final_8).
+proc clock_path_cells {pin_name} {
+  set block [ord::get_db_block]
+  set cells {}
+  set pin [get_pins $pin_name]
+  set past_gate 0
+  for {set depth 0} {$depth < 30} {incr depth} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      break
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      break
+    }
+    set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+    set cell [$inst getName]
+    if {[regexp {^clock_(tap|bar|trunk|leg)_} $cell]} {
+      break
+    }
+    if {$past_gate && !([string match clock_delay_* $cell] &&
+        [llength [get_pins -quiet -of_objects $net -filter "direction==input"]] == 1)} {
+      break
+    }
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set past_gate 1
+    }
+    lappend cells $inst
+    set pin [get_pins -quiet -of_objects [get_cells $cell] -filter "direction==input"]
+    if {[llength $pin] != 1} {
+      set pin [get_pins -quiet $cell/CLK]
+      if {$pin eq ""} {
+        break
+      }
+    }
+  }
+  return $cells
+}
+
+proc port_clock_aims {limit margin} {
+  set arrival {}
+  foreach pin [get_pins -quiet {u_*_port_station.*/CLK}] {
+    dict set arrival [get_full_name $pin] [get_property $pin arrival_max_rise]
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $arrival]] / [dict size $arrival]}]
+  set bound [expr {$mean - $limit + $margin}]
+  set early {}
+  dict for {name time} $arrival {
+    if {$time < $bound} {
+      lappend early [list $name $time]
+    }
+  }
+  set slowed 0
+  foreach entry [lsort -real -index 1 $early] {
+    set name [lindex $entry 0]
+    foreach inst [clock_path_cells $name] {
+      if {[get_property [get_pins $name] arrival_max_rise] >= $bound} {
+        break
+      }
+      if {![regexp {^(clock_delay_|clkbuf)} [$inst getName]]} {
+        continue
+      }
+      set twin [vt_twin [$inst getMaster] R]
+      if {$twin ne ""} {
+        swap_cell $inst $twin
+        incr slowed
+      }
+    }
+  }
+  set late 0
+  foreach entry $early {
+    if {[get_property [get_pins [lindex $entry 0]] arrival_max_rise] < $bound} {
+      incr late
+    }
+  }
+  return [list [format %.1f $mean] [llength $early] $slowed $late]
+}
+
+# Slew: each driver of a pin over the slew limit in the named report takes its SLVT twin, and a
+# hold cell there the buffer of its width where hold allows it.
+proc slew_swaps {report} {
+  set block [ord::get_db_block]
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  set section [lindex [regexp -inline {max slew(.*?)(max capacitance|max fanout|$)} $text] 1]
+  set drivers {}
+  foreach line [split $section \n] {
+    if {![regexp {^(\S+)\s.*VIOLATED} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    if {[get_property $pin direction] ne "output"} {
+      set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    }
+    if {[llength $pin] == 1} {
+      dict set drivers [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+  set changed {}
+  foreach name [dict keys $drivers] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [regexp {^(clock_|clkbuf)} $name]} {
+      continue
+    }
+    set master [$inst getMaster]
+    set new ""
+    # the delay cells at the record and result registers (port_hold_*) stay delay cells
+    if {[regexp {^hold\d+$} $name] && [regexp {^HB([234])xp67_ASAP7_75t_(R|L|SL)$} [$master getName] -> drive vt]} {
+      set new [[ord::get_db] findMaster BUFx${drive}_ASAP7_75t_$vt]
+      if {$new ne "NULL" && [$new getWidth] != [$master getWidth]} {
+        set new ""
+      }
+    }
+    if {$new eq "" || $new eq "NULL"} {
+      set new [vt_twin $master SL]
+    }
+    if {$new ne ""} {
+      dict set changed $name [list $inst $master]
+      swap_cell $inst $new
+    }
+  }
+  set undone [hold_guard $changed]
+  # a hold cell that had to go back keeps at least its SLVT twin, if hold allows that
+  set again {}
+  dict for {name entry} $changed {
+    lassign $entry inst master
+    if {[$inst getMaster] eq $master} {
+      set twin [vt_twin $master SL]
+      if {$twin ne ""} {
+        dict set again $name $entry
+        swap_cell $inst $twin
+      }
+    }
+  }
+  set undone_again [hold_guard $again]
+  return [list [dict size $changed] $undone [dict size $again] $undone_again]
+}
+
+# M8 and M9 anew, at the widths, pitches and offsets of UPPER_STRAPS (per layer: width, pitch per
+# net, centre of the first power strap from the core's corner; ground half a pitch on), with the
+# vias of the old grid's crossings at every new crossing of one net; then the bump feed points.
+proc upper_grid {bumps_file} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set straps $::env(UPPER_STRAPS)
+  set templates {}
+  set m7 {}
+  set extent {}
+  foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          set via [$box getBlockVia]
+          if {$via eq "NULL"} {
+            continue
+          }
+          set low [[$via getBottomLayer] getName]
+          if {$low in {M7 M8}} {
+            dict set templates $low $via
+            odb::dbSBox_destroy $box
+          }
+          continue
+        }
+        set layer [[$box getTechLayer] getName]
+        if {$layer eq "M7"} {
+          dict lappend m7 $net_name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        } elseif {$layer in {M8 M9}} {
+          dict set extent $layer [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          dict set shape $layer [$box getWireShapeType]
+          odb::dbSBox_destroy $box
+        }
+      }
+    }
+  }
+  foreach needed {M7 M8} {
+    if {![dict exists $templates $needed]} {
+      error "upper_grid: no via of the old grid above $needed to copy"
+    }
+  }
+  set layers {}
+  foreach name {M8 M9} {
+    dict set layers $name [[[ord::get_db] getTech] findLayer $name]
+  }
+  # new straps: M8 horizontal across the old M8's x span, M9 vertical over the old M9's y span
+  set m8 {VDD {} VSS {}}
+  set m9 {VDD {} VSS {}}
+  lassign [dict get $straps M8] width pitch offset
+  set half [dbu [expr {$width / 2.0}]]
+  lassign [dict get $extent M8] x0 - x1 -
+  foreach {net_name shift} [list VDD 0 VSS [expr {$pitch / 2.0}]] {
+    for {set centre [expr {[$core yMin] + [dbu [expr {$offset + $shift}]]}]} {$centre + $half <= [$core yMax]} \
+        {incr centre [dbu $pitch]} {
+      dict lappend m8 $net_name [list $x0 [expr {$centre - $half}] $x1 [expr {$centre + $half}]]
+    }
+  }
+  set m8_top [tcl::mathfunc::max {*}[lmap box [concat {*}[dict values $m8]] {lindex $box 3}]]
+  set m8_bottom [tcl::mathfunc::min {*}[lmap box [concat {*}[dict values $m8]] {lindex $box 1}]]
+  lassign [dict get $straps M9] width pitch offset
+  set half [dbu [expr {$width / 2.0}]]
+  foreach {net_name shift} [list VDD 0 VSS [expr {$pitch / 2.0}]] {
+    for {set centre [expr {[$core xMin] + [dbu [expr {$offset + $shift}]]}]} {$centre + $half <= [$core xMax]} \
+        {incr centre [dbu $pitch]} {
+      if {$centre - $half < [$core xMin]} {
+        continue
+      }
+      dict lappend m9 $net_name [list [expr {$centre - $half}] $m8_bottom [expr {$centre + $half}] $m8_top]
+    }
+  }
+  set counts {}
+  foreach net_name {VDD VSS} {
+    set swire [lindex [[$block findNet $net_name] getSWires] 0]
+    foreach box [dict get $m8 $net_name] {
+      odb::dbSBox_create $swire [dict get $layers M8] {*}$box [dict get $shape M8]
+    }
+    foreach box [dict get $m9 $net_name] {
+      odb::dbSBox_create $swire [dict get $layers M9] {*}$box [dict get $shape M9]
+    }
+    set v7 0
+    foreach a [dict get $m7 $net_name] {
+      foreach b [dict get $m8 $net_name] {
+        # the via's outline is the crossing: the M8 strap's height must lie within the M7 strap
+        if {[lindex $a 0] >= [lindex $b 0] && [lindex $a 2] <= [lindex $b 2] && [lindex $b 1] >= [lindex $a 1] && [lindex $b 3] <= [lindex $a 3]} {
+          odb::dbSBox_create $swire [dict get $templates M7] [expr {([lindex $a 0] + [lindex $a 2]) / 2}] \
+            [expr {([lindex $b 1] + [lindex $b 3]) / 2}] STRIPE
+          incr v7
+        }
+      }
+    }
+    set v8 0
+    foreach a [dict get $m9 $net_name] {
+      foreach b [dict get $m8 $net_name] {
+        odb::dbSBox_create $swire [dict get $templates M8] [expr {([lindex $a 0] + [lindex $a 2]) / 2}] \
+          [expr {([lindex $b 1] + [lindex $b 3]) / 2}] STRIPE
+        incr v8
+      }
+    }
+    dict set counts $net_name [list m8 [llength [dict get $m8 $net_name]] m9 [llength [dict get $m9 $net_name]] v7 $v7 v8 $v8]
+  }
+  # the supply pins on M8 at the die's east and west edges follow the new straps' ends
+  set pins 0
+  foreach net_name {VDD VSS} {
+    foreach bterm [[$block findNet $net_name] getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          if {[[$box getTechLayer] getName] eq "M8"} {
+            odb::dbBox_destroy $box
+          }
+        }
+      }
+    }
+    set bpin [lindex [[lindex [[$block findNet $net_name] getBTerms] 0] getBPins] 0]
+    set die [$block getDieArea]
+    set reach [dbu 0.04]
+    foreach box [dict get $m8 $net_name] {
+      lassign $box x0 y0 x1 y1
+      foreach {a b} [list [$die xMin] [expr {[$die xMin] + $reach}] [expr {[$die xMax] - $reach}] [$die xMax]] {
+        if {$a < $x0 || $b > $x1} {
+          continue
+        }
+        odb::dbBox_create $bpin [dict get $layers M8] $a $y0 $b $y1
+        incr pins
+      }
+    }
+  }
+  dict set counts pins $pins
+  upper_bumps $bumps_file $m9
+  return $counts
+}
+
+# Bump feed points: each rail's 16 um pads on a 40 um grid inside the core, the ground grid half a
+# pitch on both ways, the first power pad centred 20 um in from the core's corner on an M9 strap.
+# A pad feeds each strap of its rail that it covers, at five points along it, inside the pad.
+proc upper_bumps {file m9} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set pitch [dbu 40.0]
+  set size [dbu 16.0]
+  set inset [dbu 0.5]
+  set out [open $file w]
+  puts $out "# bump feed points of hgs_top, generated by flow/top/eco_fix.tcl from the final grid"
+  puts $out {[power]}
+  foreach {net_name shift} [list VDD 0 VSS [expr {$pitch / 2}]] {
+    set points {}
+    set centres [lmap box [dict get $m9 $net_name] {expr {([lindex $box 0] + [lindex $box 2]) / 2}}]
+    for {set x [expr {[$core xMin] + [dbu 20.0] + $shift}]} {$x + $size / 2 <= [$core xMax]} {incr x $pitch} {
+      if {[lsearch -exact $centres $x] < 0} {
+        error "upper_bumps: no $net_name M9 strap centred under the pad at [um $x] um"
+      }
+      for {set y [expr {[$core yMin] + $size + $shift}]} {$y + $size < [$core yMax]} {incr y $pitch} {
+        foreach centre $centres {
+          if {abs($centre - $x) > $size / 2 + [dbu 1.0]} {
+            continue
+          }
+          set feed [expr {min(max($centre, $x - $size / 2 + $inset), $x + $size / 2 - $inset)}]
+          foreach step {-0.5 -0.25 0.0 0.25 0.5} {
+            lappend points [format {  ["M9", %.3f, %.3f]} [um $feed] [expr {[um $y] + $step * 15.0}]]
+          }
+        }
+      }
+    }
+    puts $out "sources.$net_name = \["
+    puts $out [join $points ",\n"]
+    puts $out "\]"
+  }
+  close $out
+}
+
+# Hold cells that the layout no longer needs: the repairs pad ends against the wires still to
+# come, and the routed layout left hold at many padded ends far above the margin (the result and
+# traversal slice stations' data pins met hold by 24 to 27 ps at FF at the least and by 95 ps at
+# the median, sign-off's slack of run top_signoff_7's layout). Up to $count hold cells, outside
+# the west traversal corners, whose output meets hold by more than HOLD_KEEP_PS plus twice the
+# cell's own delay at FF, with the shift mode's inputs, are taken out one by one, each on the
+# timing that the earlier ones left; returns the nets that join across them, to be routed again.
+proc hold_unbuffer {count west_x} {
+  set block [ord::get_db_block]
+  set keep $::env(HOLD_KEEP_PS)
+  shift_inputs 1
+  set candidates {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^hold\d+$} [$inst getName]] || [$inst isDoNotTouch]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {[um $x] < $west_x} {
+      continue
+    }
+    set out [get_pins [$inst getName]/Y]
+    lappend candidates [list [$inst getName] [get_property $out slack_min]]
+  }
+  set removed 0
+  set joined {}
+  foreach entry [lsort -real -decreasing -index 1 $candidates] {
+    if {$removed >= $count} {
+      break
+    }
+    lassign $entry name
+    set in [get_pins $name/A]
+    set out [get_pins $name/Y]
+    set delay [expr {[get_property $out arrival_min_rise] - [get_property $in arrival_min_rise]}]
+    set slack [get_property $out slack_min]
+    if {$slack < $keep + 2 * abs($delay) + 5} {
+      continue
+    }
+    set in_net [get_full_name [get_nets -of_objects $in]]
+    set out_net [get_full_name [get_nets -of_objects $out]]
+    remove_buffers [get_cells $name]
+    incr removed
+    foreach net [list $in_net $out_net] {
+      if {[$block findNet $net] ne "NULL"} {
+        dict set joined $net 1
+      }
+    }
+  }
+  set worst [worst min]
+  shift_inputs 0
+  return [list $removed [dict keys $joined] $worst]
+}
