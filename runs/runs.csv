@@ -60,3 +60,18 @@ top_final_5,3d5a860,top,final,-20.0,-161.6,8.4,0,0,120567,17912.3,final stage wi
 ir_probe_1,5c560e5,top,ir,,,,,,,,layout tool's own static drop analysis of the top_final_4 layout with the slices at 297.4 mW each and the grid rebuilt (experiment outside the flow): 20.1 mV VDD 19.5 mV VSS; two M9 straps per net under each bump pad (4 um either side of its centre) 15.6 and 15.4 mV; with M8 every 6 um as well 14.7 and 13.0 mV
 ci_clean_6,0f6c346,both,ci,-20.0,,8.4,,0,,,make -j2 ci from a clean clone with an empty HOME in 52 min (beside the sign-off run top_signoff_7): function checks, both levels through routing and the final stage with 0 markers and a top DEF identical to top_final_5's; every miss (check_targets_top flat_timing clock_budget flow_setup_top_6_final) listed in signoff/pending
 top_signoff_7,3d5a860,top,signoff,-15.4,-121.1,,,2,120567,17912.3,whole run on top_final_5 with --record: hold met at every corner in both modes (shift inputs at 0 ps included); open: slack (setup -15.4 ps at SS at 14 traversal clock gate enables and 2 more) electrical (slew 273 pins at SS and one load; port buffers pass) ir (2.95% VDD 3.49% VSS) drc (2 M5.S.2 markers) clocks (port skew 38.8 ps at SS against 35.45); sdc fails only on a stale pending row; 19 checks passed when recorded
+rebuild_7,bf193cf,both,final,-20.0,-161.6,20.7,0,0,120567,17912.3,the whole build folder rebuilt from committed files on a new machine: slice through routing and views and the top through the final stage; the same figures as top_final_5
+slice_signoff_5,bf193cf,slice,signoff,24.4,,4.5,,0,72895,15198.8,whole run on the rebuilt slice: SIGNOFF PASS hgs_slice (29 passed; frozen antenna rebuilt levels faults not applicable); 297.4 mW and IR 0.32% as before; 57 minutes beside the top's flow runs
+base_slack_7,bf193cf,top,signoff,-15.4,,5.7,,,,,signoff --only slack on the rebuilt top_final_5 layout: the same setup miss as top_signoff_7; endpoint table read for hold margins (slice station data pins 24 to 27 ps at FF at the least and 95 ps at the median) and port register arrivals
+ir_probe_2,bf193cf,top,ir,,,,,,,,layout tool's own drop analysis of floorplan variants (flow/top/ir_probe.tcl; the variants were edited copies of flow/top/floorplan.py and are not committed): old grid 14.1 mV VDD 16.1 mV VSS; M9 2 um every 8 um per net 11.1 and 9.1; with M8 every 6 um 9.3 and 7.6; with M7 every 4 um too 8.9 and 6.9; M9 every 6 um 8.7 and 8.7
+top_route_15,bf193cf,top,route,-6.6,,7.8,25,4185,,,uncommitted changes before routing (valid port buffers at their pins; M8/M9 denser at the floorplan; abstract grown; trunk count rounded up; result lead 30 ps): placed setup +34.7 ps; overflow at the west traversal corner; detailed route stopped at 4185 markers
+top_route_16,bf193cf,top,route,-173.0,,-2.9,,19880,,,as 15 with the abstract grown on M3/M5 only and no hold padding at the tree; slew repair on global routes without the hook put 9492 buffers; stopped
+top_route_17,bf193cf,top,route,-132.1,,0.2,,19119,,,as 16 with the hook: 1964 slew buffers; stopped after five passes
+top_route_18,bf193cf,top,route,-30.6,,3.3,,12377,,,as 16 without the abstract's growth and global-route slew repair: the routing stage's padded hold repair put 6453 cells; stopped after five passes
+top_final_6,9754318,top,final,-0.0,,6.8,0,0,120567,17912.3,first repairs on the routed top_route_14 database (grid anew; clock; Vt twins with margins read in the wrong unit): sign-off --only: setup -5.3 ps; hold -2.5 ps shift FF; slew 48 pins; VDD drop 2.24%; VSS supply pins on the old straps
+top_final_7,9754318,top,final,,,,,7,,,hold cells taken out (300) and their 128 nets routed again: 7 router markers kept; not used
+top_final_8,9754318,top,final,,,,,0,120567,17912.3,clock cells slowed against all registers' mean up to the tap: shift hold at FF -3.4 ps at traversal record registers (sign-off --only); supply pins moved and grid passing
+top_final_9,9754318,top,final,17.2,0.0,20.6,0,0,120567,17912.3,final repairs as committed: 4702 Vt twins for setup (13 taken back) 193 for slew 220 slower clock cells; flat timing met (setup +15.3 ps SS hold +4.2 ps FF); slice pins 307.2 to 310.1 ps; hold buffers 7.05%; SLVT 11.0%
+ir_probe_3,9754318,top,ir,,,,,,,,make ir-probe-top on top_final_9 (layout tool's analysis not sign-off): 10.5 mV VDD at the north-east output buffers and 7.9 mV VSS at u_slice2
+top_signoff_8,7db309e,top,signoff,,,,,,,,whole run with --record on top_final_9: 9 checks passed then the out-of-memory killer ended it after about five minutes (a CI run and two leftover timing processes of an earlier --only run beside it); no verdict
+ci_clean_7,7db309e,both,ci,17.2,,20.6,,0,,,make -j2 ci from a clean clone with an empty HOME in 39 minutes: function checks; both levels through routing and the final stage with 0 markers and a top DEF identical to top_final_9's; flat timing met; misses listed in signoff/pending (check_targets_top clock_budget)
