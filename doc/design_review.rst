@@ -125,8 +125,9 @@ of the top testbench (``top:``), by its plusargs.
        0.32% (``slice_signoff_4``). The top read 3.99% and 4.72% with its own
        cells alone on its first grid (``top_signoff_3``), and 2.95% and 3.49%
        with the slices' power counted on the reworked grid
-       (``top_signoff_4``): still open, the drop now in the grid above the
-       slices
+       (``top_signoff_4``), and 2.23% and 2.70% with M8 and M9 at their
+       densest (``top_signoff_9``): still open, the rest of the drop in M7
+       above the slices
    * - R2-1
      - At 8 records a cycle the one-window key buffer is full when a window
        starts to drain. When dispatch stops the network, the 6 beats in flight

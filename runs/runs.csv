@@ -75,3 +75,4 @@ top_final_9,9754318,top,final,17.2,0.0,20.6,0,0,120567,17912.3,final repairs as 
 ir_probe_3,9754318,top,ir,,,,,,,,make ir-probe-top on top_final_9 (layout tool's analysis not sign-off): 10.5 mV VDD at the north-east output buffers and 7.9 mV VSS at u_slice2
 top_signoff_8,7db309e,top,signoff,,,,,,,,whole run with --record on top_final_9: 9 checks passed then the out-of-memory killer ended it after about five minutes (a CI run and two leftover timing processes of an earlier --only run beside it); no verdict
 ci_clean_7,7db309e,both,ci,17.2,,20.6,,0,,,make -j2 ci from a clean clone with an empty HOME in 39 minutes: function checks; both levels through routing and the final stage with 0 markers and a top DEF identical to top_final_9's; flat timing met; misses listed in signoff/pending (check_targets_top clock_budget)
+top_signoff_9,7db309e,top,signoff,18.6,,-3.7,,2,120567,17912.3,--only every check but the constraint audits and faults with --record on top_final_9: 18 checks pass incl. grid lvs power gatesim mutants; setup met; hold shift FF -3.7 ps on 16 endpoints (unlisted at judgment); slew 48 pins; IR 2.23% VDD 2.70% VSS; DRC the 2 M5.S.2 markers alone; clocks routing levels goals record not ended at landing (waiting on audits)
