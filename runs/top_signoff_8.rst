@@ -27,7 +27,8 @@ grid's M8 and M9, so the audits were not run again in this session and are not c
 this layout.
 
 Results at landing, after 115 minutes (the last checks wait on constraint audits that the
-clocks, routing, levels, goals and record checks ask for, and had not ended):
+clocks, routing, levels, goals and record checks ask for, and had not ended; the run was then
+stopped, as its audits would have outlasted the session):
 
 .. list-table::
    :header-rows: 1
