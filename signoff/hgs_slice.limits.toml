@@ -37,3 +37,7 @@ min = 8000
 [[goal]]
 figure = "bench_restore_latency_cycles"
 max = 12
+
+[[goal]]
+figure = "die_area_um2"
+max = 34942

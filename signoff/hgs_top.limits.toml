@@ -39,7 +39,7 @@ load_ff = 10
 
 [[timing.port]]
 name = ["trv*", "wb*"]
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.030, 0.320]
 output_ns = [0.0, 0.355]
 driver = "BUFx4_ASAP7_75t_R"
@@ -47,7 +47,7 @@ load_ff = 10
 
 [[timing.port]]
 name = ["dsp*", "res*"]
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.030, 0.280]
 output_ns = [0.0, 0.355]
 driver = "BUFx4_ASAP7_75t_R"
@@ -78,3 +78,7 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_records_per_kcycle"
 min = 32000
+
+[[goal]]
+figure = "die_area_um2"
+max = 279521
