@@ -42,7 +42,15 @@ foreach inst [$block getInsts] {
 set core_area [expr {($cell_area * $growth + $macro_area) / $utilization}]
 set width [expr {ceil(sqrt($core_area * $aspect) / 0.432) * 0.432}]
 set height [expr {round($core_area / $width / 2.16) * 2.16}]
-initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height]
+# The rows stop one row short of the outline at the pin edge and at the edge opposite it. On
+# rows that began at the outline, the outermost rails lay on it, half of their width outside,
+# and the grid's via stacks from those rails to the M5 straps stood up to 23 nm outside the
+# slice: the top's router, which sees only the abstract, drew an M5 wire 36 nm from the outline
+# and sign-off's DRC found two M5 spacing markers there (run top_signoff_9). With the band, no
+# shape of the slice stands outside its outline.
+set edge_band 0.27
+initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $width $height] \
+  -core_area [list 0 $edge_band $width [expr {$height - $edge_band}]]
 source [file join $::env(PLATFORM_DIR) openRoad make_tracks.tcl]
 set_routing_layers -signal M2-M6 -clock M4-M6
 
