@@ -35,19 +35,19 @@ set_input_delay {*}$core -min 0 [get_ports core_rst_n]
 
 # traversal, west edge
 set_input_delay {*}$core -max 320 [get_ports {trv?_valid* trv?_rec*}]
-set_input_delay {*}$core -min 0 [get_ports {trv?_valid* trv?_rec*}]
+set_input_delay {*}$core -min 30 [get_ports {trv?_valid* trv?_rec*}]
 set_output_delay {*}$core -max 355 [get_ports trv?_ready]
 set_output_delay {*}$core -min 0 [get_ports trv?_ready]
 
-# dispatch, east edge; in this mode every input takes the common 320 ps
+# dispatch, east edge
 set_output_delay {*}$core -max 355 [get_ports {dsp?_valid* dsp?_rec* dsp?_first* dsp?_up}]
 set_output_delay {*}$core -min 0 [get_ports {dsp?_valid* dsp?_rec* dsp?_first* dsp?_up}]
-set_input_delay {*}$core -max 320 [get_ports {dsp?_credit dsp?_peer_up}]
-set_input_delay {*}$core -min 0 [get_ports {dsp?_credit dsp?_peer_up}]
+set_input_delay {*}$core -max 280 [get_ports {dsp?_credit dsp?_peer_up}]
+set_input_delay {*}$core -min 30 [get_ports {dsp?_credit dsp?_peer_up}]
 
 # results, east edge
-set_input_delay {*}$core -max 320 [get_ports {res?_valid* res?_thread* res?_data* res?_peer_up}]
-set_input_delay {*}$core -min 0 [get_ports {res?_valid* res?_thread* res?_data* res?_peer_up}]
+set_input_delay {*}$core -max 280 [get_ports {res?_valid* res?_thread* res?_data* res?_peer_up}]
+set_input_delay {*}$core -min 30 [get_ports {res?_valid* res?_thread* res?_data* res?_peer_up}]
 set_output_delay {*}$core -max 355 [get_ports {res?_credit res?_up}]
 set_output_delay {*}$core -min 0 [get_ports {res?_credit res?_up}]
 
@@ -55,7 +55,7 @@ set_output_delay {*}$core -min 0 [get_ports {res?_credit res?_up}]
 set_output_delay {*}$core -max 355 [get_ports {wb?_valid wb?_warp* wb?_beat* wb?_data* wb?_up}]
 set_output_delay {*}$core -min 0 [get_ports {wb?_valid wb?_warp* wb?_beat* wb?_data* wb?_up}]
 set_input_delay {*}$core -max 320 [get_ports {wb?_credit wb?_peer_up}]
-set_input_delay {*}$core -min 0 [get_ports {wb?_credit wb?_peer_up}]
+set_input_delay {*}$core -min 30 [get_ports {wb?_credit wb?_peer_up}]
 
 # AHB-Lite and its reset, south edge, half the hclk period each way
 set_input_delay {*}$fabric -max 1250 [get_ports {hresetn ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hwdata* ahb_hready}]

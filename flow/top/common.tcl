@@ -152,16 +152,14 @@ proc off_slices {} {
   puts "off_slices: $moved cells moved off the slices"
 }
 
-# Hold repair, on the functional constraints, whose core inputs have a least delay of 30 ps, with
-# those inputs at the shift mode's least delay of 0 ps less SHIFT_INPUT_HOLD_MARGIN_PS: the
-# specification's limits give that mode 0 ps, and the layout flow leaves the scan enable free, so
-# that the scan paths get their hold repair here too. The margin covers what sign-off read worse
-# than the final stage's own timing of the same layout at those inputs (about 5 ps: -26.5 against -21.7
-# ps at SS, runs top_signoff_5 and top_final_4). A repair to 0 ps with plain port buffers took
-# 13,558 buffers and the hold buffers to 9.56% (run top_final_3); the record and result inputs now
-# have delay cells as port buffers (flow/top/place.tcl), which leave little to repair. The
-# platform bars the delay cells (HB1xp67 to HB4xp67) with its smallest cells; hold repair may
-# take them, for about twice a buffer's delay per area.
+# Hold repair, on the functional constraints, whose core inputs have the least delay of 30 ps in
+# both modes (the sending registers' clock-to-output at FF), less INPUT_HOLD_MARGIN_PS at those
+# inputs for the repair alone: sign-off read hold at such inputs about 5 ps worse than the final
+# stage's own timing of the same layout (-26.5 against -21.7 ps at SS, runs top_signoff_5 and
+# top_final_4). The layout flow leaves the scan enable free, so that the scan paths get their hold
+# repair here too. The platform bars the delay cells (HB1xp67 to HB4xp67) with its smallest
+# cells; hold repair may take them, for about twice a buffer's delay per area. The repair adds
+# cells only at ends that miss; it pads none that meet hold.
 #
 # The north-west writeback port stations (wb0, wb2) take their clock over a wire of about 175 um
 # on M7 across slice 0, with no room for a buffer. Sign-off's extraction of that wire gave the
@@ -176,7 +174,7 @@ proc repair_hold {} {
   set_clock_uncertainty -hold [expr {8 + 25}] $far_clock_pins
   set core_inputs [get_ports {trv?_valid* trv?_rec* dsp?_credit dsp?_peer_up res?_valid* res?_thread* res?_data* \
     res?_peer_up wb?_credit wb?_peer_up}]
-  set_input_delay {*}$::core -min [expr {-$::env(SHIFT_INPUT_HOLD_MARGIN_PS)}] $core_inputs
+  set_input_delay {*}$::core -min [expr {30 - $::env(INPUT_HOLD_MARGIN_PS)}] $core_inputs
   repair_timing -hold
   set_input_delay {*}$::core -min 30 $core_inputs
   unset_clock_uncertainty -hold $far_clock_pins

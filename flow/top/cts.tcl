@@ -433,13 +433,16 @@ proc balance {aims cell} {
 }
 
 # The slices' clock pins get at least the budget's arrival through buffers after the first
-# trunk cell.
-set count [expr {round(($::env(SLICE_ARRIVAL_PS) - [slice_arrival]) / $::env(CLOCK_DELAY_STAGE_PS))}]
+# trunk cell. The aim stands CLOCK_ESTIMATE_GAP_PS above the budget, because the routed and
+# extracted tree reaches the pins earlier than this stage's estimate: 307.2 to 310.1 ps against
+# 327.2 to 330.3 ps estimated (run top_final_9).
+set arrival_aim [expr {$::env(SLICE_ARRIVAL_PS) + $::env(CLOCK_ESTIMATE_GAP_PS)}]
+set count [expr {round(($arrival_aim - [slice_arrival]) / $::env(CLOCK_DELAY_STAGE_PS))}]
 if {$count > 0} {
   delay_ahead trunk "[[lindex $tree_cells 1] getName]/A" $count $::env(CLOCK_DELAY_CELL)
   estimate_parasitics -placement
 }
-puts [format "slice clock pins: %.1f ps, budget %s ps" [slice_arrival] $::env(SLICE_ARRIVAL_PS)]
+puts [format "slice clock pins: %.1f ps, budget %s ps, aim %s ps" [slice_arrival] $::env(SLICE_ARRIVAL_PS) $arrival_aim]
 
 # Each tap's registers get the arrival of the slice's own registers behind the pins. The port
 # stations that take traversal records and results from the pins are clocked earlier by the
@@ -475,45 +478,10 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
 # The record and result inputs (trv?_rec, res?_data, res?_thread) go straight to a port
-# station's register, whose hold counts from the port registers' mean clock arrival with the
-# 5% derates and no common path: in the shift mode, whose least input delay is 0 ps, they
-# missed hold by up to 26.5 ps at SS and 26.0 ps at FF on 3,224 to 4,925 endpoints (run
-# top_signoff_5), and a repair with buffers took the hold buffers to 9.56% (run top_final_3).
-# Each of those registers gets one delay cell (PORT_DELAY_CELL) at its data pin, beside it:
-# about 75 ps at SS and 36 ps at FF on that one pin, counted with the hold buffers. As the port
-# buffer itself, a delay cell drove the wire to the register, up to 11 fF, and took up to 204
-# ps, which missed setup by 56.9 ps (runs top_route_11 and top_route_12).
-set port_delay_cell [get_lib_cells */$::env(PORT_DELAY_CELL)]
-unset_dont_use $port_delay_cell
-set delayed 0
-foreach port [get_ports -quiet {trv?_rec* res?_data* res?_thread*}] {
-  foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $port]] {
-    set cell [get_cells -of_objects $pin]
-    if {[get_property $pin direction] ne "input" || ![string match input* [get_full_name $cell]]} {
-      continue
-    }
-    set out_net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
-    foreach load_pin [get_pins -of_objects $out_net -filter "direction==input"] {
-      if {[get_property $load_pin lib_pin_name] ne "D"} {
-        continue
-      }
-      set load [$block findInst [get_full_name [get_cells -of_objects $load_pin]]]
-      lassign [box_centre [$load getBBox]] x y
-      set new [insert_buffer -buffer_cell $::env(PORT_DELAY_CELL) -load_pins $load_pin -location [list $x $y] \
-        -buffer_name port_hold_ -net_name port_hold_]
-      set_dont_touch $new
-      # beside its register, in the register's station region, which the legalizer keeps it to
-      set delay_inst [$block findInst [get_full_name $new]]
-      $delay_inst setPlacementStatus PLACED
-      if {[$load getGroup] ne "NULL"} {
-        [$load getGroup] addInst $delay_inst
-      }
-      incr delayed
-    }
-  }
-}
-set_dont_use $port_delay_cell
-puts "cts: $delayed record and result registers given a delay cell at their data pin"
+# station's register. Both modes now give them a least input delay of 30 ps, the sending
+# registers' clock-to-output at FF, so they get no delay cell of their own (up to run top_final_9
+# each of those 6,464 registers had one, for the shift mode's former 0 ps) and take hold repair
+# only where they miss.
 estimate_parasitics -placement
 # Slew and load are repaired with 35% of the slew limit and 20% of the load limit in hand:
 # the routed top extracted up to 460 ps of slew against the 320 ps limit on 607 pins, where

@@ -43,12 +43,12 @@ proc worst {kind} {
   expr {[sta::worst_slack_cmd $kind] * 1e12}
 }
 
-# Hold as the flow's repair sees it: the core inputs at the shift mode's least delay less the
+# Hold as the flow's repair sees it: the core inputs at their least delay of 30 ps less the
 # margin (flow/top/common.tcl, repair_hold).
 proc shift_inputs {on} {
   set core_inputs [get_ports {trv?_valid* trv?_rec* dsp?_credit dsp?_peer_up res?_valid* res?_thread* res?_data* \
     res?_peer_up wb?_credit wb?_peer_up}]
-  set_input_delay {*}$::core -min [expr {$on ? -$::env(SHIFT_INPUT_HOLD_MARGIN_PS) : 30}] $core_inputs
+  set_input_delay {*}$::core -min [expr {$on ? 30 - $::env(INPUT_HOLD_MARGIN_PS) : 30}] $core_inputs
 }
 
 # Cells on the paths that miss setup by less than the margin (ps) take their SLVT twin; a swap

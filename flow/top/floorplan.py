@@ -208,10 +208,17 @@ def main():
 
     placement = {}
 
-    # west edge: traversal, slices 0, 1, 3, 2 from north to south, so that the nearest slice's
-    # bus is outermost and no bus crosses another on its way to its slice
+    # West edge: traversal, slices 0, 1, 3, 2 from north to south, so that the nearest slice's
+    # bus is outermost and no bus crosses another on its way to its slice. The pins keep out of
+    # the slice station bands at the spine's ends and face their port stations straight: with
+    # pins over the whole spine, half of slice 0's pins stood beside its slice station, and their
+    # wires ran down through that station to the port station and back up to the slice pins. The
+    # global routes overflowed and the detailed route jammed at that corner (44.5 um, 440 um)
+    # whenever the placement changed (runs top_route_15 to top_route_18). On the band between
+    # them the pins take 53% of the M4 and M6 tracks.
     edge_m6 = under_straps('M6', core[1])
-    west_places = tracks('M4', spine_low + 1, spine_high - 1) + tracks('M6', spine_low + 1, spine_high - 1, edge_m6)
+    west_low, west_high = spine_low + SLICE_DEPTH + 1, spine_high - SLICE_DEPTH - 1
+    west_places = tracks('M4', west_low, west_high) + tracks('M6', west_low, west_high, edge_m6)
     west_places.sort(key=lambda t: -t[0])
     west_order = [0, 1, 3, 2]
     west_groups = []
@@ -318,14 +325,16 @@ def main():
     inner_low, inner_high = spine_low + SLICE_DEPTH, spine_high - SLICE_DEPTH
     squeeze = lambda y: inner_low + (y - spine_low) * (inner_high - inner_low) / (spine_high - spine_low)
 
-    def along_side(buses, x_low, x_high):
-        spans = sorted((squeeze(a), squeeze(b), bus) for bus in buses
+    def along_side(buses, x_low, x_high, place=squeeze):
+        spans = sorted((place(a), place(b), bus) for bus in buses
                        for a, b in [edge_span(bus_ports(rf'{bus}_'), 2)])
         for low, high, bus in partition(spans, inner_low, inner_high):
             regions.append({'name': f'{bus}_port', 'kind': 'port station', 'bus': bus,
                             'box': [x_low, low, x_high, high]})
 
-    along_side([f'trv{s}' for s in range(4)], core[0], core[0] + PORT_DEPTH)
+    # the west pins already lie within the band; the east pins, which need the whole spine, are
+    # mapped into it
+    along_side([f'trv{s}' for s in range(4)], core[0], core[0] + PORT_DEPTH, place=lambda y: y)
     along_side([f'{bus}{s}' for s in range(4) for bus in ('dsp', 'res')], core[2] - PORT_DEPTH, core[2])
     spans = sorted(edge_span(bus_ports(rf'wb{s}_'), 1) + (f'wb{s}',) for s in range(4))
     for left, right, bus in partition(spans, core[0], core[2]):
