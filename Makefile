@@ -53,6 +53,7 @@ FORCE:
 
 help:
 	@echo 'slice: synth-slice floorplan-slice place-slice cts-slice route-slice gds-slice views-slice early-slice picture-slice'
+	@echo 'hand-off and sign-off: handoff check-handoff-sdc check-handoff-cases signoff (HANDOFF_BUILD=FOLDER reads another build)'
 
 # ---------------------------------------------------------------------------
 # slice
@@ -226,3 +227,4 @@ $(SLICE)/3_place.png: $(SLICE)/sums/picture.sum
 -include flow/top.mk
 -include checks.mk ci.mk
 include targets.mk
+include handoff.mk
