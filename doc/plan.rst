@@ -145,6 +145,98 @@ Credit links
    back up. This replaces credit reset values in the register file, which would
    overfill a buffer that still holds beats from before the reset.
 
+Size of the top
+~~~~~~~~~~~~~~~
+
+The specification estimated the top at about 35,000 cells of its own. The plan
+took most of them to be station registers at one cell each, about 3,200 bits a
+slice a stage or 25,600 in all. The registers came out as estimated, with
+25,908 in the stations, about 3,240 a slice a stage. The estimate missed one
+cell a register. ASAP7's scan flop SDFHx1 has only an inverted output (QN), and
+so has its plain twin DFFHQNx1, to which synthesis maps every register before
+the scan swap. An inverter therefore follows nearly every register to restore
+its polarity, 27,270 cells in all, and the top synthesizes to 58,176 cells.
+Without those inverters it would have 30,906. The register file, its core
+copy, the clock gates and the stations' reset and load gates fit within the
+rest of the estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Port stations
+     - Slice stations
+     - Cells
+   * - station registers, traversal
+     - 4,136
+     - 4,132
+     - 8,268
+   * - station registers, dispatch
+     - 4,176
+     - 4,172
+     - 8,348
+   * - station registers, results
+     - 2,416
+     - 2,412
+     - 4,828
+   * - station registers, writeback
+     - 2,096
+     - 2,092
+     - 4,188
+   * - station registers, configuration and events
+     - 140
+     - 136
+     - 276
+   * - inverter after a station register
+     - 12,930
+     - 12,820
+     - 25,750
+   * - clock gates of the station lanes
+     - 132
+     - 104
+     - 236
+   * - reset gates and load terms of the stations
+     - 280
+     - 248
+     - 528
+   * - register file (``hgs_regs``, on ``hclk``), 632 registers and 1,113 gates
+     -
+     -
+     - 1,745
+   * - core copy (``hgs_csr_core``), 897 registers and 1,538 gates
+     -
+     -
+     - 2,435
+   * - inverter after a register of the register file or the core copy
+     -
+     -
+     - 1,517
+   * - core reset registers with their inverters and gate
+     -
+     -
+     - 7
+   * - tie cells and buffers of the constant outputs (the scan outputs before
+       the chains are stitched, ``ahb_hreadyout`` and ``ahb_hresp``)
+     -
+     -
+     - 46
+   * - slices (``hgs_slice``)
+     -
+     -
+     - 4
+   * - total
+     - 26,306
+     - 26,116
+     - 58,176
+
+The counts are those of the synthesized netlist of the frozen RTL against the
+slice views of commit ``196015b``, taken by ``scripts/top_cells.py``. It puts
+each inverter with the register that drives it, and each gate that synthesis
+left unnamed at the top level with the block that it feeds. Syntheses of the
+same RTL against other slice views differ by up to about 90 cells, nearly all
+in the gates of the register file and the core copy. Run ``top_signoff_3``
+counted 58,257 cells, and the netlist of run ``ci_clean_7`` has 58,261.
+
 Floorplan
 ---------
 
