@@ -63,9 +63,53 @@ STRAPS = {
 }
 BUMP_PITCH, BUMP_SIZE = 40.0, 16.0
 
+# Sign-off joins each slice to its M6 supply pins at the centre and at both ends of every pin, so
+# the slice's current reaches the pins at those three lines, and the pins' own metal between a
+# line and the nearest V6 array carried most of the drop of run top_signoff_9 (up to 10 mV on
+# 0.8 um of pin). Each line gets an M7 strap of each net over the slice, as close as the
+# wide-wire spacing to the grid's own M7 straps allows and where that comes nearer than the
+# grid's strap of the net; beside a grid strap at the slice's edge a narrower width may fit.
+SINK_LINES = (0.5, 0.0, 1.0)     # fractions of the slice width
+SINK_WIDTHS = (0.544, 0.416)
+M7_SPACING = 0.072
+SINK_GRID = 0.004
+
 
 def up(value, grid):
     return math.ceil(value / grid - 1e-9) * grid
+
+
+def sink_straps(slice_x, slice_width):
+    """Extra M7 straps over one slice: (net, centre from the slice's west edge, width)."""
+    grid_width, pitch, offset = STRAPS['M7']
+    taken = []
+    for net, shift in (('VDD', 0.0), ('VSS', pitch / 2)):
+        x = offset + shift
+        while x < slice_x + slice_width + pitch:
+            taken.append((net, x, grid_width))
+            x += pitch
+
+    def free(width):
+        low, high = slice_x + width / 2, slice_x + slice_width - width / 2
+        places = [low + i * SINK_GRID for i in range(int((high - low) / SINK_GRID) + 1)]
+        return [x for x in places if all(abs(x - t) >= (width + w) / 2 + M7_SPACING for _, t, w in taken)]
+
+    # The net whose grid straps lie farther from the slice's centre line goes first at every line.
+    centre = slice_x + slice_width / 2
+    nets = sorted(('VDD', 'VSS'), key=lambda n: min(abs(x - centre) for m, x, _ in taken if m == n), reverse=True)
+    added = []
+    for share in SINK_LINES:
+        line = slice_x + share * slice_width
+        reach = lambda x, w: (round(max(abs(x - line) - w / 2, 0.0), 3), -w, abs(x - line))
+        for net in nets:
+            options = [(reach(x, w), x, w) for w in SINK_WIDTHS for x in free(w)]
+            if not options:
+                continue
+            best, x, width = min(options)
+            if best < min(reach(t, w) for m, t, w in taken if m == net):
+                taken.append((net, x, width))
+                added.append((net, round(x - slice_x, 3), width))
+    return added
 
 
 def read_lef(path):
@@ -422,6 +466,11 @@ def main():
         tcl.write('set straps {\n')
         for layer, (width, pitch, offset) in STRAPS.items():
             tcl.write(f'  {layer} {{{width} {pitch} {offset}}}\n')
+        tcl.write('}\n')
+        tcl.write('set slice_straps {\n')
+        for name, (x, y, orient) in slices.items():
+            places = ' '.join(f'{{{net} {centre:.3f} {width}}}' for net, centre, width in sink_straps(x, slice_width))
+            tcl.write(f'  {name} {{{places}}}\n')
         tcl.write('}\n')
 
     with open(out / 'bumps.toml', 'w') as toml:

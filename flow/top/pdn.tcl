@@ -31,3 +31,74 @@ define_pdn_grid -name slices -macro -cells hgs_slice -grid_over_boundary -voltag
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
+
+# the grid's via array from a layer for a crossing, or a copy with fewer cut columns
+proc strap_via {layer width height} {
+  set block [ord::get_db_block]
+  set name [format "strap_%s_%d_%d" $layer $width $height]
+  set via [$block findVia $name]
+  if {$via ne "NULL"} {
+    return $via
+  }
+  foreach model [$block getVias] {
+    set box [$model getBBox]
+    if {[[$model getBottomLayer] getName] ne $layer || [$box getDY] != $height || [$box getDX] < $width} {
+      continue
+    }
+    if {[$box getDX] == $width} {
+      return $model
+    }
+    break
+  }
+  set params [$model getViaParams]
+  set enclosure [expr {max([$params getXBottomEnclosure], [$params getXTopEnclosure])}]
+  set pitch [expr {[$params getXCutSize] + [$params getXCutSpacing]}]
+  $params setNumCutCols [expr {($width - 2 * $enclosure - [$params getXCutSize]) / $pitch + 1}]
+  set via [odb::dbVia_create $block $name]
+  $via setViaGenerateRule [$model getViaGenerateRule]
+  $via setViaParams $params
+  return $via
+}
+
+# Straps over each slice's pin centres and ends ($slice_straps: net, centre from the slice's west
+# edge, width), with the grid's V6 and V7 arrays at their crossings. They are drawn after the
+# grid because a macro grid with straps of its own takes the grid's M7 straps off the slice.
+set block [ord::get_db_block]
+set m7 [[ord::get_db_tech] findLayer M7]
+foreach {name places} $slice_straps {
+  set inst [$block findInst $name]
+  set outline [$inst getBBox]
+  set transform [$inst getTransform]
+  foreach place $places {
+    lassign $place net centre width
+    set swire [lindex [[$block findNet $net] getSWires] 0]
+    set x0 [expr {[$outline xMin] + [dbu [expr {$centre - $width / 2}]]}]
+    set x1 [expr {$x0 + [dbu $width]}]
+    set x [expr {($x0 + $x1) / 2}]
+    odb::dbSBox_create $swire $m7 $x0 [$outline yMin] $x1 [$outline yMax] STRIPE
+
+    # V6 onto the slice's supply pins of the net
+    foreach mpin [[[$inst getMaster] findMTerm $net] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] ne "M6" || [$box getDX] < [dbu 1.0]} {
+          continue
+        }
+        set pin [odb::Rect]
+        $pin init [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        $transform apply $pin
+        set via [strap_via M6 [dbu $width] [$pin dy]]
+        odb::dbSBox_create $swire $via $x [expr {([$pin yMin] + [$pin yMax]) / 2}] STRIPE
+      }
+    }
+
+    # V7 onto the M8 straps of the net that lie over the slice
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M8" || [$box yMin] < [$outline yMin] \
+          || [$box yMax] > [$outline yMax]} {
+        continue
+      }
+      set via [strap_via M7 [dbu $width] [$box getDY]]
+      odb::dbSBox_create $swire $via $x [expr {([$box yMin] + [$box yMax]) / 2}] STRIPE
+    }
+  }
+}
