@@ -127,7 +127,7 @@ if {"grid" in $fixes} {
   puts $figures "grid [upper_grid [file join $reports bumps.toml]]"
 }
 if {"clock" in $fixes} {
-  puts $figures "clock mean_ps,registers_early,cells_slowed,still_early [port_clock_aims $::env(PORT_SKEW_LIMIT_PS) $::env(PORT_SKEW_MARGIN_PS)]"
+  puts $figures "clock mean_ps,registers_early,cells_slowed,taken_back,still_early [port_clock_aims $::env(PORT_SKEW_LIMIT_PS) $::env(PORT_SKEW_MARGIN_PS)]"
 }
 if {"setup" in $fixes} {
   puts $figures "setup cells_swapped,taken_back [setup_vt_swaps $::env(SETUP_MARGIN_PS)]"

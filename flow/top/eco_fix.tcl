@@ -128,7 +128,7 @@ proc hold_guard {changed} {
 # gate alone. Cells above them are shared with lanes that are on time, and with the register whose
 # arrival the port budgets count from: slowed, they moved the traversal stations' hold at FF in
 # the shift mode to -3.4 ps (run top_final_8).
-proc clock_path_cells {pin_name} {
+proc clock_path_cells {pin_name {own_lane 1}} {
   set block [ord::get_db_block]
   set cells {}
   set pin [get_pins $pin_name]
@@ -147,7 +147,7 @@ proc clock_path_cells {pin_name} {
     if {[regexp {^clock_(tap|bar|trunk|leg)_} $cell]} {
       break
     }
-    if {$past_gate && !([string match clock_delay_* $cell] &&
+    if {$own_lane && $past_gate && !([string match clock_delay_* $cell] &&
         [llength [get_pins -quiet -of_objects $net -filter "direction==input"]] == 1)} {
       break
     }
@@ -180,29 +180,70 @@ proc port_clock_aims {limit margin} {
     }
   }
   set slowed 0
+  set changed {}
   foreach entry [lsort -real -index 1 $early] {
     set name [lindex $entry 0]
     foreach inst [clock_path_cells $name] {
       if {[get_property [get_pins $name] arrival_max_rise] >= $bound} {
         break
       }
-      if {![regexp {^(clock_delay_|clkbuf)} [$inst getName]]} {
+      # the tap's own subtree feeds every lane of the tap
+      if {![regexp {^(clock_delay_|clkbuf)} [$inst getName]] || [regexp {^clkbuf_.*_clock_tap_} [$inst getName]]} {
         continue
       }
       set twin [vt_twin [$inst getMaster] R]
       if {$twin ne ""} {
+        dict set changed [$inst getName] [list $inst [$inst getMaster]]
         swap_cell $inst $twin
         incr slowed
       }
     }
   }
-  set late 0
+
+  set undone [clock_hold_guard $changed]
+  set early_left 0
   foreach entry $early {
     if {[get_property [get_pins [lindex $entry 0]] arrival_max_rise] < $bound} {
-      incr late
+      incr early_left
     }
   }
-  return [list [format %.1f $mean] [llength $early] $slowed $late]
+  return [list [format %.1f $mean] [llength $early] $slowed $undone $early_left]
+}
+
+
+# A slowed clock cell delays the capture of every register below it, so hold at their data pins
+# falls. Swaps on the clock path of a register whose hold slack, with the repair's view of the
+# core inputs, fell under HOLD_KEEP_PS are taken back; returns how many.
+proc clock_hold_guard {changed} {
+  set keep $::env(HOLD_KEEP_PS)
+  shift_inputs 1
+  set undone 0
+  for {set round 0} {$round < 4} {incr round} {
+    set back 0
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
+        -slack_max $keep -sort_by_slack] {
+      set clock_pin [get_pins -quiet [get_full_name [get_cells -of_objects [$path_end pin]]]/CLK]
+      if {$clock_pin eq ""} {
+        continue
+      }
+      foreach inst [clock_path_cells [get_full_name $clock_pin] 0] {
+        set name [$inst getName]
+        if {[dict exists $changed $name]} {
+          lassign [dict get $changed $name] cell master
+          if {[$cell getMaster] ne $master} {
+            swap_cell $cell $master
+            incr back
+          }
+        }
+      }
+    }
+    incr undone $back
+    if {!$back} {
+      break
+    }
+  }
+  shift_inputs 0
+  return $undone
 }
 
 # Slew: each driver of a pin over the slew limit in the named report takes its SLVT twin, and a
