@@ -210,7 +210,6 @@ proc port_clock_aims {limit margin} {
   return [list [format %.1f $mean] [llength $early] $slowed $undone $early_left]
 }
 
-
 # A slowed clock cell delays the capture of every register below it, so hold at their data pins
 # falls. Swaps on the clock path of a register whose hold slack, with the repair's view of the
 # core inputs, fell under HOLD_KEEP_PS are taken back; returns how many.
