@@ -78,3 +78,15 @@ ci_clean_7,7db309e,both,ci,17.2,,20.6,,0,,,make -j2 ci from a clean clone with a
 top_signoff_9,7db309e,top,signoff,18.6,,-3.7,,2,120567,17912.3,--only every check but the constraint audits and faults with --record on top_final_9: 18 checks pass incl. grid lvs power gatesim mutants; setup met; hold shift FF -3.7 ps on 16 endpoints (unlisted at judgment); slew 48 pins; IR 2.23% VDD 2.70% VSS; DRC the 2 M5.S.2 markers alone; clocks routing levels goals record not ended at landing (waiting on audits)
 slice_route_3,196015b,slice,route,20.3,0.0,2.2,0,0,,22164,rows one row inside the outline at the pin edge and the opposite edge; no shape outside the slice; flow timing at SS
 slice_signoff_6,196015b,slice,signoff,23.4,,0.5,,0,,15288.5,whole run --record -j 4: SIGNOFF PASS (28 passed)
+top_route_19,86b5462,top,route,-24.1,-143.9,6.2,0,0,122253,17954.7,west pins within the port station band; no delay cells at the record and result registers; tree aimed 15 ps above the budget; hold buffers 6.95%; flat: slice pins 335.2 to 339.1 ps; latest sink 643.5 ps
+top_route_20,,top,route,,,,0,1321,,,19 without the tree stage's hold repairs and with slew repair on global routes (1276 buffers; 9987 hold cells); stopped after 9 passes with markers at the west corners
+top_route_21,,top,route,,,,,,,,20 with the port stations' input lead at 10 ps: 22111 hold cells on global routes; stopped
+top_route_22,,top,route,-14.0,-118.3,4.7,0,0,126555,18183.6,19 with 64 um deep west port stations and M7 straps over the slices' supply-pin lines; hold buffers 8.48%
+top_route_23,,top,route,,,,,727,,,22 with the changes of 20 (1952 slew buffers); stopped after 20 passes with markers at (60 um 440 um)
+top_route_24,8f869be,top,route,-8.1,-8.1,7.9,0,0,120297,17666.1,19 with the M7 straps of 22; hold buffers 6.45%
+top_route_25,,top,route,-9.6,,4.6,0,0,,17956.6,24 with the north writeback stations aimed 35 and 10 ps earlier; hold buffers 7.76%; not kept
+top_route_26,,top,route,-8.3,,-2.8,0,67,,,24 with 442 drivers of long nets over the slices upsized; 67 router markers at the west corner; not kept
+top_final_10,86b5462,top,final,11.3,,-22.5,0,0,,,final stage on top_route_19: clock swaps slowed the east result tap's own subtree; hold -22.5 ps at SS
+top_final_12,,top,final,13.6,0.0,2.5,0,0,,,taps' subtrees left alone and clock swaps guarded by hold: hold +2.5 ps SS +6.8 ps FF
+top_final_13,a0f7192,top,final,26.2,0.0,7.9,0,0,120297,17666.1,final stage on top_route_24: 6443 SLVT swaps for setup; 166 clock cells slowed (8 taken back); flat setup +20.3 ps SS; flat hold -1.5 ps at FF on 2 dsp0 outputs; slice pins 321.4 to 324.6 ps; sign-off partial: slack met; drop 1.78% VDD 2.07% VSS; slew 58 pins
+top_final_14,,top,final,22.0,0.0,9.3,0,0,,,13 with late registers' clock cells sped up (30 cells): flat hold -2.7 ps at FF on 8 dispatch outputs; taken out
