@@ -67,7 +67,7 @@ cells at the record and result registers were taken out, and the repairs aim at 
 The hold buffers of ``top_route_19`` came to 6.95% and those of ``top_route_24`` to 6.45%
 (18,257 cells, 1,140.2 um2). Their classes in ``top_route_19``: 6,713 before the dispatch and
 writeback outputs, 6,188 at the traversal and result port stations' data pins, 4,496 at the slice
-stations' data pins behind them, and 2,180 on scan paths. The outputs' buffers pad ends that meet
+stations' data pins behind them, and 2,219 on scan paths. The outputs' buffers pad ends that meet
 hold: at FF with sign-off's extraction those outputs keep 54 to 76 ps with them. The repair on
 global routes found 8 ends missing hold at SS and 3,630 at FF and placed 7,720 cells; the repair at
 the clock tree stage placed 10,876 more. Runs ``top_route_20`` and ``top_route_21`` showed that
@@ -79,8 +79,8 @@ Clock
 
 The tree now aims the slice clock pins 15 ps above the 330 ps budget at its own estimate. Flat
 timing of ``top_final_13`` puts them at 321.4 to 324.6 ps at SS (307.2 to 310.1 ps before), the
-latest sink at 643.3 ps, and skew at 108.0 ps across the unit (56.4 ps in ``top_route_19``) and
-under 60 ps in each slice. The traversal and result port stations still come 20 to 30 ps earlier
+latest sink at 643.3 ps, and skew at 108.0 ps across the unit (77.2 ps in ``top_route_19``) and
+56.4 ps in each slice (43.4 ps at FF). The traversal and result port stations still come 20 to 30 ps earlier
 than aimed, and the north-west writeback port stations up to 47 ps late. Aiming those 35 ps
 earlier (``top_route_25``) took the hold buffers to 7.76%, so it was not kept.
 
