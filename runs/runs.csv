@@ -76,7 +76,7 @@ ir_probe_3,9754318,top,ir,,,,,,,,make ir-probe-top on top_final_9 (layout tool's
 top_signoff_8,7db309e,top,signoff,,,,,,,,whole run with --record on top_final_9: 9 checks passed then the out-of-memory killer ended it after about five minutes (a CI run and two leftover timing processes of an earlier --only run beside it); no verdict
 ci_clean_7,7db309e,both,ci,17.2,,20.6,,0,,,make -j2 ci from a clean clone with an empty HOME in 39 minutes: function checks; both levels through routing and the final stage with 0 markers and a top DEF identical to top_final_9's; flat timing met; misses listed in signoff/pending (check_targets_top clock_budget)
 top_signoff_9,7db309e,top,signoff,18.6,,-3.7,,2,120567,17912.3,--only every check but the constraint audits and faults with --record on top_final_9: 18 checks pass incl. grid lvs power gatesim mutants; setup met; hold shift FF -3.7 ps on 16 endpoints (unlisted at judgment); slew 48 pins; IR 2.23% VDD 2.70% VSS; DRC the 2 M5.S.2 markers alone; clocks routing levels goals record not ended at landing (waiting on audits)
-slice_route_3,196015b,slice,route,20.3,0.0,2.2,0,0,,22164,rows one row inside the outline at the pin edge and the opposite edge; no shape outside the slice; flow timing at SS
+slice_route_4,196015b,slice,route,20.3,0.0,2.2,0,0,,15288.5,rows one row inside the outline at the pin edge and the opposite edge; no shape outside the slice; flow timing at SS
 slice_signoff_6,196015b,slice,signoff,23.4,,0.5,,0,,15288.5,whole run --record -j 4: SIGNOFF PASS (28 passed)
 top_route_19,86b5462,top,route,-24.1,-143.9,6.2,0,0,122253,17954.7,west pins within the port station band; no delay cells at the record and result registers; tree aimed 15 ps above the budget; hold buffers 6.95%; flat: slice pins 335.2 to 339.1 ps; latest sink 643.5 ps
 top_route_20,,top,route,,,,0,1321,,,19 without the tree stage's hold repairs and with slew repair on global routes (1276 buffers; 9987 hold cells); stopped after 9 passes with markers at the west corners

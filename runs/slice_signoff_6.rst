@@ -3,7 +3,7 @@ Slice, whole sign-off with the rows inside the outline: SIGNOFF PASS
 
 ``signoff run signoff/hgs_slice.toml --record -j 4`` (default folder ``build/signoff/hgs_slice``,
 which the top's ``levels`` check reads) at commit ``196015b``, on the slice routed again with its
-rows one row inside the outline at the pin edge and the edge opposite it (run ``slice_route_3``).
+rows one row inside the outline at the pin edge and the edge opposite it (run ``slice_route_4``).
 The outermost rails had stood half outside the outline, and the grid's via stacks from them to the
 M5 straps up to 23 nm outside; the top's router, which sees only the abstract, had drawn an M5 wire
 36 nm from slice 1's edge, where sign-off's DRC found two M5.S.2 markers (``top_signoff_9``). A

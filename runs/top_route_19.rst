@@ -3,7 +3,7 @@ Top, routes that close after changes, hold without padding, clock to its budget
 
 Runs ``top_route_19`` to ``top_route_26`` (each the top flow at 8 threads, from the floorplan or
 the clock tree stage) and the final-stage runs ``top_final_10`` to ``top_final_16``, on the slice
-of run ``slice_route_3`` (``runs/slice_signoff_6.rst``). Figures of each run are in
+of run ``slice_route_4`` (``runs/slice_signoff_6.rst``). Figures of each run are in
 ``runs/runs.csv``; the layout carried to sign-off is ``top_final_13`` (commit ``a0f7192``, the
 same netlist as ``top_final_16``), shown in ``runs/top_final_13.png``.
 
