@@ -377,21 +377,61 @@ budget:
 The SRAM clock pins lead the flops by 25.6 ps at SS, against the planned
 30 ps, because the tree builder's skew bound of 45 ps keeps the tree small. The top tree is built to these figures. Its first build (run
 ``top_cts_1``, global-route estimates) brought the slice clock pins to 412 to
-415 ps, not the 330 ps planned. On the routed top of run ``top_final_4``
-(extracted, flat timing) they arrived at 320.2 to 322.3 ps at SS, within the
-budget; on that of run ``top_final_5`` at 303.5 to 306.6 ps, 8.5 to 11.5 ps
-outside it (signoff/pending, ``clock_budget``), with the latest of 116,872 sinks
-at 595.8 ps from the corner pin, within the 650 ps allowed. The stations that
-take traversal records and results from the pins are clocked 35 ps early, for
-hold at their inputs, and the writeback stations 10 ps (north-west) and 22 ps
-(north-east) early, which brings the port registers within sign-off's port skew
-of 5% of the period (27 ps either side of their mean at SS in the final stage's own timing, run ``top_final_5``;
-with the writeback stations 25 ps late they stood up to 62.1 ps from it, run
-``top_signoff_4``). The shift mode's inputs, with 0 ps of least delay, also need
-one delay cell at each record and result register's data pin (counted with the hold buffers). So the port stations
-stand up to 58.3 ps from the slice port registers, outside the 25 ps working
-target and within the 120 ps limit; that stays open (signoff/pending,
-``clock_budget``).
+415 ps, not the 330 ps planned. The routed and extracted tree reaches the pins
+earlier than the tree stage's estimate, so the tree aims 15 ps above the
+budget. On the routed top of run ``top_final_13`` (flat timing, extracted) the
+slice clock pins arrive at 321.4 to 324.6 ps at SS, within the budget, and the
+latest of 116,872 sinks at 643.3 ps from the corner pin, within the 650 ps
+allowed. Skew is 56.4 ps within each slice and 108.0 ps across the unit at SS
+(43.4 and 83.8 ps at FF).
+
+The stations that take traversal records and results from the top's pins are
+clocked 35 ps early, for hold at their inputs, and the writeback stations 10 ps
+(north-west) and 22 ps (north-east) early. Routed, the traversal and result
+port stations come another 20 to 30 ps early and the north-west writeback
+stations up to 47 ps late, so the port stations stand up to 75.1 ps at SS and
+65.0 ps at FF from the port registers' mean. That is outside the 25 ps working
+target and sign-off's port skew of 5% of the period, and within the 120 ps
+limit (signoff/pending, ``clock_budget``). Aiming the writeback stations 35 ps
+earlier took the hold buffers to 7.76% (run ``top_route_25``).
+
+Hold at FF by class of path on the same layout (flat timing, functional mode,
+with the 5% derates; ``targets.mk``, ``flat-timing``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class of path
+     - Ends
+     - Worst hold slack at FF
+     - At SS
+   * - station to slice port register
+     - 6,672
+     - +25.3 ps
+     - +105.5 ps
+   * - slice port register to station
+     - 6,340
+     - +55.2 ps
+     - +114.7 ps
+   * - SRAM (register file) inputs in the slices
+     - 7,680
+     - +11.3 ps
+     - +77.6 ps
+   * - core inputs to port stations
+     - 6,612
+     - +28.6 ps
+     - +19.8 ps
+   * - port stations to core outputs
+     - 6,260
+     - -1.5 ps
+     - +53.9 ps
+
+The port stations' hold rests on repair at their inputs and outputs: the
+input budgets count from the registers' mean arrival with no common clock
+path, so the 5% derates on about 400 ps of latency at FF take some 40 ps that
+the 30 ps least input delay and the stations' lead must cover. Two dispatch
+outputs of slice 0 miss by 1.5 ps in flat timing, while sign-off met hold
+everywhere on the same layout (signoff/pending, ``flat_timing``).
 
 The budget is fixed from the slice's first clock tree and the top is built to
 it. Each slice must then measure within 15 ps of it, with skew held to 60 ps

@@ -111,6 +111,8 @@ if {[info exists ::env(CLOCKS)]} {
 
   # A slice's port registers take its inputs and drive its outputs, scan aside.
   set port_registers {}
+  set receiving {}
+  set sending {}
   foreach slice $slices {
     set inputs {}
     set outputs {}
@@ -127,13 +129,38 @@ if {[info exists ::env(CLOCKS)]} {
     }
     foreach pin [get_fanout -from $inputs -endpoints_only] {
       dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+      lappend receiving $pin
     }
     foreach pin [get_fanin -to $outputs -startpoints_only] {
       if {[get_property $pin direction] eq "input"} {
         dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+        lappend sending [get_cells -of_objects $pin]
       }
     }
   }
+
+  # worst hold slack of each class of path across the slices' edges and at the top's ports
+  set register_file_inputs [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeregfile_128x64"] \
+    -filter "direction == input"]
+  set register_file_inputs [lsearch -all -inline -not -regexp [lmap pin $register_file_inputs {get_full_name $pin}] {clk$}]
+  set classes [list \
+    station_to_slice_port_register [list -to $receiving] \
+    slice_port_register_to_station [list -from $sending -to [get_cells {u_*_slice_station.*}]] \
+    register_file_inputs [list -to [get_pins $register_file_inputs]] \
+    core_inputs_to_port_stations [list -from [get_ports {trv?_valid* trv?_rec* dsp?_credit dsp?_peer_up res?_valid* res?_thread* res?_data* \
+      res?_peer_up wb?_credit wb?_peer_up}] -to [get_cells {u_*_port_station.*}]] \
+    port_stations_to_core_outputs [list -from [get_cells {u_*_port_station.*}] -to [get_ports {trv?_ready dsp?_valid* dsp?_rec* dsp?_first* dsp?_up \
+      res?_credit res?_up wb?_valid wb?_warp* wb?_beat* wb?_data* wb?_up}]]]
+  set classes_out [open [file join $reports ${run}_hold_classes.tsv] w]
+  puts $classes_out "class\tends\tworst_ps"
+  foreach {class filter} $classes {
+    set ends [find_timing_paths -path_delay min {*}$filter -group_path_count 20000 -endpoint_path_count 1 -sort_by_slack]
+    if {![llength $ends]} {
+      error "flat timing: no path of class $class"
+    }
+    puts $classes_out [format "%s\t%d\t%.1f" $class [llength $ends] [expr {[[lindex $ends 0] slack] * 1e12}]]
+  }
+  close $classes_out
 
   foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
