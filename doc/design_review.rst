@@ -113,8 +113,9 @@ of the top testbench (``top:``), by its plusargs.
      - medium
      - 330 ps of arrival on M6 and M7 with LVT buffers, 280 ps in the slice,
        610 ps in all.
-     - ``make clock-budget`` (runs ``slice_cts_1``, ``top_final_4``): the
-       slice pins arrive at 320.2 to 322.3 ps at SS, within the budget
+     - ``make clock-budget`` (runs ``slice_cts_1``, ``top_final_13``): the
+       slice pins arrive at 321.4 to 324.6 ps at SS, within the budget, and
+       the latest sink at 643.3 ps
    * - DR-11
      - A slice draws 78 to 118 mW, 3 to 4 W/mm2. The top's drop then comes
        to 1.5 to 2.3%, against its share of 1.5%.
@@ -125,9 +126,10 @@ of the top testbench (``top:``), by its plusargs.
        0.32% (``slice_signoff_4``). The top read 3.99% and 4.72% with its own
        cells alone on its first grid (``top_signoff_3``), and 2.95% and 3.49%
        with the slices' power counted on the reworked grid
-       (``top_signoff_4``), and 2.23% and 2.70% with M8 and M9 at their
-       densest (``top_signoff_9``): still open, the rest of the drop in M7
-       above the slices
+       (``top_signoff_4``), 2.23% and 2.70% with M8 and M9 at their
+       densest (``top_signoff_9``), and 1.78% and 2.07% with M7 straps over
+       the lines where sign-off joins each slice's current to its supply pins
+       (``top_final_13``): VSS still open, at a cell on the west edge
    * - R2-1
      - At 8 records a cycle the one-window key buffer is full when a window
        starts to drain. When dispatch stops the network, the 6 beats in flight
