@@ -277,7 +277,6 @@ proc slew_swaps {report} {
     }
     set master [$inst getMaster]
     set new ""
-    # the delay cells at the record and result registers (port_hold_*) stay delay cells
     if {[regexp {^hold\d+$} $name] && [regexp {^HB([234])xp67_ASAP7_75t_(R|L|SL)$} [$master getName] -> drive vt]} {
       set new [[ord::get_db] findMaster BUFx${drive}_ASAP7_75t_$vt]
       if {$new ne "NULL" && [$new getWidth] != [$master getWidth]} {
