@@ -1,5 +1,5 @@
 Top, routes that close after changes, hold without padding, clock to its budget
-==============================================================================
+===============================================================================
 
 Runs ``top_route_19`` to ``top_route_26`` (each the top flow at 8 threads, from the floorplan or
 the clock tree stage) and the final-stage runs ``top_final_10`` to ``top_final_16``, on the slice
