@@ -594,33 +594,35 @@ their figures.
    * - Item
      - Figure
      - Run
-   * - ``clock_budget``
-     - slice clock pins at 307.2 to 310.1 ps at SS against 330 +/- 15 ps.
-       Port stations up to 35.6 ps at SS and 46.8 ps at FF from the port
-       registers' mean, against the 25 ps working target
-     - ``top_final_9``
-   * - ``check_targets_top``
-     - hold cells 7.05% of the top's cell area against 7% (16,224 cells,
-       6,464 of them the delay cells at the record and result registers)
-     - ``top_final_9``
-   * - ``hgs_top:slack``
-     - hold in the shift mode at FF -3.7 ps on 16 endpoints
-     - ``top_signoff_9``
-   * - ``hgs_top:electrical``
-     - slew over 320 ps on 48 pins at SS (22 at TT, 16 at FF), worst 502 ps
-     - ``top_signoff_9``
-   * - ``hgs_top:ir``
-     - static drop 2.23% on VDD and 2.70% on VSS against 2.0%
-     - ``top_signoff_9``
+   * - ``hgs_top:routing``
+     - 56 M7 spacing places beside the 0.416 um VDD straps over the west ends
+       of slices 1 and 3
+     - ``top_signoff_10``
    * - ``hgs_top:drc``
-     - two M5 end-to-end spacing markers (rule M5.S.2) at one place below
-       slice 1's pin edge (354.73 um, 482.16 um)
-     - ``top_signoff_9``
+     - 12 M7 bend markers (rule M7.AUX.3) at the same straps over the east
+       ends of slices 1 and 3
+     - ``top_signoff_10``
+   * - ``hgs_top:clocks``
+     - port skew 60.9 ps at SS, 51.8 ps at TT and 46.3 ps at FF against
+       35.45 ps
+     - ``top_signoff_10``
+   * - ``hgs_top:ir``
+     - static drop 2.07% on VSS against 2.0% at a cell on the west edge below
+       slice 0 (VDD 1.78% passes)
+     - ``top_signoff_10``
+   * - ``hgs_top:electrical``
+     - slew over 320 ps on 58 pins at SS (30 at TT, 22 at FF), worst 472 ps,
+       on wires of 175 to 300 um over the north slices
+     - ``top_signoff_10``
+   * - ``clock_budget``
+     - port stations up to 75.1 ps at SS and 65.0 ps at FF from the port
+       registers' mean, against the 25 ps working target (the slice clock
+       pins are within their budget)
+     - ``top_final_13``
+   * - ``flat_timing``
+     - hold at FF -1.5 ps on ``dsp0_rec[491]`` and ``dsp0_rec[495]``
+     - ``top_final_13``
 
-In run ``top_signoff_9`` the clocks, routing, levels, goals and record checks
-had not ended, and the constraint audits and planted faults were not run on
-that layout. The constraint audits passed their items on the layout of
-``top_final_5`` in run ``top_signoff_7``, and the routing, levels and goals
-checks passed on that of ``top_final_4`` in run ``top_signoff_4``. The
-planted-fault check was not applicable in run ``top_signoff_4`` and had not
-ended in run ``top_signoff_7``.
+Every other check of the whole run ``top_signoff_10`` passed, the constraint
+audits, LVS, the grid, the levels and the timing at every corner in both
+modes among them. The planted-fault check was not applicable.
