@@ -92,3 +92,4 @@ top_final_13,a0f7192,top,final,26.2,0.0,7.9,0,0,120297,17666.1,final stage on to
 top_final_14,,top,final,22.0,0.0,9.3,0,0,,,13 with late registers' clock cells sped up (30 cells): flat hold -2.7 ps at FF on 8 dispatch outputs; taken out
 top_signoff_10,2b2fc2f,top,signoff,32.8,,7.5,,12,120297,17666.1,whole run --record -j 6 on top_final_13 (2 h 16 min): SIGNOFF FAIL: 24 passed; failed routing (56 M7 spacing places at the narrow straps over slices 1 and 3) and drc (12 M7.AUX.3); open ir (VSS 2.07%) clocks (port skew 60.9 ps) electrical (slew 58 pins); slack met everywhere
 handoff_1,5f66438,both,handoff,,,,,,,,make handoff check-handoff-sdc on slice_route_4 and top_final_13: views built; 12 standalone SDCs read alone on the routed levels with no unmatched object; merged GDS holds the slice 4 times as its own GDS
+ci_clean_8,74b3038,both,ci,26.2,,12.1,,0,,,make -j2 ci from a clean clone with an empty HOME in 32 minutes: function checks; both levels through routing and the final stage with 0 router markers and a top DEF identical to top_final_13's; misses listed in signoff/pending (flat_timing clock_budget)
