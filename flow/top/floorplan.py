@@ -68,11 +68,25 @@ BUMP_PITCH, BUMP_SIZE = 40.0, 16.0
 # line and the nearest V6 array carried most of the drop of run top_signoff_9 (up to 10 mV on
 # 0.8 um of pin). Each line gets an M7 strap of each net over the slice, as close as the
 # wide-wire spacing to the grid's own M7 straps allows and where that comes nearer than the
-# grid's strap of the net; beside a grid strap at the slice's edge a narrower width may fit.
+# grid's strap of the net. A narrower width (0.416 um) fitted beside the grid's VDD straps at the
+# edges of slices 1 and 3, but the router kept only the narrow-wire spacing to it (56 M7 spacing
+# places) and the V7 arrays' cover made it bend (12 M7.AUX.3 markers, run top_signoff_10), so
+# every strap is the grid's width; those two lines keep the grid's VDD strap 0.6 um away.
 SINK_LINES = (0.5, 0.0, 1.0)     # fractions of the slice width
-SINK_WIDTHS = (0.544, 0.416)
+SINK_WIDTHS = (0.544,)
 M7_SPACING = 0.072
 SINK_GRID = 0.004
+
+
+# The spine's last rail under each north slice lies 5.6 um from the nearest M6 ground strap, and
+# at the west die edge 4.3 um of that rail ran to the first M5 ground strap: sign-off read 14.5 mV
+# (2.07%) of VSS drop on slew buffers there (run top_signoff_10). A ground M5 strap this far from
+# the west edge, drawn only in the slice station bands, where no west pins stand, takes the rails'
+# current at the edge. With it, VSS passed and VDD read 14.1 mV (2.01%) at the east edge's end of
+# the same row, 3.4 um from the last M5 power strap (run top_route_27): a power M5 strap this far
+# inside the east edge, in the same bands, halves that run; the east pins keep the 1 um between
+# the last ground strap and the edge that they had.
+EDGE_STRAPS = (('VSS', 'west', 0.5), ('VDD', 'east', 2.3))
 
 
 def up(value, grid):
@@ -466,6 +480,14 @@ def main():
         tcl.write('set straps {\n')
         for layer, (width, pitch, offset) in STRAPS.items():
             tcl.write(f'  {layer} {{{width} {pitch} {offset}}}\n')
+        tcl.write('}\n')
+        # M5 pieces near the west and east edges: net, centre x, width and y range
+        pieces = ((spine_low, west_low - 1.0), (west_high + 1.0, spine_high))
+        tcl.write('set edge_straps {\n')
+        for net, side, inset in EDGE_STRAPS:
+            x = inset if side == 'west' else die_width - inset
+            for low, high in pieces:
+                tcl.write(f'  {{{net} {x:.3f} {STRAPS["M5"][0]} {low:.3f} {high:.3f}}}\n')
         tcl.write('}\n')
         tcl.write('set slice_straps {\n')
         for name, (x, y, orient) in slices.items():

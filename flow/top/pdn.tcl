@@ -102,3 +102,53 @@ foreach {name places} $slice_straps {
     }
   }
 }
+
+# M5 pieces near the west and east edges ($edge_straps: net, centre x, width, y range), each with
+# copies of the via stacks and patches that the grid drew on the nearest M5 strap of the net.
+set m5 [[ord::get_db_tech] findLayer M5]
+foreach piece $edge_straps {
+  lassign $piece net centre width low high
+  set swire [lindex [[$block findNet $net] getSWires] 0]
+  set x [dbu $centre]
+  set ref ""
+  foreach box [$swire getWires] {
+    if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"
+        || [$box yMax] < [dbu $low] || [$box yMin] > [dbu $high]} {
+      continue
+    }
+    set gap [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x)}]
+    if {$ref eq "" || $gap < $ref_gap} {
+      set ref $box
+      set ref_gap $gap
+    }
+  }
+  set ref_x [expr {([$ref xMin] + [$ref xMax]) / 2}]
+  set y0 [expr {max([dbu $low], [$ref yMin])}]
+  set y1 [expr {min([dbu $high], [$ref yMax])}]
+  set shift [expr {$x - $ref_x}]
+  set copies {}
+  foreach box [$swire getWires] {
+    set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$cx != $ref_x || $cy < $y0 || $cy > $y1} {
+      continue
+    }
+    if {[$box isVia]} {
+      set via [$box getTechVia]
+      if {$via eq "NULL"} {
+        set via [$box getBlockVia]
+      }
+      if {[[$via getBottomLayer] getName] in {M2 M3 M4 M5}} {
+        lappend copies [list via $via [expr {$cx + $shift}] $cy]
+      }
+    } elseif {[[$box getTechLayer] getName] in {M3 M4}} {
+      lappend copies [list wire [$box getTechLayer] [expr {[$box xMin] + $shift}] [$box yMin] \
+        [expr {[$box xMax] + $shift}] [$box yMax]]
+    }
+  }
+  odb::dbSBox_create $swire $m5 [expr {$x - [dbu $width] / 2}] $y0 [expr {$x + [dbu $width] / 2}] $y1 STRIPE
+  foreach copy $copies {
+    odb::dbSBox_create $swire {*}[lrange $copy 1 end] STRIPE
+  }
+  puts "edge strap $net x $centre: [llength $copies] vias and patches copied, y [expr {$y0 / 1000.0}] to [expr {$y1 / 1000.0}]"
+}
