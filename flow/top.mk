@@ -83,9 +83,11 @@ slice_insertion = $(or $(shell awk '$$1 == "$(1)" && $$2 == "port_registers" && 
   $(SLICE_CLOCK_REPORT) 2>/dev/null),$(2))
 SLICE_INSERTION_SS := SLICE_INSERTION_PS=$(call slice_insertion,ss,280)
 SLICE_INSERTION_FF := SLICE_INSERTION_PS=$(call slice_insertion,ff,160)
+# clock delay cells of the tree stage and of the final stage's lane moves
+TOP_CLOCK_DELAY := CLOCK_DELAY_CELL=BUFx4f_ASAP7_75t_L CLOCK_DELAY_STAGE_PS=20
 TOP_CLOCK_ENV := SLICE_ARRIVAL_PS=330 CLOCK_ESTIMATE_GAP_PS=15 $(SLICE_INSERTION_SS) CLOCK_TRUNK_CELL=BUFx16f_ASAP7_75t_SL \
   CLOCK_TREE_CELL=BUFx16f_ASAP7_75t_L CLOCK_PIN_BUFFER=1 CLOCK_SPACING_UM=150 CLOCK_PIN_REACH_UM=1.5 \
-  CLOCK_DELAY_CELL=BUFx4f_ASAP7_75t_L CLOCK_DELAY_STAGE_PS=20 PORT_INPUT_LEAD_PS=35 WRITEBACK_LAG_PS=-10 WRITEBACK_LAG_EAST_PS=-22 \
+  $(TOP_CLOCK_DELAY) PORT_INPUT_LEAD_PS=35 WRITEBACK_LAG_PS=-10 WRITEBACK_LAG_EAST_PS=-22 \
   CLOCK_SUBTREE_CELLS='BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L'
 
 TOP_CTS_SCRIPTS := $(addprefix $(TOP_FLOW)/,common.tcl cts.tcl clock_pin_view.py)
@@ -152,11 +154,15 @@ final-top: $(TOP)/6_final.odb $(TOP)/6_final.gds $(addprefix $(TOP)/6_final/inse
 
 TOP_FINAL_SCRIPTS := $(addprefix $(TOP_FLOW)/,common.tcl eco.tcl eco_fix.tcl)
 
-# Repairs of the ECO: any of design (slew, load, fanout), setup and hold, or none. With design
+# Repairs of the ECO: any of design (slew, load, fanout), setup, hold and skew, or none. With design
 # alone, the route of the 562 nets that it changed left 640 markers at the two crowded corners of
-# the west traversal stations (x 39 um, y 220 and 441 um; run top_final_2), so none is made: the
-# stage renames nets and adds the channel rows, and the routing stays as the route stage left it.
-TOP_ECO_REPAIRS ?=
+# the west traversal stations (x 39 um, y 220 and 441 um; run top_final_2), so none of those is
+# made. Skew moves whole port station lanes towards the port registers' mean clock arrival: late
+# lanes lose clock delay cells above their gates, early ones get one ahead of their gate, each
+# within PORT_SKEW_LIMIT_PS - PORT_LANE_MARGIN_PS and where the lane keeps HOLD_KEEP_PS of hold and
+# SETUP_KEEP_PS of setup beyond the move (flow/top/eco_fix.tcl); only the clock nets at those cells
+# are routed again.
+TOP_ECO_REPAIRS ?= skew
 
 # Repairs that keep the routing (flow/top/eco_fix.tcl): the grid's M8 and M9 anew at UPPER_STRAPS
 # (width, pitch per net and first power strap's centre, um: M8 and M9 carry no signal, and each
@@ -168,7 +174,8 @@ TOP_ECO_REPAIRS ?=
 # slew misses, each taken back where hold falls under HOLD_KEEP_PS.
 TOP_ECO_FIXES ?= grid clock setup slew
 TOP_ECO_ENV = ECO_FIXES='$(TOP_ECO_FIXES)' UPPER_STRAPS='M8 {2.0 6.0 1.0} M9 {2.0 8.0 4.0}' PORT_SKEW_LIMIT_PS=35.45 \
-  PORT_SKEW_MARGIN_PS=6 SETUP_MARGIN_PS=30 HOLD_KEEP_PS=10
+  PORT_SKEW_MARGIN_PS=6 SETUP_MARGIN_PS=30 HOLD_KEEP_PS=10 PORT_LANE_MARGIN_PS=8 SETUP_KEEP_PS=10 CLOCK_DELAY_FAST_SHARE=0.55 \
+  $(TOP_CLOCK_DELAY)
 
 $(TOP)/sums/final.sum: FORCE $(TOP)/5_route.odb
 	@$(call update_sum,$(TOP)/5_route.odb $(TOP)/5_route/route.txt $(TOP_SLICE_SS) $(TOP_SLICE_FF) $(TOP_SDC_ALL) $(TOP_FINAL_SCRIPTS) $(LAYOUT_HOOK_FILES),$(LAYOUT_SETTINGS) $(TOP_LAYOUT_ENV) $(TOP_ECO_REPAIRS) $(TOP_ECO_ENV))

@@ -167,10 +167,18 @@ if {[llength $repairs]} {
     repair_hold
   }
   set joined {}
+  if {"skew" in $repairs} {
+    source [file join $::env(FLOW) eco_fix.tcl]
+    lassign [port_lane_moves $::env(PORT_SKEW_LIMIT_PS) $::env(PORT_LANE_MARGIN_PS)] moves lane_nets
+    puts $figures "skew mean_ps,cells_removed,cells_added,lanes_delayed [join $moves]"
+    flush $figures
+    set joined [concat $joined $lane_nets]
+  }
   if {"unhold" in $repairs} {
     source [file join $::env(FLOW) eco_fix.tcl]
-    lassign [hold_unbuffer $::env(UNHOLD_COUNT) $::env(UNHOLD_WEST_X)] unheld joined unhold_worst
-    puts $figures "unhold cells_removed $unheld nets_joined [llength $joined] worst_hold_shift_inputs [format %.1f $unhold_worst]"
+    lassign [hold_unbuffer $::env(UNHOLD_COUNT) $::env(UNHOLD_WEST_X)] unheld unheld_nets unhold_worst
+    set joined [concat $joined $unheld_nets]
+    puts $figures "unhold cells_removed $unheld nets_joined [llength $unheld_nets] worst_hold_shift_inputs [format %.1f $unhold_worst]"
   }
   off_slices
   join_regions

@@ -529,3 +529,240 @@ proc hold_unbuffer {count west_x} {
   shift_inputs 0
   return [list $removed [dict keys $joined] $worst]
 }
+
+# Port skew by lanes, on the routed database: sign-off holds every port register within
+# PORT_SKEW_LIMIT_PS of the port registers' mean clock arrival at each corner, and the routed tree
+# left the north writeback lanes 40 to 58 ps after that mean at SS and some traversal and result
+# lanes 36 to 61 ps before it (run top_signoff_10): the placement's estimate of the clock wires
+# over the north slices and of each lane's own branch is off by that much. Each port station lane
+# (the registers behind one clock gate) is moved as a whole:
+# - a late lane loses clock delay cells above its gate: a cell shared by several lanes goes first
+#   where every lane below it stays within the bound, then the lane's own;
+# - an early lane gets delay cells (CLOCK_DELAY_CELL) ahead of its gate's clock pin.
+# A move is made only where the setup and hold slack of the lane's registers and gate, as capture
+# and as launch, keep HOLD_KEEP_PS (or SETUP_KEEP_PS) beyond the delay moved, at SS and FF. A delay
+# cell's delay at FF is taken as CLOCK_DELAY_FAST_SHARE of its delay at SS (BUFx4f: 24.7 and
+# 10.7 ps, run top_final_16). The traversal and result lanes that come early are mostly held there
+# by hold at their inputs, and the late dispatch and writeback lanes by hold at their outputs.
+# Returns the counts and the nets whose wires must be routed again.
+
+# clock path cells of a pin up to (not including) the tap, the trunk, the bar and the legs
+proc clock_cells_above {pin_name} {
+  return [clock_path_cells $pin_name 0]
+}
+
+# delay of a cell's arc at SS (max) and FF (min), in ps
+proc cell_delays {inst} {
+  set name [$inst getName]
+  set in [get_pins -quiet $name/A]
+  if {$in eq ""} {
+    set in [get_pins $name/CLK]
+  }
+  set out [get_pins -of_objects [get_cells $name] -filter "direction==output"]
+  set slow [expr {[get_property $out arrival_max_rise] - [get_property $in arrival_max_rise]}]
+  set fast [expr {[get_property $out arrival_min_rise] - [get_property $in arrival_min_rise]}]
+  return [list $slow $fast]
+}
+
+# worst setup and hold slack (ps, the time unit of the libraries) of a lane: capture at its registers' data pins and its gate's
+# enable, launch from its registers
+proc lane_slacks {gate regs} {
+  set capture [get_pins -quiet $gate/ENA]
+  foreach reg $regs {
+    foreach pin [get_pins -quiet -of_objects [get_cells $reg] -filter "direction==input"] {
+      if {[string match */CLK [get_full_name $pin]]} {
+        continue
+      }
+      lappend capture $pin
+    }
+  }
+  set launch [get_pins -quiet -of_objects [get_cells $regs] -filter "direction==output"]
+  set values {}
+  foreach {kind pins} [list capture $capture launch $launch] {
+    set setup 1e6
+    set hold 1e6
+    foreach pin $pins {
+      set s [get_property $pin slack_max]
+      set h [get_property $pin slack_min]
+      if {[string is double -strict $s] && $s < $setup} {
+        set setup $s
+      }
+      if {[string is double -strict $h] && $h < $hold} {
+        set hold $h
+      }
+    }
+    lappend values $setup $hold
+  }
+  return $values
+}
+
+# takes a buffer out of a clock net: its loads join its input net
+proc clock_unbuffer {inst} {
+  set block [ord::get_db_block]
+  set in_net [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm Y] getNet]
+  foreach cell [get_cells -quiet [$inst getName]] {
+    unset_dont_touch $cell
+  }
+  set kept_net [$in_net isDoNotTouch]
+  $in_net setDoNotTouch 0
+  $out_net setDoNotTouch 0
+  foreach iterm [$out_net getITerms] {
+    set load [$iterm getInst]
+    if {$load eq $inst} {
+      continue
+    }
+    set kept [$load isDoNotTouch]
+    $load setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $in_net
+    $load setDoNotTouch $kept
+  }
+  $in_net setDoNotTouch $kept_net
+  $inst setDoNotTouch 0
+  odb::dbInst_destroy $inst
+  if {[$out_net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$out_net getWire]
+  }
+  odb::dbNet_destroy $out_net
+  return [$in_net getName]
+}
+
+proc port_lane_moves {limit margin} {
+  set block [ord::get_db_block]
+  set keep_hold $::env(HOLD_KEEP_PS)
+  set keep_setup $::env(SETUP_KEEP_PS)
+  set stage $::env(CLOCK_DELAY_STAGE_PS)
+  set cell [[ord::get_db] findMaster $::env(CLOCK_DELAY_CELL)]
+  shift_inputs 1
+
+  # lanes: registers of a port station behind one clock gate, with the gate's mean arrival
+  set arrival {}
+  set lanes {}
+  foreach pin [get_pins -quiet {u_*_port_station.*/CLK}] {
+    set name [get_full_name $pin]
+    set time [expr {[get_property $pin arrival_max_rise] * 1.0}]
+    dict set arrival $name $time
+    set reg [get_full_name [get_cells -of_objects $pin]]
+    set gate ""
+    foreach inst [clock_cells_above $name] {
+      if {[string match ICG* [[$inst getMaster] getName]]} {
+        set gate [$inst getName]
+        break
+      }
+    }
+    if {$gate ne ""} {
+      dict lappend lanes $gate $reg
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $arrival]] / [dict size $arrival]}]
+  set lane_time {}
+  set lane_cells {}
+  set lane_slack {}
+  dict for {gate regs} $lanes {
+    set times [lmap reg $regs {dict get $arrival $reg/CLK}]
+    dict set lane_time $gate [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    dict set lane_span $gate [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+    dict set lane_cells $gate [lmap inst [clock_cells_above [get_full_name [get_pins $gate/CLK]]] {$inst getName}]
+    dict set lane_slack $gate [lane_slacks $gate $regs]
+  }
+  set high [expr {$limit - $margin}]
+
+  # late lanes: delay cells above the gates, shared ones first; every lane below a cell must
+  # stay within the bound and keep its slack
+  set removed {}
+  set joined {}
+  for {set round 0} {$round < 8} {incr round} {
+    set users {}
+    dict for {gate cells} $lane_cells {
+      foreach name $cells {
+        if {[string match clock_delay_* $name] && ![dict exists $removed $name]} {
+          dict lappend users $name $gate
+        }
+      }
+    }
+    set best ""
+    dict for {name gates} $users {
+      set late 0
+      set fits 1
+      lassign [cell_delays [$block findInst $name]] slow fast
+      foreach gate $gates {
+        lassign [dict get $lane_span $gate] first last
+        lassign [dict get $lane_slack $gate] cap_setup cap_hold launch_setup launch_hold
+        if {$last - $mean > $high} {
+          incr late
+        }
+        if {$first - $slow - $mean < -$high || $cap_setup < $slow + $keep_setup \
+            || $launch_hold < $fast + $keep_hold} {
+          set fits 0
+          if {$round == 0 && $last - $mean > $high} {
+            puts [format "port_lane_moves: %s kept for %s: lane %.1f to %.1f ps from the mean, capture setup %.1f, launch hold %.1f, cell %.1f/%.1f ps" \
+              $name $gate [expr {$first - $mean}] [expr {$last - $mean}] $cap_setup $launch_hold $slow $fast]
+          }
+        }
+      }
+      if {$fits && $late && ($best eq "" || [llength $gates] > [llength [dict get $users $best]])} {
+        set best $name
+        set best_delays [list $slow $fast]
+      }
+    }
+    if {$best eq ""} {
+      break
+    }
+    lassign $best_delays slow fast
+    foreach gate [dict get $users $best] {
+      dict set lane_time $gate [expr {[dict get $lane_time $gate] - $slow}]
+      dict set lane_span $gate [lmap t [dict get $lane_span $gate] {expr {$t - $slow}}]
+      lassign [dict get $lane_slack $gate] cap_setup cap_hold launch_setup launch_hold
+      dict set lane_slack $gate [list [expr {$cap_setup - $slow}] [expr {$cap_hold + $fast}] \
+        [expr {$launch_setup + $slow}] [expr {$launch_hold - $fast}]]
+    }
+    dict set removed $best [list $slow $fast [llength [dict get $users $best]]]
+  }
+  dict for {name info} $removed {
+    puts "port_lane_moves: $name out, [format {%.1f ps at SS, %.1f ps at FF, %d lanes} {*}$info]"
+    dict set joined [clock_unbuffer [$block findInst $name]] 1
+  }
+
+  # early lanes: delay cells ahead of the gate
+  set added 0
+  set moved_early 0
+  dict for {gate span} $lane_span {
+    lassign $span first last
+    set deficit [expr {-$high - ($first - $mean)}]
+    if {$deficit <= 0} {
+      continue
+    }
+    set count [expr {int(ceil($deficit / $stage))}]
+    while {$count > 0 && $last + $count * $stage - $mean > $high} {
+      incr count -1
+    }
+    lassign [dict get $lane_slack $gate] cap_setup cap_hold launch_setup launch_hold
+    while {$count > 0 && ($cap_hold < $count * $stage * $::env(CLOCK_DELAY_FAST_SHARE) + $keep_hold \
+        || $launch_setup < $count * $stage + $keep_setup)} {
+      incr count -1
+    }
+    puts [format "port_lane_moves: %s %.1f to %.1f ps from the mean, capture hold %.1f, launch setup %.1f: %d cells" \
+      $gate [expr {$first - $mean}] [expr {$last - $mean}] $cap_hold $launch_setup $count]
+    if {$count <= 0} {
+      continue
+    }
+    set icg [$block findInst $gate]
+    lassign [$icg getLocation] x y
+    for {set i 0} {$i < $count} {incr i} {
+      foreach inst [get_cells -of_objects [get_pins $gate/CLK]] {
+        unset_dont_touch $inst
+      }
+      insert_buffer -buffer_cell [$cell getName] -load_pins [get_pins $gate/CLK] \
+        -location [list [um $x] [um $y]] -buffer_name clock_trim -net_name clock_trim
+      incr added
+    }
+    incr moved_early
+  }
+  shift_inputs 0
+  set summary [list [format %.1f $mean] [dict size $removed] $added $moved_early]
+  foreach {name info} $removed {
+    lappend summary "$name:[join [lmap v $info {format %.0f $v}] /]"
+  }
+  return [list $summary [dict keys $joined]]
+}
