@@ -93,3 +93,7 @@ top_final_14,,top,final,22.0,0.0,9.3,0,0,,,13 with late registers' clock cells s
 top_signoff_10,2b2fc2f,top,signoff,32.8,,7.5,,12,120297,17666.1,whole run --record -j 6 on top_final_13 (2 h 16 min): SIGNOFF FAIL: 24 passed; failed routing (56 M7 spacing places at the narrow straps over slices 1 and 3) and drc (12 M7.AUX.3); open ir (VSS 2.07%) clocks (port skew 60.9 ps) electrical (slew 58 pins); slack met everywhere
 handoff_1,5f66438,both,handoff,,,,,,,,make handoff check-handoff-sdc on slice_route_4 and top_final_13: views built; 12 standalone SDCs read alone on the routed levels with no unmatched object; merged GDS holds the slice 4 times as its own GDS
 ci_clean_8,74b3038,both,ci,26.2,,12.1,,0,,,make -j2 ci from a clean clone with an empty HOME in 32 minutes: function checks; both levels through routing and the final stage with 0 router markers and a top DEF identical to top_final_13's; misses listed in signoff/pending (flat_timing clock_budget)
+top_route_27,27ca36c,top,route,,,,0,0,,,floorplan with sink straps at 0.544 um only and a ground M5 piece 0.5 um from the west edge in the slice station bands; 0 router markers; sign-off --only ir on its final stage before lane moves: VSS 1.49% (was 2.07%) VDD 2.01% (14.1 mV at the east edge y 480.87)
+top_final_17,,top,final,29.4,0.0,5.8,0,0,,,final stage with lane moves on top_route_27: 3 clock delay cells out (one shared by 16 north-west lanes) 2 in; 0 router markers; early traversal lanes held by 13 to 23 ps of input hold at FF
+top_route_28,27ca36c,top,route,-63.3,,7.8,2,0,,,27 with a power M5 piece 2.3 um inside the east edge in the slice station bands; global route overflow 2 (M6) tightest (377.3 441.2) 126%; 0 router markers
+top_final_18,ba33243,top,final,28.1,0.0,8.2,0,0,117074,17411.8,final stage with lane moves on top_route_28: 4 clock delay cells out 9 in; flat setup +16.7 ps SS; flat hold +2.2 ps FF +17.4 ps SS both modes; hold buffers 5.34%; SLVT 7.8%; slice pins 323.7 to 324.3 ps; latest sink 634.9 ps; unit skew 92.4 ps SS; port stations up to 70.7 ps SS from the mean; slew 25 pins in the flow's view

@@ -542,7 +542,7 @@ proc hold_unbuffer {count west_x} {
 # A move is made only where the setup and hold slack of the lane's registers and gate, as capture
 # and as launch, keep HOLD_KEEP_PS (or SETUP_KEEP_PS) beyond the delay moved, at SS and FF. A delay
 # cell's delay at FF is taken as CLOCK_DELAY_FAST_SHARE of its delay at SS (BUFx4f: 24.7 and
-# 10.7 ps, run top_final_16). The traversal and result lanes that come early are mostly held there
+# 10.7 ps, run top_final_17). The traversal and result lanes that come early are mostly held there
 # by hold at their inputs, and the late dispatch and writeback lanes by hold at their outputs.
 # Returns the counts and the nets whose wires must be routed again.
 
