@@ -96,4 +96,5 @@ ci_clean_8,74b3038,both,ci,26.2,,12.1,,0,,,make -j2 ci from a clean clone with a
 top_route_27,27ca36c,top,route,,,,0,0,,,floorplan with sink straps at 0.544 um only and a ground M5 piece 0.5 um from the west edge in the slice station bands; 0 router markers; sign-off --only ir on its final stage before lane moves: VSS 1.49% (was 2.07%) VDD 2.01% (14.1 mV at the east edge y 480.87)
 top_final_17,,top,final,29.4,0.0,5.8,0,0,,,final stage with lane moves on top_route_27: 3 clock delay cells out (one shared by 16 north-west lanes) 2 in; 0 router markers; early traversal lanes held by 13 to 23 ps of input hold at FF
 top_route_28,27ca36c,top,route,-63.3,,7.8,2,0,,,27 with a power M5 piece 2.3 um inside the east edge in the slice station bands; global route overflow 2 (M6) tightest (377.3 441.2) 126%; 0 router markers
-top_final_18,ba33243,top,final,28.1,0.0,8.2,0,0,117074,17411.8,final stage with lane moves on top_route_28: 4 clock delay cells out 9 in; flat setup +16.7 ps SS; flat hold +2.2 ps FF +17.4 ps SS both modes; hold buffers 5.34%; SLVT 7.8%; slice pins 323.7 to 324.3 ps; latest sink 634.9 ps; unit skew 92.4 ps SS; port stations up to 70.7 ps SS from the mean; slew 25 pins in the flow's view
+top_final_18,ba33243,top,final,28.1,0.0,8.2,0,0,117074,17411.8,final stage with lane moves on top_route_28: 4 clock delay cells out 9 in; flat setup +16.7 ps SS; flat hold +2.2 ps FF +17.4 ps SS both modes; hold buffers 5.34%; SLVT 7.8%; slice pins 322.6 to 324.3 ps; latest sink 634.9 ps; unit skew 92.4 ps SS; port stations up to 70.7 ps SS from the mean; slew 25 pins in the flow's view
+top_signoff_11,ba33243,top,signoff,24.0,,7.1,,0,117074,17411.8,whole run --record -j 6 on top_final_18 (2 h 16 min): SIGNOFF FAIL only from three stale pending rows (routing ir drc now pass: drop 1.86% VDD 1.41% VSS); open clocks (port skew 52.5 ps SS 44.2 TT 39.7 FF; clock slew 61.0 ps at TT on 7 pins) and electrical (slew 44 pins SS); slack met everywhere; lvs grid levels goals audits mutants pass

@@ -121,7 +121,7 @@ Flow, at its own extraction (``build/top/6_final/eco.txt``): setup +28.1 ps at S
      - 7.8%
    * - slice clock pins at SS
      - 321.4 to 324.6 ps
-     - 323.7 to 324.3 ps (budget 330 +/- 15)
+     - 322.6 to 324.3 ps (budget 330 +/- 15)
    * - latest sink from the corner pin, SS
      - 643.3 ps
      - 634.9 ps (at most 650)
