@@ -113,9 +113,9 @@ of the top testbench (``top:``), by its plusargs.
      - medium
      - 330 ps of arrival on M6 and M7 with LVT buffers, 280 ps in the slice,
        610 ps in all.
-     - ``make clock-budget`` (runs ``slice_cts_1``, ``top_final_13``): the
-       slice pins arrive at 321.4 to 324.6 ps at SS, within the budget, and
-       the latest sink at 643.3 ps
+     - ``make clock-budget`` (runs ``slice_cts_1``, ``top_final_18``): the
+       slice pins arrive at 322.6 to 324.3 ps at SS, within the budget, and
+       the latest sink at 634.9 ps
    * - DR-11
      - A slice draws 78 to 118 mW, 3 to 4 W/mm2. The top's drop then comes
        to 1.5 to 2.3%, against its share of 1.5%.
@@ -129,7 +129,9 @@ of the top testbench (``top:``), by its plusargs.
        (``top_signoff_4``), 2.23% and 2.70% with M8 and M9 at their
        densest (``top_signoff_9``), and 1.78% and 2.07% with M7 straps over
        the lines where sign-off joins each slice's current to its supply pins
-       (``top_final_13``): VSS still open, at a cell on the west edge
+       (``top_final_13``), VSS then open at a cell on the west edge; with
+       M5 pieces at the die's west and east edges in the slice station bands,
+       1.86% and 1.41%, both within 2.0% (``top_signoff_11``)
    * - R2-1
      - At 8 records a cycle the one-window key buffer is full when a window
        starts to drain. When dispatch stops the network, the 6 beats in flight

@@ -107,52 +107,52 @@ below. The budget is set at SS, and the FF figures serve hold.
      - Plan, Clock
    * - ``u_slice0``
      - SS
-     - 324.6
+     - 323.5
      - 285.8 (268.6 to 304.4)
      - 259.8 (248.1 to 273.6)
-     - ``top_final_13``
+     - ``top_final_18``
    * - ``u_slice1``
      - SS
-     - 321.8
-     - 285.7 (268.5 to 304.3)
-     - 259.7 (248.0 to 273.5)
-     - ``top_final_13``
+     - 322.6
+     - 285.8 (268.6 to 304.4)
+     - 259.7 (248.0 to 273.6)
+     - ``top_final_18``
    * - ``u_slice2``
      - SS
-     - 323.3
-     - 285.4 (268.1 to 303.9)
+     - 324.3
+     - 285.4 (268.2 to 304.0)
      - 259.3 (247.6 to 273.2)
-     - ``top_final_13``
+     - ``top_final_18``
    * - ``u_slice3``
      - SS
-     - 321.4
-     - 285.3 (268.1 to 303.9)
-     - 259.2 (247.5 to 273.1)
-     - ``top_final_13``
+     - 323.7
+     - 285.4 (268.1 to 304.0)
+     - 259.3 (247.6 to 273.2)
+     - ``top_final_18``
    * - ``u_slice0``
      - FF
-     - 233.1
+     - 231.9
      - 177.8 (162.8 to 196.1)
      - 160.1 (152.7 to 170.4)
-     - ``top_final_13``
+     - ``top_final_18``
    * - ``u_slice1``
      - FF
-     - 230.4
+     - 230.8
      - 177.7 (162.8 to 196.0)
-     - 160.1 (152.6 to 170.4)
-     - ``top_final_13``
+     - 160.1 (152.7 to 170.4)
+     - ``top_final_18``
    * - ``u_slice2``
      - FF
-     - 232.3
+     - 232.9
      - 177.5 (162.6 to 195.8)
      - 159.9 (152.5 to 170.2)
-     - ``top_final_13``
+     - ``top_final_18``
    * - ``u_slice3``
      - FF
-     - 230.3
-     - 177.5 (162.5 to 195.8)
-     - 159.8 (152.4 to 170.2)
-     - ``top_final_13``
+     - 232.1
+     - 177.5 (162.6 to 195.8)
+     - 159.9 (152.5 to 170.2)
+     - ``top_final_18``
 
 Each figure is midway between the early and late arrival, from flat timing
 with the slices' own netlists and parasitics (``make clock-budget``). Every
@@ -169,46 +169,52 @@ by about 26 ps at SS and 18 ps at FF.
      - Run
    * - latest flop or SRAM clock pin from the corner pin (116,872 sinks)
      - 650 (plan 610)
-     - 643.3
-     - 429.2
-     - ``top_final_13``
+     - 634.9
+     - 428.8
+     - ``top_final_18``
    * - skew over the flops and SRAM clock pins of a slice, each slice
      - 60
      - 56.4
      - 43.4
-     - ``top_final_13``
+     - ``top_final_18``
    * - skew across the unit
      - 120
-     - 108.0
-     - 83.8
-     - ``top_final_13``
+     - 92.4
+     - 78.0
+     - ``top_final_18``
    * - slice port registers from their mean, worst slice
      - 25 (working target)
      - 13.3
      - 11.7
-     - ``top_final_13``
+     - ``top_final_18``
    * - slice stations from the port registers' mean, worst slice
      - 25 (working target)
-     - 23.2
-     - 30.3
-     - ``top_final_13``
+     - 24.7
+     - 29.9
+     - ``top_final_18``
    * - port stations from the port registers' mean, worst slice
      - 120 (working target 25)
-     - 75.1
-     - 65.0
-     - ``top_final_13``
+     - 70.7
+     - 61.4
+     - ``top_final_18``
    * - mean clock arrival at the port registers
      -
-     - 610.3 to 614.0
-     - 410.3 to 413.4
-     - ``top_final_13``
+     - 612.0 to 613.3
+     - 411.0 to 413.0
+     - ``top_final_18``
 
 The traversal and result port stations are clocked 35 ps early on purpose,
-for hold at their inputs, and come 20 to 30 ps earlier still once routed. The
-north-west writeback port stations take their clock over a 175 um M7 wire
-across slice 0 and come up to 47 ps late. So the port stations stand outside
-the 25 ps working target and outside sign-off's port skew (35.45 ps, 5% of
-the period), while the skew across the unit stays within its limit. The
+for hold at their inputs, and come up to 20 ps earlier still once routed. The
+north writeback port stations take their clock over 175 um M7 wires across the
+north slices and come up to 58 ps late once routed. The final stage moves whole
+lanes (the registers behind one clock gate) back towards the mean by clock
+delay cells, where the lane's hold and setup allow it: in run ``top_final_18``
+four cells came out above late lanes and nine early lanes got one. Most early
+traversal lanes keep only 13 to 23 ps of hold at FF at their inputs, and the
+late dispatch and writeback lanes 14 to 31 ps at their outputs, so they stay
+where hold puts them. The port stations therefore stand outside the 25 ps
+working target and, at some lanes, outside sign-off's port skew (35.45 ps, 5%
+of the period), while the skew across the unit stays within its limit. The
 integrator must keep the corner pin's arrival and slew as the constraints
 assume them: time zero and the slew of a ``BUFx4_ASAP7_75t_R`` driver.
 
@@ -222,8 +228,8 @@ sender's data must be stable at the pin, and its least delay is the time after
 the edge before which the data must not change. A register in the core that
 sends to a port, or takes from one, must therefore be clocked at that mean, or
 the difference comes off the budget. For example, a traversal record launched
-by a register clocked with the unit's port registers (610.3 to 614.0 ps
-after the corner pin at SS in run ``top_final_13``) must reach its pin within 320 ps of
+by a register clocked with the unit's port registers (612.0 to 613.3 ps
+after the corner pin at SS in run ``top_final_18``) must reach its pin within 320 ps of
 that edge at SS, and must not change within 30 ps of it at FF.
 
 .. list-table:: Port budgets (ps)
@@ -348,35 +354,36 @@ view is typical only, and the figures through them are estimates.
    * - core input pin to port station register (traversal, results, credit
        and link inputs)
      - 6,612
-     - +28.6 ps
-     - +19.8 ps
-     - ``top_final_13``
+     - +30.3 ps
+     - +25.3 ps
+     - ``top_final_18``
    * - station to slice port register
      - 6,672
-     - +25.3 ps
-     - +105.5 ps
-     - ``top_final_13``
+     - +21.4 ps
+     - +97.0 ps
+     - ``top_final_18``
    * - slice port register to station
      - 6,340
-     - +55.2 ps
-     - +114.7 ps
-     - ``top_final_13``
+     - +56.0 ps
+     - +121.7 ps
+     - ``top_final_18``
    * - SRAM (register file) inputs in the slices (estimate)
      - 7,680
      - +11.3 ps
      - +77.6 ps
-     - ``top_final_13``
+     - ``top_final_18``
    * - port station to core output pin
      - 6,260
-     - -1.5 ps
-     - +53.9 ps
-     - ``top_final_13``
+     - +8.6 ps
+     - +60.4 ps
+     - ``top_final_18``
 
-Sign-off's own timing of the same layout (with its extraction, one corner
-at a time) met hold at every corner in both modes. Flat timing takes the
-slices' own netlists, and there two dispatch outputs of slice 0
-(``dsp0_rec[491]`` and ``dsp0_rec[495]``) miss by 1.5 ps at FF. The shift
-mode gives the same figures at FF.
+Flat timing takes the slices' own netlists. On ``top_final_18`` it meets hold
+at FF by 2.2 ps in both modes, at a path inside slice 1's ingress store (the
+slice's own sign-off meets that class by 0.5 ps); the classes above all keep
+8.6 ps or more. The shift mode gives the same figures at FF. Sign-off's own
+timing of the layout (its extraction, one corner at a time) is in the run
+records.
 
 .. list-table:: Hold cells
    :header-rows: 1
@@ -393,13 +400,13 @@ mode gives the same figures at FF.
        where a chain hops between leaves of the tree
      - ``slice_route_4``
    * - ``hgs_top``
-     - 18,257
-     - 1,140.2 um2 of 17,666.1 um2, 6.45%
+     - 14,441
+     - 930.2 um2 of 17,411.8 um2, 5.34%
      - At the traversal and result port stations' data pins, before the
        dispatch and writeback outputs, at the slice stations' data pins
        behind the port stations, and on scan paths (classes counted on run
        ``top_route_19`` in its record)
-     - ``top_final_13``
+     - ``top_final_18``
 
 These figures hold only while the core keeps to what the constraints assume:
 
@@ -434,7 +441,9 @@ pins to the top's M7 straps above them.
        (0.288 um every 10.8 um) over the spine, M7 (0.544 um every 5.8 um),
        M8 (2 um every 6 um) and M9 (2 um every 8 um) over the die, and over
        each slice an M7 strap of each net on the centre line and both ends
-       of its supply pins
+       of its supply pins where one of the grid's width fits; in the slice
+       station bands a ground M5 strap 0.5 um inside the west edge and a
+       power M5 strap 2.3 um inside the east edge
      - VDD and VSS on M8 at the east and west die edges, at both ends of
        each M8 strap, and the bump feed points on M9
 
@@ -443,8 +452,8 @@ for each rail, the VSS pads offset by 20 um both ways from the VDD pads. The
 160 VDD pads are centred at x = 20 to 380 um and y = 17.08 to 617.08 um, and
 the 160 VSS pads at x = 40 to 400 um and y = 37.08 to 637.08 um. Each pad
 feeds the three M9 straps of its rail under it at five points, 2,400 points a
-rail, as the sign-off configuration of the top lists them (written by run
-``top_final_13``). The static drop figures below hold for bumps at those
+rail, as the sign-off configuration of the top lists them (written by the
+final stage; unchanged since run ``top_final_13``). The static drop figures below hold for bumps at those
 places.
 
 .. list-table:: Power at the typical corner, functional mode
@@ -462,9 +471,9 @@ places.
    * - the unit, top and four slices
      - 1,340.1 mW
      - ``top_signoff_4`` (layout of ``top_final_4``)
-   * - the unit on the layout of ``top_final_13``
-     - passed, figure not recorded
-     - partial sign-off run on ``top_final_13``
+   * - the unit on the layout of ``top_final_18``
+     - 1,334 mW
+     - ``top_signoff_11``
 
 Sign-off takes the activity from the testbench's workload run
 (``test=workload``) at 709 ps, which sustains 8,000 records per 1,000 cycles in
@@ -491,9 +500,9 @@ shared out as 0.5% for the slice and 2.0% for the top.
      - ``slice_signoff_2``, ``slice_signoff_5``
    * - ``hgs_top``
      - 2.0%
-     - 1.78% (12.4 mV)
-     - 2.07% (14.5 mV at a cell on the west edge below slice 0)
-     - partial sign-off run on ``top_final_13``
+     - 1.86% (13.0 mV at ``u_slice1``)
+     - 1.41% (9.9 mV)
+     - ``top_signoff_11``
 
 Sign-off joins each slice's current to its M6 supply pins at the pins'
 centres and ends, so the top's M7 straps over those lines carry the slices'
@@ -594,35 +603,24 @@ their figures.
    * - Item
      - Figure
      - Run
-   * - ``hgs_top:routing``
-     - 56 M7 spacing places beside the 0.416 um VDD straps over the west ends
-       of slices 1 and 3
-     - ``top_signoff_10``
-   * - ``hgs_top:drc``
-     - 12 M7 bend markers (rule M7.AUX.3) at the same straps over the east
-       ends of slices 1 and 3
-     - ``top_signoff_10``
    * - ``hgs_top:clocks``
-     - port skew 60.9 ps at SS, 51.8 ps at TT and 46.3 ps at FF against
-       35.45 ps
-     - ``top_signoff_10``
-   * - ``hgs_top:ir``
-     - static drop 2.07% on VSS against 2.0% at a cell on the west edge below
-       slice 0 (VDD 1.78% passes)
-     - ``top_signoff_10``
+     - port skew 52.5 ps at SS, 44.2 ps at TT and 39.7 ps at FF against
+       35.45 ps; clock slew 61.0 ps at TT on 7 clock pins of the result port
+       station of slice 1 (limit 60 ps)
+     - ``top_signoff_11``
    * - ``hgs_top:electrical``
-     - slew over 320 ps on 58 pins at SS (30 at TT, 22 at FF), worst 472 ps,
-       on wires of 175 to 300 um over the north slices
-     - ``top_signoff_10``
+     - slew over 320 ps on 44 pins at SS (24 at TT, 18 at FF), worst
+       431.5 ps, on writeback wires that detour along the north strip on M6
+     - ``top_signoff_11``
    * - ``clock_budget``
-     - port stations up to 75.1 ps at SS and 65.0 ps at FF from the port
+     - port stations up to 70.7 ps at SS and 61.4 ps at FF from the port
        registers' mean, against the 25 ps working target (the slice clock
        pins are within their budget)
-     - ``top_final_13``
-   * - ``flat_timing``
-     - hold at FF -1.5 ps on ``dsp0_rec[491]`` and ``dsp0_rec[495]``
-     - ``top_final_13``
+     - ``top_final_18``
 
-Every other check of the whole run ``top_signoff_10`` passed, the constraint
-audits, LVS, the grid, the levels and the timing at every corner in both
-modes among them. The planted-fault check was not applicable.
+Every other check of the whole run ``top_signoff_11`` passed once the rows of
+the items that it found fixed (routing, DRC and static drop) were taken out of
+the pending list: the constraint audits, LVS, the grid, the levels, the drop
+and the timing at every corner in both modes among them. The planted-fault
+check was not applicable. Flat timing meets setup and hold in both modes at
+SS and FF on ``top_final_18``.

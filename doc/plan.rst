@@ -379,21 +379,26 @@ The SRAM clock pins lead the flops by 25.6 ps at SS, against the planned
 ``top_cts_1``, global-route estimates) brought the slice clock pins to 412 to
 415 ps, not the 330 ps planned. The routed and extracted tree reaches the pins
 earlier than the tree stage's estimate, so the tree aims 15 ps above the
-budget. On the routed top of run ``top_final_13`` (flat timing, extracted) the
-slice clock pins arrive at 321.4 to 324.6 ps at SS, within the budget, and the
-latest of 116,872 sinks at 643.3 ps from the corner pin, within the 650 ps
-allowed. Skew is 56.4 ps within each slice and 108.0 ps across the unit at SS
-(43.4 and 83.8 ps at FF).
+budget. On the routed top of run ``top_final_18`` (flat timing, extracted) the
+slice clock pins arrive at 322.6 to 324.3 ps at SS, within the budget, and the
+latest of 116,872 sinks at 634.9 ps from the corner pin, within the 650 ps
+allowed. Skew is 56.4 ps within each slice and 92.4 ps across the unit at SS
+(43.4 and 78.0 ps at FF).
 
 The stations that take traversal records and results from the top's pins are
 clocked 35 ps early, for hold at their inputs, and the writeback stations 10 ps
-(north-west) and 22 ps (north-east) early. Routed, the traversal and result
-port stations come another 20 to 30 ps early and the north-west writeback
-stations up to 47 ps late, so the port stations stand up to 75.1 ps at SS and
-65.0 ps at FF from the port registers' mean. That is outside the 25 ps working
-target and sign-off's port skew of 5% of the period, and within the 120 ps
-limit (signoff/pending, ``clock_budget``). Aiming the writeback stations 35 ps
-earlier took the hold buffers to 7.76% (run ``top_route_25``).
+(north-west) and 22 ps (north-east) early. Routed, some traversal and result
+lanes come up to 20 ps earlier still and the north writeback lanes up to 58 ps
+late. Aiming the writeback stations 35 ps earlier at the tree took the hold
+buffers to 7.76% (run ``top_route_25``), so the final stage moves whole lanes
+instead, by clock delay cells, where each lane keeps 10 ps of hold and setup
+beyond the move; the rest are held where they are by hold at the ports (13 to
+23 ps at FF at the traversal inputs, 14 to 31 ps at the dispatch and writeback
+outputs, run ``top_final_17``). The port stations then stand up to 70.7 ps at
+SS and 61.4 ps at FF from the port registers' mean (run ``top_final_18``):
+outside the 25 ps working target and, at some lanes, sign-off's port skew of
+5% of the period, and within the 120 ps limit (signoff/pending,
+``clock_budget``).
 
 Hold at FF by class of path on the same layout (flat timing, functional mode,
 with the 5% derates; ``targets.mk``, ``flat-timing``):
@@ -407,31 +412,31 @@ with the 5% derates; ``targets.mk``, ``flat-timing``):
      - At SS
    * - station to slice port register
      - 6,672
-     - +25.3 ps
-     - +105.5 ps
+     - +21.4 ps
+     - +97.0 ps
    * - slice port register to station
      - 6,340
-     - +55.2 ps
-     - +114.7 ps
+     - +56.0 ps
+     - +121.7 ps
    * - SRAM (register file) inputs in the slices
      - 7,680
      - +11.3 ps
      - +77.6 ps
    * - core inputs to port stations
      - 6,612
-     - +28.6 ps
-     - +19.8 ps
+     - +30.3 ps
+     - +25.3 ps
    * - port stations to core outputs
      - 6,260
-     - -1.5 ps
-     - +53.9 ps
+     - +8.6 ps
+     - +60.4 ps
 
 The port stations' hold rests on repair at their inputs and outputs: the
 input budgets count from the registers' mean arrival with no common clock
 path, so the 5% derates on about 400 ps of latency at FF take some 40 ps that
-the 30 ps least input delay and the stations' lead must cover. Two dispatch
-outputs of slice 0 miss by 1.5 ps in flat timing, while sign-off met hold
-everywhere on the same layout (signoff/pending, ``flat_timing``).
+the 30 ps least input delay and the stations' lead must cover. Flat timing
+meets hold at FF in both modes by 2.2 ps on ``top_final_18``, at a path inside
+slice 1 (in ``top_final_13`` two dispatch outputs of slice 0 missed by 1.5 ps).
 
 The budget is fixed from the slice's first clock tree and the top is built to
 it. Each slice must then measure within 15 ps of it, with skew held to 60 ps
