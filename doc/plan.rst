@@ -481,3 +481,12 @@ wire changes, and writes the bump feed points from them
 (``runs/top_route_15.rst``). The layout tool's own analysis of the floorplan
 (``ir_probe_2``) read 9.3 mV on VDD and 7.6 mV on VSS with this grid against
 14.1 and 16.1 mV with the old one; sign-off's figures stand in the README.
+
+Over each slice, M7 straps of each net at the grid's width run over the
+centre line and both ends of its supply pins, where sign-off joins the
+slice's current to them. The last row of the spine under the north slices is
+fed by M5 straps only, 5.6 um from the nearest ground M6 strap, and at the die's
+edges its rail ran 3.4 to 4.3 um to the first M5 strap of the net; in the slice
+station bands a ground M5 strap 0.5 um inside the west edge and a power M5 strap
+2.3 um inside the east edge now take that current (run ``top_signoff_11``:
+1.86% on VDD and 1.41% on VSS, within the 2.0% share).
