@@ -27,9 +27,9 @@ TOP_LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) \
 # synthesis, with the slice as a block of its SS view
 synth-top: $(TOP)/1_synth.v
 
-$(TOP)/sums/synth.sum $(TOP)/1_synth.v: MACRO_LIBS = $(TOP_SLICE_SS)
+$(TOP)/sums/synth.sum $(TOP)/1_synth.v: private MACRO_LIBS = $(TOP_SLICE_SS)
 
-$(TOP)/sums/synth.sum: FORCE
+$(TOP)/sums/synth.sum: FORCE $(TOP_SLICE_SS)
 	@$(call update_sum,$(TOP_RTL) $(TOP_SDC_ALL) $(SYNTH_SCRIPT) $(TOP_SLICE_SS),$(SYNTH_SETTINGS))
 
 $(TOP)/1_synth.v: $(TOP)/sums/synth.sum
