@@ -98,7 +98,7 @@ TOP_CTS_SLICE_SS := $(TOP)/4_cts/hgs_slice_ss.lib
 TOP_CTS_SLICE_FF := $(TOP)/4_cts/hgs_slice_ff.lib
 TOP_CLOCK_ROOT_FF := 2.26
 
-$(TOP)/sums/cts.sum: FORCE $(TOP)/3_place.odb
+$(TOP)/sums/cts.sum: FORCE $(TOP)/3_place.odb $(TOP_SLICE_FF)
 	@$(call update_sum,$(TOP)/3_place.odb $(TOP_SLICE_SS) $(TOP_SLICE_FF) $(TOP_SDC_ALL) $(TOP_CTS_SCRIPTS) $(LAYOUT_HOOK_FILES),$(LAYOUT_SETTINGS) $(TOP_LAYOUT_ENV) $(TOP_CLOCK_ENV) $(TOP_CLOCK_ROOT_FF))
 
 $(TOP)/4_cts.odb: $(TOP)/sums/cts.sum
@@ -203,7 +203,7 @@ TOP_GDS_ENV = --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TECH_LEF) $(CELL_
   --gds $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) --block hgs_slice $(TOP_SLICE_GDS) \
   --allow-empty '(hgs_slice_)?fakeregfile_.*'
 
-$(TOP)/sums/gds.sum: FORCE $(TOP)/5_route.odb
+$(TOP)/sums/gds.sum: FORCE $(TOP)/5_route.odb $(TOP_SLICE_GDS)
 	@$(call update_sum,$(TOP)/5_route.def $(TOP_SLICE_GDS) $(TOP_FLOW)/gds.py,$(TOP_GDS_ENV))
 
 $(TOP)/5_route.gds: $(TOP)/sums/gds.sum
@@ -211,7 +211,7 @@ $(TOP)/5_route.gds: $(TOP)/sums/gds.sum
 	  > $(TOP)/5_route/gds.log 2>&1 || { tail -n 20 $(TOP)/5_route/gds.log; exit 1; }
 	tail -n 1 $(TOP)/5_route/gds.log
 
-$(TOP)/sums/final_gds.sum: FORCE $(TOP)/6_final.odb
+$(TOP)/sums/final_gds.sum: FORCE $(TOP)/6_final.odb $(TOP_SLICE_GDS)
 	@$(call update_sum,$(TOP)/6_final.def $(TOP_SLICE_GDS) $(TOP_FLOW)/gds.py,$(TOP_GDS_ENV))
 
 $(TOP)/6_final.gds: $(TOP)/sums/final_gds.sum
