@@ -52,7 +52,8 @@
       "+test=reset",
       "+test=links",
       "+test=enable",
-      "+test=random +seed=7"
+      "+test=random +seed=7",
+      "+test=fairness"
     ]
   },
   "spec": "doc/interface.rst",

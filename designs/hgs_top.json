@@ -66,7 +66,9 @@
       "+test=credits",
       "+test=errors",
       "+test=config",
-      "+test=links"
+      "+test=links",
+      "+test=restore_fairness",
+      "+test=core_reset_pulse"
     ]
   },
   "spec": "doc/interface.rst",

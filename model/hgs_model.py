@@ -380,6 +380,7 @@ def _restore_run(beats, credit_cycles, timing):
     next_credit = 0
     credits = 0
     readout_free = None
+    last_read = -1
     waiting = deque(range(len(beats)))
 
     def write(t, thread, data):
@@ -408,12 +409,13 @@ def _restore_run(beats, credit_cycles, timing):
                 rounds[w] += 1
                 states.append((t, w, "filling"))
 
-        # readout pick, lowest warp first
+        # readout pick, round robin from the warp after the last one read
         if (readout_free is None or t >= readout_free) and (unlimited or credits >= WARP_BEATS):
             ready = [w for w in range(WARPS)
                      if full[w] and start[w] is None and eligible[w] is not None and eligible[w] <= t]
             if ready:
-                w = ready[0]
+                w = min(ready, key=lambda v: (v - last_read - 1) % WARPS)
+                last_read = w
                 start[w] = t
                 readout_free = t + WARP_BEATS
                 credits -= WARP_BEATS

@@ -25,6 +25,7 @@ module hgs_csr_core (
   output logic [127:0] hold_wb_warps,
   output logic [7:0]   hold_error,
   output logic         core_in_reset,
+  output logic         cfg_reset,
 
   // configuration of the slices
   output logic         cfg_valid,
@@ -50,8 +51,10 @@ module hgs_csr_core (
 
   localparam logic [15:0] FLUSH_RESET       = 16'h0040;
   localparam logic [3:0]  RES_CREDITS_RESET = 4'd9;
+  localparam int          RESET_STRETCH     = 8;
 
   logic                      req_sync;
+  logic [3:0]                reset_stretch;
   logic                      carry_pending;
   logic                      capture;
 
@@ -91,9 +94,23 @@ module hgs_csr_core (
     end
   end
 
-  // core-in-reset flag for hclk
+  // core-in-reset flags
+  //
+  // The flag for hclk stays high for RESET_STRETCH cycles after the reset ends. A core
+  // reset can be 3 cycles (2.1 ns) long, shorter than an hclk period, and the
+  // synchronizer would miss it. 8 cycles more make at least 7.8 ns at 1.41 GHz, over
+  // three periods of hclk at 400 MHz, so STATUS and the snapshot clear see every reset.
   always_ff @(posedge clk) begin
-    core_in_reset <= ~rst_n;
+    if (!rst_n) begin
+      reset_stretch <= 4'(RESET_STRETCH);
+    end else if (reset_stretch != '0) begin
+      reset_stretch <= reset_stretch - 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cfg_reset     <= ~rst_n;
+    core_in_reset <= ~rst_n | (reset_stretch != '0);
   end
 
   // Configuration copy: the copy_* inputs are held on hclk while copy_req is high, and

@@ -5,8 +5,9 @@
 // eight-entry queue) whose space is given out as result credits. Each warp counts
 // accepted results before the write and written results at the write, and a warp
 // whose 32 results are all written is read from all eight banks in four beats, bank
-// l to lane l. A readout that loses the writeback link sends nothing more and leaves
-// its warp full, to be read again from beat 0.
+// l to lane l, complete warps taken in turn from the one after the last read. A
+// readout that loses the writeback link sends nothing more and leaves its warp full,
+// to be read again from beat 0.
 module hgs_restore
   import hgs_pkg::MERGE_WIDTH;
   import hgs_pkg::THREAD_WIDTH;
@@ -608,16 +609,38 @@ module hgs_restore
     .count   (wb_count)
   );
 
-  // readout select: lowest complete warp
+  // readout select: round robin from the warp after the last one read
   logic                       readout_start;
   logic [WARP_WIDTH-1:0]      select_warp;
   logic                       read_en;
   logic [BANK_ADDR_WIDTH-1:0] read_addr;
+  logic [WARPS-1:0]           after_last;
+  logic [WARPS-1:0]           after_previous;
+  logic [WARPS-1:0]           complete_after;
+
+  // after_last marks the warps above the last one read, so that a full warp waits for at
+  // most 31 other readouts. A readout cut at its fourth beat, after the release, puts the
+  // mark back, so that every readout the link cuts leaves it as it was.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      after_last     <= '1;
+      after_previous <= '1;
+    end else if (readout_release) begin
+      after_previous <= after_last;
+      for (int w = 0; w < WARPS; w++) begin
+        after_last[w] <= (WARP_WIDTH'(w) > read_warp);
+      end
+    end else if (final_cut) begin
+      after_last <= after_previous;
+    end
+  end
+
+  assign complete_after = complete & after_last;
 
   always_comb begin
     select_warp = '0;
     for (int w = WARPS - 1; w >= 0; w--) begin
-      if (complete[w]) begin
+      if (complete_after != '0 ? complete_after[w] : complete[w]) begin
         select_warp = WARP_WIDTH'(w);
       end
     end

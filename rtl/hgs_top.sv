@@ -173,6 +173,7 @@ module hgs_top (
   logic [127:0]  hold_wb_warps;
   logic [7:0]    hold_error;
   logic          core_in_reset;
+  logic          cfg_reset;
 
   logic          cfg_valid;
   logic          cfg_load;
@@ -245,6 +246,7 @@ module hgs_top (
     .hold_wb_warps     (hold_wb_warps),
     .hold_error        (hold_error),
     .core_in_reset     (core_in_reset),
+    .cfg_reset         (cfg_reset),
     .cfg_valid         (cfg_valid),
     .cfg_enable        (cfg_enable),
     .cfg_flush_cycles  (cfg_flush_cycles),
@@ -259,7 +261,7 @@ module hgs_top (
   // The configuration stations load the copy while it is valid, and also in a core
   // reset, so that a slice sees the reset values rather than unknown data until the
   // first copy arrives.
-  assign cfg_load = cfg_valid | core_in_reset;
+  assign cfg_load = cfg_valid | cfg_reset;
 
   // slice 0
 

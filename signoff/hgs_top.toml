@@ -72,7 +72,7 @@ reason = "request and acknowledge of the configuration copy and status snapshot 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_csr_core.core_in_reset"]
-reason = "the core-in-reset flag, a level, through a two-stage synchronizer without reset into hclk for STATUS.CORE_RESET (Interface, Register file)"
+reason = "the core-in-reset flag through a two-stage synchronizer without reset into hclk for STATUS.CORE_RESET and the snapshot clear; the core domain holds it high for 8 cycles after a core reset ends, so even a reset of 3 core cycles gives a level of at least 7.8 ns, over three hclk periods, which the synchronizer cannot miss (Interface, Register file)"
 
 [[crossing]]
 scheme = "qualified"

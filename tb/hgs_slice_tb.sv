@@ -385,7 +385,7 @@ module hgs_slice_tb;
     pairs[2] = '{0, 31};
     pairs[3] = '{30, 1};
     foreach (pairs[i]) begin
-      int a, b, low, high, late_low, late_high;
+      int a, b, lead, trail, late_lead, late_trail;
       logic [79:0] thread;
       logic [511:0] data;
       a = pairs[i][0];
@@ -413,18 +413,19 @@ module hgs_slice_tb;
         data[64 * l +: 64] = {$urandom, $urandom};
       end
       agent.push_result(8'hff, thread, data);
+      // the one nearer after the last warp read goes first
+      lead = (agent.turn(a) < agent.turn(b)) ? a : b;
+      trail = (lead == a) ? b : a;
       send_and_wait(a, b, late_a, late_b);
-      low = (a < b) ? a : b;
-      high = (a < b) ? b : a;
-      late_low = (a < b) ? late_a : late_b;
-      late_high = (a < b) ? late_b : late_a;
-      $display("warps %0d and %0d on one beat: %0d and %0d cycles", low, high, late_low, late_high);
-      if (agent.wb_done_cycle[low] > agent.wb_done_cycle[high])
-        fail($sformatf("warp %0d written back after warp %0d", low, high));
-      if (late_high != 12)
-        fail($sformatf("second of two warps left %0d cycles after the beat, expected 12", late_high));
-      if (late_low > lone) lone = late_low;
-      if (late_high > second) second = late_high;
+      late_lead = (lead == a) ? late_a : late_b;
+      late_trail = (lead == a) ? late_b : late_a;
+      $display("warps %0d then %0d on one beat: %0d and %0d cycles", lead, trail, late_lead, late_trail);
+      if (agent.wb_done_cycle[lead] > agent.wb_done_cycle[trail])
+        fail($sformatf("warp %0d written back after warp %0d", lead, trail));
+      if (late_trail != 12)
+        fail($sformatf("second of two warps left %0d cycles after the beat, expected 12", late_trail));
+      if (late_lead > lone) lone = late_lead;
+      if (late_trail > second) second = late_trail;
       cycles(30);
     end
     drain("latency");
@@ -855,6 +856,101 @@ module hgs_slice_tb;
       fail("trv_ready low on an idle, enabled slice");
   endtask
 
+  // Readout fairness, without bank conflicts. Warps first to 31 are full, or become full on a
+  // beat that the caller has just queued, while warps 0 to 5 send round after round behind it
+  // at full rate, each round once the one before it has been written back. Every warp from
+  // first on must be read within limit cycles, and no full warp may wait through more than 31
+  // readouts of other warps.
+  task automatic fair_rounds(int first, int limit, string what);
+    int    rounds[32];
+    int    queued[6];
+    int    waited, readouts;
+    bit    done;
+    string text;
+    for (int w = 0; w < 32; w++)
+      rounds[w] = agent.wb_round[w];
+    readouts = int'(agent.wb_readouts);
+    agent.wb_waited_most = 0;
+    for (int w = 0; w < 6; w++) begin
+      agent.push_warp_results(w);
+      queued[w] = 1;
+    end
+    waited = 0;
+    done = 1'b0;
+    while (!done && waited < limit) begin
+      cycles(1);
+      waited++;
+      done = 1'b1;
+      for (int w = 0; w < 32; w++) begin
+        if (w < 6 && agent.wb_round[w] - rounds[w] == queued[w]) begin
+          agent.push_warp_results(w);
+          queued[w]++;
+        end
+        if (w >= first && agent.wb_round[w] == rounds[w])
+          done = 1'b0;
+      end
+    end
+    text = "";
+    for (int w = first; w < 32; w++)
+      text = {text, (agent.wb_round[w] == rounds[w]) ? " -" : $sformatf(" %0d", agent.wb_waited[w])};
+    $display("%s: readouts of other warps that warps %0d to 31 waited through:%s", what, first, text);
+    if (!done) begin
+      fail($sformatf("%s: not every warp from %0d on was read in %0d cycles, in which %0d readouts went out", what, first,
+                     limit, int'(agent.wb_readouts) - readouts));
+      return;
+    end
+    $display("%s: every warp read in %0d cycles, %0d readouts", what, waited, int'(agent.wb_readouts) - readouts);
+    drain(what);
+    if (agent.wb_waited_most > 31)
+      fail($sformatf("%s: a full warp waited through %0d readouts of other warps", what, agent.wb_waited_most));
+    if (ev_extra_sum + ev_busy_sum != 0)
+      fail($sformatf("%s: %0d results dropped", what, ev_extra_sum + ev_busy_sum));
+  endtask
+
+  task automatic run_fairness();
+    int late;
+    // a receiver that returns each writeback credit in the cycle after the beat reaches it
+    agent.fwd_delay = 0;
+    agent.back_delay = 1;
+    agent.wb_limit = 15;
+    agent.res_policy = 2;
+    start();
+    wait_links();
+
+    // warps 24 to 31 each one result short, the missing threads in banks 0 to 7; one beat then
+    // completes all eight, and warps 0 to 5 follow it at full rate
+    for (int w = 24; w < 32; w++)
+      agent.push_warp_but_one(w, w);
+    drain("warps 24 to 31 one result short");
+    agent.push_across_warps(24);
+    fair_rounds(24, 600, "warps 24 to 31 full together");
+    if (errors + agent.errors != 0)
+      return;
+    late = agent.wb_first_at[25] - agent.wb_expect_pin[25];
+    if (late > 12)
+      fail($sformatf("warp 25, completed with warp 24, started its readout %0d cycles after its last result", late));
+    // read in turn from warp 24, each last beat 4 cycles after the one before
+    for (int w = 24; w < 32; w++) begin
+      late = agent.wb_done_cycle[w] - agent.wb_expect_pin[w];
+      if (late != 8 + 4 * (w - 24))
+        fail($sformatf("warp %0d, one of eight completed on one beat, left %0d cycles after it, expected %0d", w, late,
+                       8 + 4 * (w - 24)));
+    end
+
+    // after a reset, warps 6 to 31 fill while the receiver gives no writeback credits; credits
+    // return in the cycle in which warps 0 to 5 start
+    agent.wb_limit = 0;
+    reset_slice(3, 0);
+    wait_links();
+    for (int w = 6; w < 32; w++)
+      agent.push_warp_results(w);
+    while (agent.res_manual.size() > 0)
+      cycles(1);
+    cycles(30);
+    agent.wb_limit = 15;
+    fair_rounds(6, 600, "warps 6 to 31 full as credits return");
+  endtask
+
   task automatic run_random();
     start();
     wait_links();
@@ -895,6 +991,7 @@ module hgs_slice_tb;
       "links":    run_links();
       "enable":   run_enable();
       "random":   run_random();
+      "fairness": run_fairness();
       default:    fail($sformatf("no test named %s", test));
     endcase
     if (errors + agent.errors == 0 && !agent.idle())

@@ -179,6 +179,12 @@ module hgs_tb_agent #(
   int          wb_cur_beat = 0;
   int          wb_last_cycle = 0;
   int          wb_done_cycle[32];
+  int          wb_last_read = 31;
+  // readouts of other warps that started while a warp was full and waiting
+  int          wb_passed[32];
+  int          wb_waited[32];
+  int          wb_waited_most = 0;
+  int unsigned wb_readouts = 0;
 
   // bench ends of the links
   bit          dsp_up_b = 1'b0;
@@ -493,6 +499,7 @@ module hgs_tb_agent #(
     wb_expect_valid[warp] = 1'b1;
     wb_expect_pin[warp] = pin;
     warp_full[warp] = 1'b1;
+    wb_passed[warp] = 0;
   endfunction
 
   function automatic void accept_result(logic [9:0] thread, logic [63:0] data, int pin);
@@ -809,6 +816,32 @@ module hgs_tb_agent #(
     end
   endfunction
 
+  // A warp's results in thread order in four beats, without its thread skip (0 to 31)
+  function automatic void push_warp_but_one(int warp, int skip);
+    for (int m = 0; m < 4; m++) begin
+      logic [7:0]   valid;
+      logic [79:0]  thread;
+      logic [511:0] data;
+      for (int i = 0; i < 8; i++) begin
+        valid[i] = (8 * m + i != skip);
+        thread[10 * i +: 10] = 10'(warp * 32 + 8 * m + i);
+        data[64 * i +: 64] = {$urandom, $urandom};
+      end
+      push_result(valid, thread, data);
+    end
+  endfunction
+
+  // One beat for eight warps, lane i carrying thread 24 + i of warp first + i
+  function automatic void push_across_warps(int first);
+    logic [79:0]  thread;
+    logic [511:0] data;
+    for (int i = 0; i < 8; i++) begin
+      thread[10 * i +: 10] = 10'((first + i) * 32 + 24 + i);
+      data[64 * i +: 64] = {$urandom, $urandom};
+    end
+    push_result(8'hff, thread, data);
+  endfunction
+
   // A lone warp whose last 8 results come as single-result beats, lane n carrying thread
   // 24 + n, after every lane last carried a bank-0 thread. Lanes without valid keep their last
   // thread, as the spine stations do, so in the first of those beats every pair of lanes
@@ -881,6 +914,8 @@ module hgs_tb_agent #(
         "primed":  push_lone_primed(item.warp, item.arg, item.extra, 1'b0);
         "last 8":  push_lone_primed(item.warp, item.arg, item.extra, 1'b1);
         "pileup":  push_bank_pileup();
+        "but one": push_warp_but_one(item.warp, item.arg);
+        "across":  push_across_warps(item.warp);
         default:   fail($sformatf("bench: no result pattern named %s", item.kind));
       endcase
     end
@@ -921,12 +956,14 @@ module hgs_tb_agent #(
       warp_full[w] = 1'b0;
       wb_expect_valid[w] = 1'b0;
       wb_was_cut[w] = 1'b0;
+      wb_passed[w] = 0;
     end
     for (int t = 0; t < 1024; t++) begin
       store_known[t] = 1'b0;
       round_has[t] = 1'b0;
     end
     wb_cur_warp = -1;
+    wb_last_read = 31;
     rec_in = 0;
     rec_out = 0;
     wb_warps = 0;
@@ -1151,12 +1188,20 @@ module hgs_tb_agent #(
         return;
       end
       if (check_wb_order)
-        for (int other = 0; other < warp; other++)
-          if (wb_expect_valid[other] && wb_expect_pin[other] <= wb_expect_pin[warp])
-            fail($sformatf("writeback of warp %0d ahead of warp %0d, complete since cycle %0d", warp, other, wb_expect_pin[other]));
+        for (int other = 0; other < 32; other++)
+          if (other != warp && wb_expect_valid[other] && wb_expect_pin[other] <= wb_expect_pin[warp] && turn(other) < turn(warp))
+            fail($sformatf("writeback of warp %0d ahead of warp %0d, complete since cycle %0d, after warp %0d was read", warp, other,
+                           wb_expect_pin[other], wb_last_read));
       wb_cur_warp = warp;
       wb_cur_beat = 0;
       wb_first_at[warp] = c;
+      wb_waited[warp] = wb_passed[warp];
+      if (wb_passed[warp] > wb_waited_most)
+        wb_waited_most = wb_passed[warp];
+      for (int other = 0; other < 32; other++)
+        if (other != warp && wb_expect_valid[other])
+          wb_passed[other]++;
+      wb_readouts++;
     end else begin
       if (wb_cur_warp < 0) begin
         fail($sformatf("writeback beat %0d of warp %0d without beat 0", beat, warp));
@@ -1177,7 +1222,13 @@ module hgs_tb_agent #(
       finish_warp(wb_cur_warp, c);
   endfunction
 
+  // place of a warp in the readout order, counting up from the warp after the last one read
+  function automatic int turn(int warp);
+    return (warp - wb_last_read + 31) % 32;
+  endfunction
+
   function automatic void finish_warp(int done, int c);
+    wb_last_read = done;
     wb_expect_valid[done] = 1'b0;
     warp_full[done] = 1'b0;
     warp_count[done] = 0;
@@ -1469,6 +1520,8 @@ module hgs_tb_agent #(
       wb_done_cycle[w] = 0;
       wb_first_at[w] = 0;
       wb_was_cut[w] = 1'b0;
+      wb_passed[w] = 0;
+      wb_waited[w] = 0;
       res_have[w] = 0;
     end
     for (int t = 0; t < 1024; t++) begin

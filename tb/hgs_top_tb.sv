@@ -109,6 +109,11 @@ module hgs_top_tb;
 
   real         period_ns = 0.709;
   int          high_ps;
+  real         hclk_period_ns = HCLK_NS;
+  bit          hclk_vary = 1'b0;
+  realtime     core_rose_at = 0.0;
+  realtime     hclk_rose_at = 0.0;
+  realtime     hclk_rises_at = 0.0;
   string       test = "workload";
   int unsigned seed = 1;
   int unsigned now = 0;
@@ -136,16 +141,24 @@ module hgs_top_tb;
     `EACH(trace = $test$plusargs("trace"))
     forever begin
       #(high_ps / 1000.0) core_clk = 1'b1;
+      core_rose_at = $realtime;
       #(period_ns - high_ps / 1000.0) core_clk = 1'b0;
     end
   end
 
-  // hclk starts out of phase with core_clk, and the ratio of the periods is not an integer
+  // hclk starts out of phase with core_clk, and the ratio of the periods is not an integer.
+  // With hclk_vary set, each cycle draws its period from 2.48 to 2.52 ns.
   initial begin
     #0.37;
+    #(HCLK_NS / 2);
     forever begin
-      #(HCLK_NS / 2) hclk = 1'b1;
-      #(HCLK_NS / 2) hclk = 1'b0;
+      hclk = 1'b1;
+      hclk_rose_at = $realtime;
+      if (hclk_vary)
+        hclk_period_ns = 0.002 * $urandom_range(1260, 1240);
+      hclk_rises_at = $realtime + hclk_period_ns;
+      #(hclk_period_ns / 2) hclk = 1'b0;
+      #(hclk_period_ns / 2);
     end
   end
 
@@ -1200,6 +1213,304 @@ module hgs_top_tb;
       fail("links: no readout was cut by a writeback link going down");
   endtask
 
+  // Readout fairness on slice 0, without bank conflicts. Warps first to 31 are full, or become
+  // full on a beat that the caller has just ordered, while warps 0 to 5 send round after round
+  // behind it at full rate, each round once the one before it has been written back. Every warp
+  // from first on must be read within limit cycles, and no full warp may wait through more than
+  // 31 readouts of other warps.
+  task automatic fair_rounds(int first, int limit, string what);
+    int    rounds[32];
+    int    queued[6];
+    int    waited, readouts;
+    bit    done;
+    string text;
+    for (int w = 0; w < 32; w++)
+      rounds[w] = agent0.wb_round[w];
+    readouts = int'(agent0.wb_readouts);
+    agent0.wb_waited_most = 0;
+    for (int w = 0; w < 6; w++) begin
+      agent0.order("warp", w);
+      queued[w] = 1;
+    end
+    waited = 0;
+    done = 1'b0;
+    while (!done && waited < limit) begin
+      cycles(1);
+      waited++;
+      done = 1'b1;
+      for (int w = 0; w < 32; w++) begin
+        if (w < 6 && agent0.wb_round[w] - rounds[w] == queued[w]) begin
+          agent0.order("warp", w);
+          queued[w]++;
+        end
+        if (w >= first && agent0.wb_round[w] == rounds[w])
+          done = 1'b0;
+      end
+    end
+    text = "";
+    for (int w = first; w < 32; w++)
+      text = {text, (agent0.wb_round[w] == rounds[w]) ? " -" : $sformatf(" %0d", agent0.wb_waited[w])};
+    $display("%s: readouts of other warps that warps %0d to 31 waited through:%s", what, first, text);
+    if (!done) begin
+      fail($sformatf("%s: not every warp from %0d on was read in %0d cycles, in which %0d readouts went out", what, first,
+                     limit, int'(agent0.wb_readouts) - readouts));
+      finish_run();
+    end
+    $display("%s: every warp read in %0d cycles, %0d readouts", what, waited, int'(agent0.wb_readouts) - readouts);
+    drain(what);
+    if (agent0.wb_waited_most > 31)
+      fail($sformatf("%s: a full warp waited through %0d readouts of other warps", what, agent0.wb_waited_most));
+    if (agent0.extra_results + agent0.busy_results != 0)
+      fail($sformatf("%s: %0d results dropped", what, agent0.extra_results + agent0.busy_results));
+  endtask
+
+  task automatic run_restore_fairness();
+    int late;
+    start();
+    agent0.wb_limit = 15;
+    agent0.res_policy = 2;
+    wait_links();
+
+    // warps 24 to 31 each one result short, the missing threads in banks 0 to 7; one beat then
+    // completes all eight, and warps 0 to 5 follow it at full rate
+    for (int w = 24; w < 32; w++)
+      agent0.order("but one", w, w);
+    drain("warps 24 to 31 one result short");
+    agent0.order("across", 24);
+    fair_rounds(24, 600, "warps 24 to 31 full together");
+    late = agent0.wb_first_at[25] - agent0.wb_expect_pin[25];
+    if (late > 16)
+      fail($sformatf("warp 25, completed with warp 24, started its readout %0d cycles after its last result", late));
+    // read in turn from warp 24, each last beat 4 cycles after the one before
+    for (int w = 24; w < 32; w++) begin
+      late = agent0.wb_done_cycle[w] - agent0.wb_expect_pin[w];
+      if (late != 12 + 4 * (w - 24))
+        fail($sformatf("warp %0d, one of eight completed on one beat, left %0d cycles after it, expected %0d", w, late,
+                       12 + 4 * (w - 24)));
+    end
+
+    // after a reset, warps 6 to 31 fill while the receiver gives no writeback credits; credits
+    // return in the cycle in which warps 0 to 5 start
+    agent0.wb_limit = 0;
+    core_rst_n = 1'b0;
+    cycles(5);
+    core_rst_n = 1'b1;
+    cycles(1);
+    wait_links();
+    for (int w = 6; w < 32; w++)
+      agent0.order("warp", w);
+    while (agent0.orders.size() > 0 || agent0.res_manual.size() > 0)
+      cycles(1);
+    cycles(30);
+    agent0.wb_limit = 15;
+    fair_rounds(6, 600, "warps 6 to 31 full as credits return");
+  endtask
+
+  // Back-to-back word reads, a transfer in every hclk cycle with each address phase in the data
+  // phase of the one before. The addresses are read in order; with hold set the last is read
+  // again until stream_stop is set.
+  logic [31:0] stream_data[$];
+  int          stream_cycle[$];
+  realtime     stream_time[$];
+  bit          stream_stop = 1'b0;
+
+  task automatic read_stream(logic [11:0] addrs[$], bit hold);
+    int i;
+    bit more;
+    ahb_take();
+    stream_data.delete();
+    stream_cycle.delete();
+    stream_time.delete();
+    i = 0;
+    ahb_address(1'b0, addrs[0]);
+    do begin
+      hcycles(1);
+      more = (i + 1 < addrs.size()) || (hold && !stream_stop);
+      if (more)
+        ahb_address(1'b0, addrs[(i + 1 < addrs.size()) ? i + 1 : addrs.size() - 1]);
+      else
+        ahb_quiet();
+      #(HCLK_NS * 0.6);
+      stream_data.push_back(ahb_hrdata);
+      stream_cycle.push_back(int'(agent0.cycle) - 1);
+      stream_time.push_back($realtime);
+      i++;
+    end while (more);
+    hcycles(1);
+    ahb_taken = 1'b0;
+  endtask
+
+  // core_rst_n low for exactly one core cycle: the pin is sampled low at the first core edge
+  // that lies within 50 ps of phase_ns after a rising edge of hclk
+  task automatic reset_pulse_at(real phase_ns, output real phase, output realtime edge_at);
+    int  tries;
+    real offset;
+    tries = 0;
+    do begin
+      cycles(1);
+      edge_at = core_rose_at + period_ns;
+      phase = edge_at - ((hclk_rises_at <= edge_at) ? hclk_rises_at : hclk_rose_at);
+      offset = phase - phase_ns;
+      if (offset > HCLK_NS / 2)
+        offset -= HCLK_NS;
+      if (offset < -HCLK_NS / 2)
+        offset += HCLK_NS;
+      tries++;
+    end while ((offset > 0.05 || offset < -0.05) && tries < 200);
+    core_rst_n = 1'b0;
+    feeding = '{0, 0, 0, 0};
+    cycles(1);
+    core_rst_n = 1'b1;
+    `EACH(trv_queue.delete())
+  endtask
+
+  // One-cycle core resets at phases to hclk that sweep its period, with hclk's period drawn
+  // from 2.48 to 2.52 ns in every cycle and STATUS read in every hclk cycle around each reset.
+  // Slices 0 to 2 take traversal traffic; slice 3 takes results alone, with one 33rd result
+  // in each interval, so that every reset has counters and an error bit to clear. Traffic
+  // resumes only once the registers have been read after the reset, so they must read 0.
+  task automatic run_core_reset_pulse();
+    int    seen, armed;
+    string missed;
+    hclk_vary = 1'b1;
+    start();
+    wait_links();
+    agent3.res_policy = 2;
+    feeding = '{1, 1, 1, 0};
+    seen = 0;
+    armed = 0;
+    missed = "";
+    // a whole warp and then one more result for it on slice 3
+    agent3.order("warp", 0);
+    agent3.order("one", 0, 5);
+    for (int k = 0; k < 40; k++) begin
+      logic [11:0] pre_reads[$], post_reads[$];
+      real         phase;
+      realtime     edge_at;
+      int          ones, error_at, low_at, waited;
+      logic [1:0]  error_bits;
+      bit          error_seen;
+      realtime     first_one, last_one;
+
+      error_at = -1;
+      waited = 0;
+      while (error_at < 0 && waited < 400) begin
+        cycles(1);
+        waited++;
+        if (agent3.extra_results + agent3.busy_results > 0)
+          error_at = int'(agent0.cycle) - 1;
+      end
+      if (error_at < 0)
+        fail($sformatf("bench: no 33rd result on slice 3 before core reset %0d", k));
+      error_bits = {agent3.busy_results > 0, agent3.extra_results > 0};
+
+      // before the reset: ERROR of slice 3 until the snapshot holds the error, then counters
+      stream_stop = 1'b0;
+      fork
+        read_stream('{12'h40c}, 1'b1);
+        while (!stream_stop) begin
+          hcycles(1);
+          if ((stream_data.size() > 0 && stream_data[stream_data.size() - 1] === {30'b0, error_bits}) ||
+              int'(agent0.cycle) - error_at > int'(40.0 * 2.52 / period_ns) + 12)
+            stream_stop = 1'b1;
+        end
+      join
+      error_seen = stream_data[stream_data.size() - 1] === {30'b0, error_bits};
+      if (!error_seen)
+        fail($sformatf("before core reset %0d: ERROR of slice 3 read %08h 40 hclk cycles after an error, expected %0d", k,
+                       stream_data[stream_data.size() - 1], error_bits));
+      pre_reads = '{12'h110, 12'h214, 12'h318};
+      read_stream(pre_reads, 1'b0);
+      low_at = stream_cycle[0] - int'(40.0 * 2.52 / period_ns) - 12;
+      for (int s = 0; s < 3; s++) begin
+        int unsigned low, high;
+        low = (low_at > agent0.rst_release + 2) ? pick(s, s, low_at) : 0;
+        high = pick(s, s, stream_cycle[s]);
+        if (stream_data[s] < low || stream_data[s] > high)
+          fail($sformatf("before core reset %0d: slice %0d counter %03h read %0d, the pins counted %0d to %0d in the 40 hclk cycles before",
+                         k, s, pre_reads[s], stream_data[s], low, high));
+      end
+      if (error_seen && stream_data[0] != 0)
+        armed++;
+
+      // STATUS in every hclk cycle from before the reset until it has read 1 and then 0
+      stream_stop = 1'b0;
+      fork
+        read_stream('{12'h000}, 1'b1);
+        begin
+          hcycles(2);
+          reset_pulse_at((k + 0.5) * HCLK_NS / 40, phase, edge_at);
+          waited = 0;
+          while (!stream_stop) begin
+            hcycles(1);
+            waited++;
+            ones = 0;
+            foreach (stream_data[i])
+              if (stream_time[i] > edge_at)
+                ones += (stream_data[i] == 32'h1);
+            if ((ones > 0 && stream_data[stream_data.size() - 1] == 32'h0) || waited >= 40)
+              stream_stop = 1'b1;
+          end
+        end
+      join
+
+      // a read's data is the register's at the hclk edge that took its address
+      ones = 0;
+      first_one = 0.0;
+      last_one = 0.0;
+      foreach (stream_data[i]) begin
+        realtime taken_at;
+        taken_at = stream_time[i] - 0.85 * HCLK_NS;
+        if (stream_data[i] !== 32'h0 && stream_data[i] !== 32'h1)
+          fail($sformatf("core reset %0d: STATUS read %08h", k, stream_data[i]));
+        if (stream_data[i] === 32'h1) begin
+          if (stream_time[i] <= edge_at)
+            fail($sformatf("core reset %0d: STATUS.CORE_RESET read 1 before the reset", k));
+          if (ones == 0)
+            first_one = taken_at - edge_at;
+          last_one = taken_at - edge_at;
+          ones++;
+        end
+      end
+      if (ones > 0 && first_one > 4 * period_ns + 3 * 2.52 + 0.05)
+        fail($sformatf("core reset %0d: STATUS.CORE_RESET rose %0d ps after the pin fell", k, int'(first_one * 1000.0)));
+      if (ones > 0 && last_one > 13 * period_ns + 3 * 2.52 + 0.05)
+        fail($sformatf("core reset %0d: STATUS.CORE_RESET fell %0d ps after the pin rose", k, int'((last_one - period_ns) * 1000.0)));
+      if (ones > 0) begin
+        seen++;
+        $display("core reset %0d at %0d ps after hclk rose: STATUS.CORE_RESET read 1 in %0d reads, taken %0d to %0d ps after the pin fell",
+                 k, int'(phase * 1000.0), ones, int'(first_one * 1000.0), int'(last_one * 1000.0));
+      end else begin
+        missed = {missed, $sformatf(" %0d", int'(phase * 1000.0))};
+        $display("core reset %0d at %0d ps after hclk rose: STATUS.CORE_RESET never read 1", k, int'(phase * 1000.0));
+      end
+      if (stream_data[stream_data.size() - 1] !== 32'h0)
+        fail($sformatf("core reset %0d: STATUS.CORE_RESET still set 40 hclk cycles after a one-cycle reset", k));
+
+      // after the reset, counters and error bits read 0 until a snapshot taken after it
+      post_reads.delete();
+      for (int s = 0; s < 4; s++)
+        for (int r = 0; r < 4; r++)
+          post_reads.push_back(12'(12'h100 * (s + 1) + ((r == 3) ? ERROR : REC_IN + 4 * r)));
+      read_stream(post_reads, 1'b0);
+      foreach (post_reads[i])
+        if (stream_data[i] !== 32'h0)
+          fail($sformatf("after core reset %0d: slice %0d register %03h read %08h", k, i / 4, post_reads[i], stream_data[i]));
+      feeding = '{1, 1, 1, 0};
+      agent3.order("warp", (k + 1) % 32);
+      agent3.order("one", (k + 1) % 32, 5);
+    end
+    $display("one-cycle core resets: %0d of 40 read as 1 in STATUS, %0d had counts and an error to clear", seen, armed);
+    if (seen != 40)
+      fail($sformatf("STATUS.CORE_RESET never read 1 for %0d one-cycle core resets, at phases after hclk in ps:%s", 40 - seen, missed));
+    if (armed < 40)
+      fail($sformatf("bench: %0d of 40 core resets had no counts or error to clear", 40 - armed));
+    hclk_vary = 1'b0;
+    feeding = '{0, 0, 0, 0};
+    drain("one-cycle core resets");
+    check_counters("one-cycle core resets");
+  endtask
+
   task automatic finish_run();
     if (total_errors() == 0 && !all_idle())
       fail("traffic left over");
@@ -1220,7 +1531,8 @@ module hgs_top_tb;
   initial begin
     regs_to_reset_values();
     cycles(1);
-    if (!(test inside {"workload", "regs", "core_reset", "hreset", "drain", "credits", "errors", "config", "links"})) begin
+    if (!(test inside {"workload", "regs", "core_reset", "hreset", "drain", "credits", "errors", "config", "links", "restore_fairness",
+                      "core_reset_pulse"})) begin
       fail($sformatf("no test named %s", test));
       finish_run();
     end
@@ -1236,5 +1548,7 @@ module hgs_top_tb;
   initial begin cycles(1); if (test == "errors") begin wait (errors_done); restore_checks(); finish_run(); end end
   initial begin cycles(1); if (test == "config") begin run_config(); finish_run(); end end
   initial begin cycles(1); if (test == "links") begin run_links(); finish_run(); end end
+  initial begin cycles(1); if (test == "restore_fairness") begin run_restore_fairness(); finish_run(); end end
+  initial begin cycles(1); if (test == "core_reset_pulse") begin run_core_reset_pulse(); finish_run(); end end
 
 endmodule

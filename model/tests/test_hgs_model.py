@@ -269,7 +269,7 @@ def test_two_warps_complete_on_one_beat():
                                                        [c + offset for c in range(29, 33)]]
 
 
-def test_lowest_warp_first_when_credits_come_late():
+def test_first_pick_from_warp_zero_when_credits_come_late():
     beats = warp_beats(9, 0) + warp_beats(2, 10) + warp_beats(5, 20)
     result = run_restore(beats, wb_credits=range(60, 72))
     assert [r.warp for r in result.readouts] == [2, 5, 9]
@@ -279,6 +279,28 @@ def test_lowest_warp_first_when_credits_come_late():
 
     unlimited = run_restore(beats)
     assert [r.warp for r in unlimited.readouts] == [9, 2, 5] and unlimited.timing_fixed
+
+
+def test_warps_read_in_turn_after_the_last_one():
+    beats = warp_beats(9, 0) + warp_beats(2, 10) + warp_beats(12, 20)
+    result = run_restore(beats, wb_credits=[0, 1, 2, 3] + list(range(60, 68)))
+    assert [r.warp for r in result.readouts] == [9, 12, 2]
+    assert result.order_fixed
+
+
+def test_full_rate_does_not_starve_higher_warps():
+    beats = []
+    for w in range(24, 32):
+        for m in range(3):
+            beats.append(ResultBeat.of(len(beats), [(32 * w + 8 * m + i, 0) for i in range(8)]))
+        beats.append(ResultBeat.of(len(beats), [(32 * w + 24 + i, 0) for i in range(8) if i != w - 24]))
+    c = len(beats)
+    beats.append(ResultBeat.of(c, [(32 * w + 24 + (w - 24), 0) for w in range(24, 32)]))
+    for n in range(60):
+        beats += warp_beats(n % 6, c + 1 + 4 * n)
+    result = run_restore(beats)
+    assert [r.warp for r in result.readouts[:10]] == list(range(24, 32)) + [0, 1]
+    assert result.readouts[1].cycles[-1] == c + 12
 
 
 def test_readout_waits_for_four_credits():
