@@ -9,7 +9,7 @@ CHECK_MODELS := sim/fakeregfile_128x64.sv sim/ICGx1_ASAP7_75t_R.sv
 TOP_DESIGN_JSON := designs/hgs_top.json
 TOP_FULL_RTL := $(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' $(TOP_DESIGN_JSON))
 
-.PHONY: checks xcheck-slice xcheck-top eq-slice eq-top scan-sim-slice scan-sim-top
+.PHONY: checks xcheck-slice xcheck-top eq-slice eq-top scan-sim-slice scan-sim-top scan-sim-cases
 
 checks: xcheck-slice xcheck-top eq-slice eq-top scan-sim-slice scan-sim-top
 
@@ -72,21 +72,24 @@ eq-top: $(EQ_TOP_NETLIST) $(TOP_DESIGN_JSON) $(TOP_FULL_RTL)
 	  $(call check_equivalence_verdict,$(CHECKS)/eq/top); exit $$status
 
 # ---------------------------------------------------------------------------
-# scan shift through every chain of the stitched netlists, at the shift clock
+# scan shift through every chain of the netlists that are signed off and handed off
 #
-# The chains are stitched in the placement stage of each level, so the netlists are
-# written from those databases. A netlist can be given instead as SCAN_SLICE_NETLIST or
-# SCAN_TOP_NETLIST. The top runs with the slice's netlist in each slice.
+# The chains are stitched at placement, but the clock tree, hold repair and the top's final
+# stage change the cells on them afterwards, so the shift runs on each level's last netlist:
+# the routed slice and the top's final stage. The top runs with the slice's netlist in each
+# slice. Another netlist can be given as SCAN_SLICE_NETLIST or SCAN_TOP_NETLIST, and a top that
+# is not routed yet as its database, SCAN_TOP_DB, from which a netlist is written.
 
-SCAN_SLICE_DB ?= $(SLICE)/3_place.odb
-SCAN_TOP_DB ?= $(TOP)/3_place.odb
-SCAN_SLICE_NETLIST ?= $(CHECKS)/scan/slice/netlist.v
-SCAN_TOP_NETLIST ?= $(CHECKS)/scan/top/netlist.v
+SCAN_SLICE_NETLIST ?= $(SLICE)/5_route.v
+SCAN_TOP_DB ?=
+SCAN_TOP_NETLIST ?= $(if $(SCAN_TOP_DB),$(CHECKS)/scan/top/netlist.v,$(TOP)/6_final.v)
 SCAN_TOP_SLICE_NETLIST ?= $(SCAN_SLICE_NETLIST)
 SCAN_SLICE_CHAINS := 8
 SCAN_TOP_CHAINS := 42
 
-# Cell models from the kit, in each threshold flavour, with the clock gate from sim/.
+# Cell models from the kit, in each threshold flavour, with fill, tap and decap cells. The RVT
+# ICGx1 that the RTL's clock gate wrapper names comes from sim/; layout sizes the gates, and
+# every other size and flavour is the kit's.
 SCAN_CELLS := $(CHECKS)/scan/cells.v
 SCAN_KIT_MODELS := $(addprefix $(PLATFORM_DIR)/verilog/stdcell/,asap7sc7p5t_INVBUF_RVT_TT_201020.v \
   asap7sc7p5t_SIMPLE_RVT_TT_201020.v asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v \
@@ -95,15 +98,13 @@ SCAN_MODELS := $(SCAN_CELLS) sim/ICGx1_ASAP7_75t_R.sv tb/scan/fakeregfile_128x64
 
 $(SCAN_CELLS): $(SCAN_KIT_MODELS) scripts/cell_models.py
 	@mkdir -p $(@D)
-	@python3 scripts/cell_models.py $(SCAN_KIT_MODELS) --skip 'ICG*' --output $@
+	@python3 scripts/cell_models.py $(SCAN_KIT_MODELS) --skip ICGx1_ASAP7_75t_R --output $@
 
-$(CHECKS)/scan/slice/netlist.v: $(SCAN_SLICE_DB) scripts/write_netlist.tcl
-	@mkdir -p $(@D)
-	@$(call check_netlist,$<,$@,$(@D)/netlist.log) || { tail -n 20 $(@D)/netlist.log; exit 1; }
-
+ifneq ($(SCAN_TOP_DB),)
 $(CHECKS)/scan/top/netlist.v: $(SCAN_TOP_DB) scripts/write_netlist.tcl
 	@mkdir -p $(@D)
 	@$(call check_netlist,$<,$@,$(@D)/netlist.log) || { tail -n 20 $(@D)/netlist.log; exit 1; }
+endif
 
 scan-sim-slice: $(SCAN_SLICE_NETLIST) $(SCAN_MODELS) tb/scan/hgs_scan_shift.sv tb/scan/hgs_slice_scan_tb.sv
 	@echo 'scan shift: $(SCAN_SLICE_NETLIST)'
@@ -124,3 +125,7 @@ scan-sim-top: $(SCAN_TOP_NETLIST) $(SCAN_TOP_SLICE_NETLIST) $(SCAN_MODELS) tb/sc
 	  $(SCAN_TOP_SLICE_NETLIST) $(SCAN_TOP_NETLIST) tb/scan/hgs_scan_shift.sv tb/scan/hgs_top_scan_tb.sv,$(CHECKS)/scan/top/shift.log) \
 	  || { grep -v '^SCAN' $(CHECKS)/scan/top/shift.log | tail -n 20; grep '^SCAN' $(CHECKS)/scan/top/shift.log; exit 1; }
 	@$(call expect_pass,$(CHECKS)/scan/top/shift.log,SCAN)
+
+# bad copies of the slice's netlist, on which the scan shift check must fail
+scan-sim-cases: $(SCAN_SLICE_NETLIST)
+	@tests/cases/scan_shift/run.sh $< $(CHECKS)/scan/cases

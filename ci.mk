@@ -68,16 +68,24 @@ ci-slack: ci-flow
 	$(if $(CI_TOP_ROUTED),python3 scripts/check_route.py --level top --report $(TOP)/$(CI_TOP_STAGE)/route.txt)
 
 # constraints before routing, floorplan and scan targets, equivalence of the routed slice and top,
-# reset and scan simulations
+# reset simulations, and scan shift on the last netlist of each level after its bad copies fail
 ci-layout-checks: ci-flow
 	$(MAKE) early-slice early-top check-floorplan
-	$(MAKE) xcheck-slice xcheck-top scan-sim-slice scan-sim-top
+	$(MAKE) xcheck-slice xcheck-top
+	$(MAKE) scan-sim-cases SCAN_SLICE_NETLIST=$(SLICE)/5_route.v
+	$(MAKE) scan-sim-slice scan-sim-top SCAN_SLICE_NETLIST=$(SLICE)/5_route.v \
+	  $(if $(CI_TOP_ROUTED),SCAN_TOP_NETLIST=$(TOP)/$(CI_TOP_STAGE).v,SCAN_TOP_DB=$(TOP)/$(CI_TOP_STAGE).odb)
 	$(MAKE) eq-slice EQ_SLICE_NETLIST=$(SLICE)/5_route.v
 	$(MAKE) eq-top $(if $(CI_TOP_ROUTED),EQ_TOP_NETLIST=$(TOP)/$(CI_TOP_STAGE).v)
 
 # the project's own targets: Vt mix, hold buffers, utilization, flat timing, clock budget
+#
+# The clock budget judges several limits and a working target in one run and reads the pending
+# list itself, key by key, because make's exit status cannot tell one miss from another, or a
+# miss from a run that stopped.
 ci-targets: ci-flow ci-layout-checks
 	@$(call ci_listed,check_targets_slice,$(MAKE) check-targets-slice)
 	@$(call ci_listed,check_targets_top,$(MAKE) check-targets-top)
 	@$(call ci_listed,flat_timing,$(MAKE) flat-timing)
-	@$(call ci_listed,clock_budget,$(MAKE) clock-budget)
+	@tests/cases/clock_budget/run.sh
+	@$(MAKE) clock-budget CLOCK_BUDGET_PENDING=signoff/pending

@@ -109,10 +109,16 @@ flat-timing: $(FLAT)/func_ss.txt .WAIT $(FLAT)/func_ff.txt .WAIT $(FLAT)/shift_s
 # ---------------------------------------------------------------------------
 # clock budget: arrival and insertion of each slice against the plan, skew in each slice, across
 # the unit and at the port registers across the spine, from the functional flat runs
+#
+# A miss of the budget or of a limit counts under the key clock_budget, and a miss of the 25 ps
+# working target at the port registers under port_register_offset. Given a pending list as
+# CLOCK_BUDGET_PENDING, the check passes a miss whose key the list holds, and no other.
+CLOCK_BUDGET_PENDING ?=
 
 clock-budget: $(FLAT)/func_ss.txt .WAIT $(FLAT)/func_ff.txt
 	@python3 scripts/clock_budget.py --plan doc/plan.rst --ss $(FLAT)/clock_ss.tsv --ff $(FLAT)/clock_ff.tsv \
-	  --stages '$(TARGETS_STAGES)' --table $(TARGETS)/clock_budget.rst
+	  --stages '$(TARGETS_STAGES)' --table $(TARGETS)/clock_budget.rst \
+	  $(if $(CLOCK_BUDGET_PENDING),--pending $(CLOCK_BUDGET_PENDING))
 
 # ---------------------------------------------------------------------------
 # bad inputs, on which each check must fail

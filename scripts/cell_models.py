@@ -14,7 +14,8 @@ def main():
     parser.add_argument("models", nargs="+", help="the kit's model files, of the R flavour")
     parser.add_argument("--output", required=True)
     parser.add_argument("--flavours", nargs="+", default=["R", "L", "SL"])
-    parser.add_argument("--skip", action="append", default=[], help="cells, by pattern, modelled elsewhere")
+    parser.add_argument("--skip", action="append", default=[],
+                        help="cells of a given flavour, by pattern, modelled elsewhere")
     args = parser.parse_args()
 
     primitives = {}
@@ -24,24 +25,29 @@ def main():
             kind, name, _ = match.groups()
             if kind == "primitive":
                 primitives.setdefault(name, match.group(0))
-            elif not any(fnmatch.fnmatch(name, pattern) for pattern in args.skip):
+            else:
                 modules.setdefault(name, match.group(0))
 
     if not modules:
         sys.exit("cell_models: no cell models found")
 
+    written = 0
     with open(args.output, "w") as out:
         out.write("`timescale 1ns/10ps\n")
         for text in primitives.values():
             out.write(text + "\n\n")
         for name, text in modules.items():
-            if not name.endswith("_ASAP7_75t_R"):
-                out.write(text + "\n\n")
-                continue
-            base = name[:-len("R")]
-            for flavour in args.flavours:
-                out.write(text.replace(name, base + flavour, 1) + "\n\n")
-    print(f"cell_models: {len(modules)} cells in {len(args.flavours)} flavours, {len(primitives)} primitives")
+            if name.endswith("_ASAP7_75t_R"):
+                variants = {name[:-len("R")] + flavour: text.replace(name, name[:-len("R")] + flavour, 1)
+                            for flavour in args.flavours}
+            else:
+                variants = {name: text}
+            for variant, variant_text in variants.items():
+                if not any(fnmatch.fnmatch(variant, pattern) for pattern in args.skip):
+                    out.write(variant_text + "\n\n")
+                    written += 1
+    print(f"cell_models: {written} cells from {len(modules)} models in {len(args.flavours)} flavours, "
+          f"{len(primitives)} primitives")
 
 
 if __name__ == "__main__":

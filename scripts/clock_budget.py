@@ -16,6 +16,10 @@ PORT_OFFSET_TARGET = 25.0
 PORT_SKEW_MAX = 120.0
 BUDGET_TOLERANCE = 15.0
 
+# keys of signoff/pending: the plan's budget and the specification's limits, and the working target
+LIMITS_KEY = 'clock_budget'
+WORKING_KEY = 'port_register_offset'
+
 # rows of the plan's budget table at SS
 BUDGET_ROWS = {
     'pin': "arrival at each slice's clock pin",
@@ -28,8 +32,22 @@ KINDS = {'clock_port', 'slice_pin', 'flop', 'register_file'}
 ROLE = re.compile(r'^(-|port_register|(port|slice)_station_\d)$')
 
 
+# An input that cannot be judged stops the run with status 2, apart from a miss (1).
 def fail(message):
-    raise SystemExit(f'clock_budget: {message}')
+    print(f'clock_budget: {message}', file=sys.stderr)
+    sys.exit(2)
+
+
+def pending_keys(path):
+    if not os.path.exists(path):
+        fail(f'{path} is missing')
+    keys = set()
+    with open(path) as pending:
+        for line in pending:
+            line = line.strip()
+            if line and not line.startswith('#'):
+                keys.add(line.split()[0])
+    return keys
 
 
 def plan_budget(path):
@@ -135,16 +153,19 @@ def main():
     parser.add_argument('--ff', required=True)
     parser.add_argument('--stages', required=True)
     parser.add_argument('--table', required=True)
+    parser.add_argument('--pending', help='a miss passes where this list holds its key')
     args = parser.parse_args()
 
+    listed = pending_keys(args.pending) if args.pending else set()
     budget = plan_budget(args.plan)
     corners = {'SS': measure(arrivals(args.ss), args.ss), 'FF': measure(arrivals(args.ff), args.ff)}
-    failed = 0
+    judged = {LIMITS_KEY: 0, WORKING_KEY: 0}
+    missed = {LIMITS_KEY: 0, WORKING_KEY: 0}
 
-    def judge(ok, name, detail):
-        nonlocal failed
+    def judge(ok, name, detail, key=LIMITS_KEY):
         print(f'{"PASS" if ok else "FAIL"} clock {name}: {detail}')
-        failed += not ok
+        judged[key] += 1
+        missed[key] += not ok
 
     # each slice against the budget, at SS
     for slice_name, figures in corners['SS']['slices'].items():
@@ -178,7 +199,7 @@ def main():
                       f'port station {figures["port_station_offset"]:.1f} ps from the port registers\' mean '
                       f'{figures["port_mean"]:.1f} ps')
             judge(worst <= PORT_OFFSET_TARGET, f'port registers {slice_name} {corner}',
-                  f'{detail}; working target {PORT_OFFSET_TARGET:.0f}')
+                  f'{detail}; working target {PORT_OFFSET_TARGET:.0f}', WORKING_KEY)
             judge(worst <= PORT_SKEW_MAX, f'port registers {slice_name} {corner} limit',
                   f'worst {worst:.1f} ps, at most {PORT_SKEW_MAX:.0f}')
 
@@ -208,6 +229,20 @@ def main():
                     f'unit is {corners["SS"]["unit_skew"]:.1f} ps at SS and {corners["FF"]["unit_skew"]:.1f} ps at FF '
                     f'({UNIT_SKEW_MAX:.0f} allowed).\n')
     print(f'clock budget: {args.stages}; table in {args.table}')
+
+    # verdict of each key
+    names = {LIMITS_KEY: 'budget and limits',
+             WORKING_KEY: f'{PORT_OFFSET_TARGET:.0f} ps working target at the port registers'}
+    failed = False
+    for key, name in names.items():
+        verdict = f'{key}: {name}, {missed[key]} of {judged[key]} missed'
+        if not missed[key]:
+            print(verdict)
+        elif key in listed:
+            print(f'{verdict}, listed in {args.pending}')
+        else:
+            print(f'{verdict}, not listed in {args.pending}' if args.pending else verdict)
+            failed = True
     return 1 if failed else 0
 
 

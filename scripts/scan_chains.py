@@ -316,7 +316,9 @@ def main():
 
     try:
         modules = read_netlist(args.netlists)
-    except (ChainError, StopIteration, ValueError) as error:
+    except StopIteration:
+        sys.exit("scan_chains: the netlist could not be read: it ends inside a module")
+    except (ChainError, ValueError) as error:
         sys.exit(f"scan_chains: the netlist could not be read: {error}")
     if args.top not in modules:
         sys.exit(f"scan_chains: no module {args.top}")
