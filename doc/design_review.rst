@@ -44,16 +44,17 @@ of the top testbench (``top:``), by its plusargs.
        caps restore at 2 beats a cycle. After ready drops 6 beats still
        arrive.
      - high
-     - 9-beat result buffer, 9 credits minimum on dispatch and writeback, and
-       room for the beats in flight (see R2-1).
-     - ``slice: test=credits``, ``top: test=credits``, the workload runs
+     - 9-beat result buffer, full rate at 9 credits on dispatch and 12 on
+       writeback, and room for the beats in flight (see R2-1).
+     - ``slice: test=credits``, ``top: test=credits``, the workload runs (no
+       run measures the writeback rate at 12 credits)
    * - DR-4
      - One result beat completes warps 3 and 7. The second waits for the read
        ports and leaves after 14 cycles, against 12.
      - medium
      - Bypass of the empty buffer and write stage, and a lone warp in 8
-       cycles. Warps that complete together are read lowest first, and the
-       second leaves in 12.
+       cycles. Complete warps are read in turn from the warp after the last
+       one read, and the second of two that complete together leaves in 12.
      - ``slice: test=latency`` (figure ``restore_latency_cycles``)
    * - DR-5
      - Both resets released together: the configuration lands about 10 core
@@ -63,7 +64,8 @@ of the top testbench (``top:``), by its plusargs.
      - high
      - The core copy resets to the register defaults and is refreshed after
        the reset. ``trv_ready`` and the links wait for it. A synchronized
-       core-in-reset flag ends such a read at once with 0.
+       core-in-reset flag, held for 8 core cycles after the reset, ends such a
+       read at once with 0.
      - ``top: test=core_reset``, which also reads ``STATUS`` and the counters
        during the reset, and the four-state reset check ``make xcheck-top``
    * - DR-6
@@ -111,8 +113,8 @@ of the top testbench (``top:``), by its plusargs.
      - 724 to 770 um from the corner to slice 1's clock pin takes 310 to 350
        ps in RVT, against 250 ps budgeted.
      - medium
-     - 330 ps of arrival on M6 and M7 with LVT buffers, 280 ps in the slice,
-       610 ps in all.
+     - 330 ps of arrival on M6 and M7 with an SLVT trunk and LVT branches,
+       280 ps in the slice, 610 ps in all.
      - ``make clock-budget`` (runs ``slice_cts_1``, ``top_final_18``): the
        slice pins arrive at 322.6 to 324.3 ps at SS, within the budget, and
        the latest sink at 634.9 ps
@@ -162,9 +164,9 @@ of the top testbench (``top:``), by its plusargs.
        readout. The early count still catches the 33rd result.
      - ``slice: test=conflict``
    * - R2-4
-     - A write in the first ``hclk`` cycle after ``hresetn`` rises completes
-       with OKAY while the register file is still held in reset by a
-       synchronizer, and is lost.
+     - A write in the first ``hclk`` cycle in which ``hresetn`` is high
+       completes with OKAY while the register file is still held in reset by
+       a synchronizer, and is lost.
      - medium
      - ``hresetn`` is synchronous to ``hclk``, as AHB requires, and the
        register file uses it directly, so it leaves reset with the pin.

@@ -12,10 +12,11 @@ top routes signals on M2 to M7 and keeps M8 and M9 for power. The Interface
 document gives the ports, links and registers, and the Plan gives the
 floorplan, clock and power plans behind the figures here.
 
-The slice is signed off. The unit is not, and its open items are listed at
-the end. Each measured figure names the run that measured it, and the run's
-record gives the detail. A figure that no run has recorded reads "not
-recorded", and one that no run has measured reads "not measured".
+The slice is signed off. The unit is not, and its open items are listed at the
+end. Each measured figure names the run that measured it, and the run's record
+gives the detail. The runs predate two later changes of logic (Plan, RTL
+freeze). A figure that no run has recorded reads "not recorded", and one that
+no run has measured reads "not measured".
 
 Outline and pins
 ----------------
@@ -529,8 +530,8 @@ Resets
      - ``hclk``
      - assertion and release synchronous to ``hclk``, as AHB requires
      - The registers return to their reset values, and the register file
-       takes transfers again from the cycle after the pin rises. Traffic is
-       not stopped.
+       takes transfers again from the first ``hclk`` cycle in which the pin
+       is high. Traffic is not stopped.
 
 The two resets need no order. Either can be applied alone, in traffic, and
 the other domain goes on (Interface, Resets of one domain). While the core
@@ -612,7 +613,7 @@ their figures.
      - slew over 320 ps on 44 pins at SS (24 at TT, 18 at FF), worst
        431.5 ps, on writeback wires that detour along the north strip on M6
      - ``top_signoff_11``
-   * - ``clock_budget``
+   * - ``port_register_offset``
      - port stations up to 70.7 ps at SS and 61.4 ps at FF from the port
        registers' mean, against the 25 ps working target (the slice clock
        pins are within their budget)

@@ -27,7 +27,7 @@ Clocks and resets
    * - ``core_rst_n``
      - in
      - Core reset, active low, synchronous to ``core_clk``. One cycle low is
-       enough. The unit acts on it 2 cycles later (Resets of one domain)
+       enough. The unit acts on it 2 cycles later (Resets of one domain).
    * - ``hclk``
      - in
      - Register-file clock, 400 MHz, asynchronous to ``core_clk``.
@@ -37,10 +37,10 @@ Clocks and resets
        synchronous to ``hclk``, as AHB requires of HRESETn.
 
 Both resets are timed inputs of their own clock. The register file leaves
-reset in the cycle after ``hresetn`` rises. The core domain acts on
-``core_rst_n`` 2 cycles after the pin and stays in reset until 3 cycles after
-it rises (Resets of one domain). No register in the unit has an asynchronous
-reset, because the kit's scan flop has none.
+reset in the first ``hclk`` cycle in which ``hresetn`` is high. The core
+domain acts on ``core_rst_n`` 2 cycles after the pin and stays in reset until
+3 cycles after it rises (Resets of one domain). No register in the unit has
+an asynchronous reset, because the kit's scan flop has none.
 
 Record format
 -------------
@@ -232,9 +232,9 @@ whose valid is high while ready is low has not transferred, and the sender may
 keep it, change it or withdraw it. ``trv{s}_ready`` is driven from a register.
 A cycle in which at least one lane transfers is a beat.
 
-``trv{s}_ready`` is low while ``core_rst_n`` is low, until the configuration
-copy has arrived after a core reset, while the slice's ``ENABLE`` bit is
-clear, and while the slice has no room for more beats.
+``trv{s}_ready`` is low from the third cycle after ``core_rst_n`` falls until
+the configuration copy has arrived after the reset, while the slice's
+``ENABLE`` bit is clear, and while the slice has no room for more beats.
 
 Credit links
 ------------
@@ -277,12 +277,14 @@ given a credit by the other end after the link came up, and never overfills a
 buffer.
 
 A warp's readout needs 4 writeback credits at once, so the writeback
-receiver must be able to give at least 4. Full rate needs at least 9 credits
-on dispatch and on writeback, because the
-credit loop through the stations and the sub-core is about 8 cycles. The
-result buffer holds 9 beats, and ``RES_CREDITS`` (default 9) sets the result
-link's credit limit. The register stores a value above 9 as 9, and a slice
-also takes a ``cfg_res_credits`` above 9 as 9. Fewer credits lower the rate and never lose a beat.
+receiver must be able to give at least 4. With a peer that returns each credit
+in the cycle after the beat reaches it, full rate needs 9 credits on dispatch
+and 12 on writeback, since a readout waits for all 4, and one more on either
+link for every further cycle that the peer takes. The result buffer holds 9
+beats, and ``RES_CREDITS`` (default 9) sets the result link's credit limit.
+The register stores a value above 9 as 9, and a slice also takes a
+``cfg_res_credits`` above 9 as 9. Fewer credits lower the rate and never lose
+a beat.
 
 Slice operation
 ---------------
@@ -294,10 +296,11 @@ A window is 64 slots, nominally two warps. Beat ``b`` (0 to 7) of a window puts
 lane ``l`` in slot ``8b+l``. A lane without valid leaves its slot empty. A
 window opens at its first beat and closes after its eighth beat, or when
 ``FLUSH_CYCLES`` consecutive cycles pass without a beat (a value of 0 acts as
-1). Its remaining slots are then empty. A cycle counts as one without a beat
-whatever the cause, ``trv_ready`` low included, so a beat that arrives after
-exactly ``FLUSH_CYCLES`` idle cycles opens a new window, and one after fewer
-joins the open window. Window order is the order in which windows open.
+1), counted against the value in force in each cycle. Its remaining slots
+are then empty. A cycle counts as one without a beat whatever the cause,
+``trv_ready`` low included, so a beat that arrives after exactly
+``FLUSH_CYCLES`` idle cycles opens a new window, and one after fewer joins the
+open window. Window order is the order in which windows open.
 
 The record in slot ``8b+l`` is stored in bank ``(l+b) mod 8`` of the record
 store at address ``{window, b}``. The store holds 16 windows. A window is free
@@ -375,23 +378,30 @@ A warp that waits for credits or for another warp's readout stays full.
 
 If the writeback link goes down during a readout, the beats not yet sent are
 not sent, and the warp returns to full with its results still in the store. It
-is read again from beat 0 once the link is up and 4 credits are held. A result
-for that warp is dropped with ``ERR_BUSY`` until the cycle in which the slice
-sees the link down, and with ``ERR_EXTRA`` while the warp is full again. The
-receiver therefore sees every warp whole, whatever its own resets.
+is read again from beat 0, in its turn, once the link is up and 4 credits are
+held. A result for that warp is dropped with ``ERR_BUSY`` until the cycle in
+which the slice sees the link down, and with ``ERR_EXTRA`` while the warp is
+full again. The receiver therefore sees every warp whole, whatever its own
+resets. A warp whose fourth beat has left the slice when the slice sees the
+link down is not read again, and counts in ``WB_WARPS``.
 
 A full warp is read out only once all of its 32 results have been written to
 the store. When the readout is idle and the unit holds at least 4 writeback
-credits, it takes the lowest-numbered warp whose results are all written, and
-sends its 4 beats on consecutive cycles. Beat ``m`` carries threads
-``{warp, m, i}`` in lane ``i``, so ``wb_data[64*i +: 64]`` is the result of
-thread ``32*warp + 8*m + i``.
+credits, it takes the first warp whose results are all written, counting up
+from the warp after the last one read and wrapping from 31 to 0, and sends its
+4 beats on consecutive cycles. After a reset the count starts at warp 0, and
+a readout cut short by the link going down does not move the starting point.
+A warp whose results are all written is therefore read after at most 31
+readouts of other warps. Beat ``m`` carries threads ``{warp, m, i}`` in lane
+``i``, so ``wb_data[64*i +: 64]`` is the result of thread
+``32*warp + 8*m + i``.
 
 Without bank conflicts, the last beat of a lone warp leaves the slice 8 cycles
 after the beat that carried its last result reached the slice, and the second
-of two warps that complete on one result beat leaves 12 cycles after it. At
-the top pins each of these is 4 cycles longer, for the two stations each way.
-With conflicts the unit is slower and loses nothing.
+of two warps that complete on one result beat leaves 12 cycles after it.
+Each further warp that completes on the same beat leaves 4 cycles after the
+one before it. At the top pins each of these is 4 cycles longer, for the two
+stations each way. With conflicts the unit is slower and loses nothing.
 
 Register file
 -------------
@@ -416,8 +426,10 @@ read 0 and ignore writes.
      - ``STATUS``
      - RO
      - 
-     - bit 0 ``CORE_RESET``: the core domain is in reset. It follows
-       ``core_rst_n`` after up to 4 core and 3 ``hclk`` cycles
+     - bit 0 ``CORE_RESET``: the core domain is in reset. It rises up to 4
+       core and 3 ``hclk`` cycles after ``core_rst_n`` falls, and falls up to
+       12 core and 3 ``hclk`` cycles after ``core_rst_n`` rises, so a master
+       that reads it back to back sees 1 at every core reset
    * - 0x100 + 0x100*s
      - ``CTRL``
      - RW
@@ -484,19 +496,19 @@ copy of the control registers returns to the reset values. While the core
 domain is in reset, ``trv_ready`` is low, no credit is returned, no beat is
 sent and every ``up`` output is low. After the reset the core domain takes a
 fresh copy of the control registers, and only then does ``trv_ready`` rise and
-do the ``up`` outputs start their 32-cycle hold. During a core reset
-``STATUS.CORE_RESET`` reads 1, and reads of counters and error bits end at
-once and return 0, as they do after the reset until the first snapshot that
-follows it. Writes to control registers still take effect and reach
-the core domain after the reset.
+do the ``up`` outputs start their 32-cycle hold. ``STATUS.CORE_RESET``
+reads 1 during a core reset and for a few cycles after it (Register file).
+While it reads 1, and then until the first snapshot that follows, reads of
+counters and error bits end at once and return 0. Writes to control registers
+still take effect and reach the core domain after the reset.
 
 ``hresetn`` alone returns every control register to its reset value, clears
 the pending error clears and the snapshot, so counters and error bits read 0
 until the next snapshot. The core domain keeps its copy until the next
 refresh, which brings it the reset values. Traffic is not stopped. While
 ``hresetn`` is low the register file ignores transfers and holds
-``ahb_hreadyout`` high. A transfer whose address phase is in the first cycle
-after ``hresetn`` rises is taken normally.
+``ahb_hreadyout`` high. A transfer whose address phase is in the first
+``hclk`` cycle in which ``hresetn`` is high is taken normally.
 
 Slice ports
 -----------

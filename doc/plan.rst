@@ -96,8 +96,11 @@ Restore (``hgs_restore``)
    accepted count per warp is checked in the scatter stage, before the write,
    to drop a 33rd result or one for a warp being read. A second count,
    advanced at the write, starts the readout only once every result of the
-   warp is in the store. A complete warp is read in 4 beats, all 8 banks at
-   address ``{warp, beat}``, bank ``l`` to lane ``l``, with no crossbar.
+   warp is in the store. The readout select takes complete warps in turn,
+   from the warp after the last one read (Interface, Restore), so that no warp
+   waits without end behind lower-numbered ones. A complete warp is read in 4
+   beats, all 8 banks at address ``{warp, beat}``, bank ``l`` to lane ``l``,
+   with no crossbar.
 
 The restore latency without conflicts, from the beat that completes a warp at
 the slice pins to that warp's last writeback beat, is set by this pipeline:
@@ -136,7 +139,11 @@ Register file (``hgs_regs``) and core copy (``hgs_csr_core``)
    The AHB-Lite slave on ``hclk`` holds the control registers. A continuous
    request/acknowledge handshake copies them into the core domain and brings
    back a snapshot of the counters and error bits. Error clears travel as
-   toggles.
+   toggles. The core-in-reset flag, which drives ``STATUS.CORE_RESET`` and
+   clears the snapshot, is held high for 8 core cycles after a core reset
+   ends. A one-cycle pulse on the pin gives a core reset of 3 cycles, and with
+   the hold the flag lasts at least 11 core cycles (7.8 ns), over three
+   ``hclk`` periods, so its synchronizer sees every reset.
 
 Credit links
    Dispatch, results and writeback use credits with an ``up`` signal each way
@@ -271,16 +278,18 @@ RTL freeze
 ~~~~~~~~~~
 
 The RTL is frozen at commit ``0d87c4c``; every later change to it needs a
-reason tied to a run. One has been made since, to simulation checks alone: the
-units' own assertions start at their first reset, since the top's gate-level
-runs from a random or all-ones state fired them in the slices before the reset,
-which reaches a slice through registers, had acted there (Top, first whole
-sign-off run). Synthesis reads none of it, and both levels' netlists are the
-same as before, byte for byte. The frozen RTL gives the
-outlines above at 63% utilization: the slice 204.768 x 170.64 um (63.2%
-routed, run ``slice_route_3``) and the die 421.524 x 663.12 um. From the freeze
-on, CI measures coverage of lines and branches at both levels with the
-function checks.
+reason tied to a run. Three have been made since. The first is to simulation
+checks alone: the units' own assertions start at their first reset, since the
+top's gate-level runs from a random or all-ones state fired them in the slices
+before the reset, which reaches a slice through registers, had acted there
+(Top, first whole sign-off run). Synthesis reads none of it. The other two
+change logic: restore takes complete warps in turn (Slice pipeline), and the
+core-in-reset flag is held for 8 core cycles after a core reset (Top level).
+The layouts and runs quoted in this page and the README predate those two. The
+frozen RTL gives the outlines above at 63% utilization: the slice 204.768 x
+170.64 um (63.2% routed, run ``slice_route_3``) and the die 421.524 x 663.12
+um. From the freeze on, CI measures coverage of lines and branches at both
+levels with the function checks.
 
 The slice outline is sized so that the routed slice, not the synthesized one,
 is 63% full. Synthesis gives 13,224 um2 of cells with their scan flops, and the
@@ -323,18 +332,18 @@ dispatch and the restore columns beside restore.
 Clock
 -----
 
-``core_clk`` enters at the southwest corner, beside the core's clock root,
-so slice 1 is the farthest. The top tree is an H-tree: one trunk from the
-corner to the spine centre, then equal branches to the four slice clock pins
-at the middle of each slice's pin edge, about 770 um of wire to each. Clock
-wires run on M6 and M7 at double spacing with LVT buffers, at the least width:
-the deck's widths on M6 and M7 go from 32 nm to 160 nm, with no double width,
-and the router keeps no wider rule there. Stations
-hang on the same branches through subtrees of the same cells and wire as the
-slice's tree, so that their arrival tracks the slice port registers at SS and
-at FF. SRAM clock pins are taken off the macro tree and put on the register
-tree about 30 ps ahead of the flops, which helps hold at the SRAM inputs and
-setup on the read path.
+``core_clk`` enters at the southwest corner, beside the core's clock root, so
+slice 1 is the farthest. The top tree is an H-tree: one trunk from the corner
+to the spine centre, then equal branches to the four slice clock pins at the
+middle of each slice's pin edge, about 770 um of wire to each. It has an SLVT
+trunk (``BUFx16f_ASAP7_75t_SL``) and LVT branches. Clock wires run on M6 and M7
+at double spacing, at the least width: the deck's widths on M6 and M7 go from
+32 nm to 160 nm, with no double width, and the router keeps no wider rule
+there. Stations hang on the same branches through subtrees of the same cells
+and wire as the slice's tree, so that their arrival tracks the slice port
+registers at SS and at FF. SRAM clock pins are taken off the macro tree and put
+on the register tree about 30 ps ahead of the flops, which helps hold at the
+SRAM inputs and setup on the read path.
 
 .. list-table::
    :header-rows: 1
@@ -398,7 +407,7 @@ outputs, run ``top_final_17``). The port stations then stand up to 70.7 ps at
 SS and 61.4 ps at FF from the port registers' mean (run ``top_final_18``):
 outside the 25 ps working target and, at some lanes, sign-off's port skew of
 5% of the period, and within the 120 ps limit (signoff/pending,
-``clock_budget``).
+``port_register_offset``).
 
 Hold at FF by class of path on the same layout (flat timing, functional mode,
 with the 5% derates; ``targets.mk``, ``flat-timing``):
