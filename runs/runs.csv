@@ -99,3 +99,5 @@ top_route_28,27ca36c,top,route,-63.3,,7.8,2,0,,,27 with a power M5 piece 2.3 um 
 top_final_18,ba33243,top,final,28.1,0.0,8.2,0,0,117074,17411.8,final stage with lane moves on top_route_28: 4 clock delay cells out 9 in; flat setup +16.7 ps SS; flat hold +2.2 ps FF +17.4 ps SS both modes; hold buffers 5.34%; SLVT 7.8%; slice pins 322.6 to 324.3 ps; latest sink 634.9 ps; unit skew 92.4 ps SS; port stations up to 70.7 ps SS from the mean; slew 25 pins in the flow's view
 top_signoff_11,ba33243,top,signoff,24.0,,7.1,,0,117074,17411.8,whole run --record -j 6 on top_final_18 (2 h 16 min): SIGNOFF FAIL only from three stale pending rows (routing ir drc now pass: drop 1.86% VDD 1.41% VSS); open clocks (port skew 52.5 ps SS 44.2 TT 39.7 FF; clock slew 61.0 ps at TT on 7 pins) and electrical (slew 44 pins SS); slack met everywhere; lvs grid levels goals audits mutants pass
 ci_clean_9,1cbc777,both,ci,28.1,,8.2,,0,,,make -j2 ci from a clean clone with an empty HOME in 29 minutes: function checks; both levels through routing and the final stage with lane moves with 0 router markers and a top DEF identical to top_final_18's; flat timing passes; the clock budget's working-target miss listed in signoff/pending (clock_budget)
+slice_route_5,a02f404,slice,route,14.9,0.0,4.6,0,0,,,restore reads complete warps in turn (64 registers more); 0 router markers; flow timing at SS
+slice_signoff_7,dec3378,slice,signoff,23.9,,3.7,,0,72790,15129.9,whole run --record -j 4 (58 minutes beside the top's layout runs): SIGNOFF PASS (28 passed) with the bench's fairness test
