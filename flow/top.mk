@@ -18,7 +18,7 @@ TOP_SLICE_FF = $(TOP_SLICE_VIEWS)/hgs_slice_ff.lib
 # settings of the layout stages, read by the scripts from the environment
 TOP_LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) \
   CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(TOP_SLICE_LEF)' DONT_USE='$(DONT_USE)' \
-  SDC=$(TOP_SDC) HGS_SCAN_FREE=1 FLOW=$(TOP_FLOW) INPUT_HOLD_MARGIN_PS=5
+  SDC=$(TOP_SDC) HGS_SCAN_FREE=1 FLOW=$(TOP_FLOW) INPUT_HOLD_MARGIN_PS=5 CORNER_KEEPOUT_UM=3
 
 .PHONY: synth-top floorplan-top place-top cts-top route-top final-top gds-top bumps-top early-top picture-top picture-route-top \
   ir-probe-top \
@@ -161,8 +161,9 @@ TOP_FINAL_SCRIPTS := $(addprefix $(TOP_FLOW)/,common.tcl eco.tcl eco_fix.tcl)
 # lanes lose clock delay cells above their gates, early ones get one ahead of their gate, each
 # within PORT_SKEW_LIMIT_PS - PORT_LANE_MARGIN_PS and where the lane keeps HOLD_KEEP_PS of hold and
 # SETUP_KEEP_PS of setup beyond the move (flow/top/eco_fix.tcl); only the clock nets at those cells
-# are routed again.
-TOP_ECO_REPAIRS ?= skew
+# are routed again. Split puts a BUFx6f at the end of the M7 climb of each net over a slice that
+# misses the slew limit, so that the climb and the detours beside it are driven apart.
+TOP_ECO_REPAIRS ?= skew split
 
 # Repairs that keep the routing (flow/top/eco_fix.tcl): the grid's M8 and M9 anew at UPPER_STRAPS
 # (width, pitch per net and first power strap's centre, um: M8 and M9 carry no signal, and each
@@ -175,7 +176,7 @@ TOP_ECO_REPAIRS ?= skew
 TOP_ECO_FIXES ?= grid clock setup slew
 TOP_ECO_ENV = ECO_FIXES='$(TOP_ECO_FIXES)' UPPER_STRAPS='M8 {2.0 6.0 1.0} M9 {2.0 8.0 4.0}' PORT_SKEW_LIMIT_PS=35.45 \
   PORT_SKEW_MARGIN_PS=6 SETUP_MARGIN_PS=30 HOLD_KEEP_PS=10 PORT_LANE_MARGIN_PS=8 SETUP_KEEP_PS=10 CLOCK_DELAY_FAST_SHARE=0.55 \
-  $(TOP_CLOCK_DELAY)
+  $(TOP_CLOCK_DELAY) SPLIT_MIN_CLIMB_UM=100 SPLIT_CELL=BUFx6f_ASAP7_75t_L
 
 $(TOP)/sums/final.sum: FORCE $(TOP)/5_route.odb
 	@$(call update_sum,$(TOP)/5_route.odb $(TOP)/5_route/route.txt $(TOP_SLICE_SS) $(TOP_SLICE_FF) $(TOP_SDC_ALL) $(TOP_FINAL_SCRIPTS) $(LAYOUT_HOOK_FILES),$(LAYOUT_SETTINGS) $(TOP_LAYOUT_ENV) $(TOP_ECO_REPAIRS) $(TOP_ECO_ENV))

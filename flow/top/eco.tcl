@@ -174,6 +174,12 @@ if {[llength $repairs]} {
     flush $figures
     set joined [concat $joined $lane_nets]
   }
+  if {"split" in $repairs} {
+    source [file join $::env(FLOW) eco_fix.tcl]
+    lassign [slew_splits [file join $reports electrical_before.txt] $::env(SPLIT_MIN_CLIMB_UM) $::env(SPLIT_CELL)] split skipped
+    puts $figures "split buffers,pins_skipped $split $skipped"
+    flush $figures
+  }
   if {"unhold" in $repairs} {
     source [file join $::env(FLOW) eco_fix.tcl]
     lassign [hold_unbuffer $::env(UNHOLD_COUNT) $::env(UNHOLD_WEST_X)] unheld unheld_nets unhold_worst

@@ -766,3 +766,105 @@ proc port_lane_moves {limit margin} {
   }
   return [list $summary [dict keys $joined]]
 }
+
+# Slew on wires over the slices: a wire that crosses a slice has to climb to M7 where the router
+# finds room, and the writeback wires then ran up to 100 um along the band and the north strip on
+# M6 to reach it (run top_route_27). For each input over the slew limit in the named report whose
+# net climbs at least min_climb um on M7, a buffer goes at the end of the climb, on the side that
+# leaves the shorter longest piece, so that the climb and the detours on its two sides are driven
+# apart.
+proc climb_of {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set itr [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $itr begin $wire
+  set best {}
+  set best_length 0
+  while {[$itr next $shape]} {
+    if {[$shape isVia]} {
+      continue
+    }
+    if {[[$shape getTechLayer] getName] ne "M7"} {
+      continue
+    }
+    set length [expr {[$shape yMax] - [$shape yMin]}]
+    if {$length > $best_length} {
+      set best_length $length
+      set best [list [expr {([$shape xMin] + [$shape xMax]) / 2}] [$shape yMin] [$shape yMax]]
+    }
+  }
+  return $best
+}
+
+proc slew_splits {report min_climb cell_name} {
+  set block [ord::get_db_block]
+  set cell [[ord::get_db] findMaster $cell_name]
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  set section [lindex [regexp -inline {max slew(.*?)(max capacitance|max fanout|$)} $text] 1]
+  set split 0
+  set skipped 0
+  set nets {}
+  foreach line [split $section \n] {
+    if {![regexp {^(\S+)/(\w+)\s.*VIOLATED} $line -> inst_name pin_name]} {
+      continue
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+      incr skipped
+      continue
+    }
+    set load [$inst findITerm $pin_name]
+    set net [$load getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $nets [$net getName]]} {
+      incr skipped
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    set climb [climb_of $net]
+    if {$driver eq "" || $climb eq {} || [lindex $climb 2] - [lindex $climb 1] < [dbu $min_climb]} {
+      incr skipped
+      continue
+    }
+    lassign $climb x low high
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    lassign [$inst getLocation] load_x load_y
+    set driver_low [expr {abs($driver_y - $low) < abs($driver_y - $high)}]
+    set driver_end [expr {$driver_low ? $low : $high}]
+    set load_end [expr {$driver_low ? $high : $low}]
+    set climb_length [expr {$high - $low}]
+    set near [expr {abs($x - $driver_x) + abs($driver_end - $driver_y)}]
+    set far [expr {abs($x - $load_x) + abs($load_end - $load_y)}]
+    # the end whose side keeps the climb with the shorter detour
+    if {max($near, $climb_length + $far) <= max($near + $climb_length, $far)} {
+      set y $driver_end
+      set step [expr {$driver_low ? -1 : 1}]
+    } else {
+      set y $load_end
+      set step [expr {$driver_low ? 1 : -1}]
+    }
+    set y [expr {$y + $step * [dbu 1.0]}]
+    set name slew_split_$split
+    set buffer [odb::dbInst_create $block $cell $name]
+    set out [odb::dbNet_create $block ${name}_net]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $out
+    $load disconnect
+    $load connect $out
+    $buffer setLocation [expr {$x - [$cell getWidth] / 2}] $y
+    $buffer setPlacementStatus PLACED
+    dict set nets [$net getName] 1
+    incr split
+  }
+  global_connect
+  return [list $split $skipped]
+}

@@ -9,6 +9,29 @@ set block [ord::get_db_block]
 set reports $::env(REPORTS)
 hook place
 
+# Keep-outs at the inner corners of the west traversal port stations, where the traversal
+# wires turn from the port station into its slice station's band. Cells packed on both sides of
+# that corner left router markers there (run top_route_29).
+set keepout [dbu $::env(CORNER_KEEPOUT_UM)]
+foreach region [$block getRegions] {
+  if {![regexp {^trv(\d)_port$} [$region getName] -> slice]} {
+    continue
+  }
+  set station [$block findRegion trv${slice}_slice]
+  if {$station eq "NULL"} {
+    continue
+  }
+  set port_box [lindex [$region getBoundaries] 0]
+  set station_box [lindex [$station getBoundaries] 0]
+  if {[$station_box xMin] > [$port_box xMax]} {
+    continue
+  }
+  set x [$port_box xMax]
+  set y [expr {[$station_box yMin] >= [$port_box yMax] ? [$port_box yMax] : [$port_box yMin]}]
+  odb::dbBlockage_create $block [expr {$x - $keepout}] [expr {$y - $keepout}] [expr {$x + $keepout}] [expr {$y + $keepout}]
+  puts "place: keep-out at the corner of [$region getName], ([um $x], [um $y])"
+}
+
 # first placement, which only orders the chains
 global_placement -density 0.45 -skip_nesterov_place
 
