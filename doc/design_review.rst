@@ -86,11 +86,13 @@ of the top testbench (``top:``), by its plusargs.
        subtrees built like the slice's tree, SRAM clocks ahead of the flops,
        write masks tied high.
      - ``make flat-timing`` at FF and ``make check-targets-slice
-       check-targets-top`` (runs ``slice_route_3``, ``top_final_4``). FF hold
-       is met in flat timing (+4.2 ps) and hold buffers are 5.21% of the top's
-       cell area; still open at the top: port stations up to 54.5 ps from the
-       slice port registers (clocked early or late on purpose, for hold at
-       the input ports and for the wires across the north slices)
+       check-targets-top`` (runs ``slice_route_5``, ``top_final_20``). FF
+       hold is met in flat timing (+3.6 ps), and hold buffers are 4.33% of
+       the top's cell area and 4.47% of the slice's. Port stations up to
+       64.3 ps at SS and slice stations up to 29.3 ps at FF from the port
+       registers' mean stay open at the top (``port_register_offset``). The
+       port stations are clocked early or late on purpose, for hold at the
+       input ports and for the wires across the north slices
    * - DR-8
      - 18,000 scan flops and buffers make about 12,500 um2 of cells, which at
        63% needs 31,000 um2, against 27,200 planned. Upright macros face only
@@ -115,9 +117,11 @@ of the top testbench (``top:``), by its plusargs.
      - medium
      - 330 ps of arrival on M6 and M7 with an SLVT trunk and LVT branches,
        280 ps in the slice, 610 ps in all.
-     - ``make clock-budget`` (runs ``slice_cts_1``, ``top_final_18``): the
-       slice pins arrive at 322.6 to 324.3 ps at SS, within the budget, and
-       the latest sink at 634.9 ps
+     - ``make clock-budget`` (runs ``slice_cts_1``, ``top_final_20``): the
+       slice pins arrive at 319.1 to 322.0 ps at SS, within the budget, and
+       the latest sink at 601.7 ps. Insertion inside the slice of
+       ``slice_route_5`` misses its budget, at 257.0 to 257.4 ps to the flops
+       and 234.4 to 234.9 ps to the SRAM clock pins (``clock_budget``)
    * - DR-11
      - A slice draws 78 to 118 mW, 3 to 4 W/mm2. The top's drop then comes
        to 1.5 to 2.3%, against its share of 1.5%.

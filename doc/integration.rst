@@ -14,9 +14,8 @@ floorplan, clock and power plans behind the figures here.
 
 The slice is signed off. The unit is not, and its open items are listed at the
 end. Each measured figure names the run that measured it, and the run's record
-gives the detail. The runs predate two later changes of logic (Plan, RTL
-freeze). A figure that no run has recorded reads "not recorded", and one that
-no run has measured reads "not measured".
+gives the detail. A figure that no run has recorded reads "not recorded", and
+one that no run has measured reads "not measured".
 
 Outline and pins
 ----------------
@@ -108,57 +107,61 @@ below. The budget is set at SS, and the FF figures serve hold.
      - Plan, Clock
    * - ``u_slice0``
      - SS
-     - 323.5
-     - 285.8 (268.6 to 304.4)
-     - 259.8 (248.1 to 273.6)
-     - ``top_final_18``
+     - 322.0
+     - 257.4 (241.1 to 279.8)
+     - 234.9 (226.2 to 242.4)
+     - ``top_final_20``
    * - ``u_slice1``
      - SS
-     - 322.6
-     - 285.8 (268.6 to 304.4)
-     - 259.7 (248.0 to 273.6)
-     - ``top_final_18``
+     - 319.1
+     - 257.4 (241.1 to 279.7)
+     - 234.8 (226.1 to 242.4)
+     - ``top_final_20``
    * - ``u_slice2``
      - SS
-     - 324.3
-     - 285.4 (268.2 to 304.0)
-     - 259.3 (247.6 to 273.2)
-     - ``top_final_18``
+     - 321.7
+     - 257.0 (240.7 to 279.3)
+     - 234.4 (225.7 to 241.9)
+     - ``top_final_20``
    * - ``u_slice3``
      - SS
-     - 323.7
-     - 285.4 (268.1 to 304.0)
-     - 259.3 (247.6 to 273.2)
-     - ``top_final_18``
+     - 319.2
+     - 257.1 (240.9 to 279.5)
+     - 234.6 (225.9 to 242.1)
+     - ``top_final_20``
    * - ``u_slice0``
      - FF
-     - 231.9
-     - 177.8 (162.8 to 196.1)
-     - 160.1 (152.7 to 170.4)
-     - ``top_final_18``
+     - 230.6
+     - 160.3 (148.9 to 180.3)
+     - 146.0 (140.8 to 152.5)
+     - ``top_final_20``
    * - ``u_slice1``
      - FF
-     - 230.8
-     - 177.7 (162.8 to 196.0)
-     - 160.1 (152.7 to 170.4)
-     - ``top_final_18``
+     - 227.9
+     - 160.3 (148.9 to 180.3)
+     - 146.0 (140.8 to 152.5)
+     - ``top_final_20``
    * - ``u_slice2``
      - FF
-     - 232.9
-     - 177.5 (162.6 to 195.8)
-     - 159.9 (152.5 to 170.2)
-     - ``top_final_18``
+     - 230.7
+     - 160.1 (148.6 to 180.1)
+     - 145.8 (140.6 to 152.3)
+     - ``top_final_20``
    * - ``u_slice3``
      - FF
-     - 232.1
-     - 177.5 (162.6 to 195.8)
-     - 159.9 (152.5 to 170.2)
-     - ``top_final_18``
+     - 228.2
+     - 160.2 (148.7 to 180.2)
+     - 145.9 (140.7 to 152.4)
+     - ``top_final_20``
 
 Each figure is midway between the early and late arrival, from flat timing
-with the slices' own netlists and parasitics (``make clock-budget``). Every
-slice is within 15 ps of its budget at SS. The SRAM clock pins lead the flops
-by about 26 ps at SS and 18 ps at FF.
+with the slices' own netlists and parasitics (``make clock-budget``). The
+slice clock pins arrive within 15 ps of their budget at SS, while insertion
+inside the slices does not. The slice of run ``slice_route_5`` has a tree
+28 ps faster than that of run ``slice_route_4``, so its flops come 22.6 to
+23.0 ps and its SRAM clock pins 15.1 to 15.6 ps under their budgets (Open
+items). The SRAM clock pins lead the flops by about 23 ps at SS and 14 ps at
+FF.
 
 .. list-table:: Insertion from the corner pin and skew (ps)
    :header-rows: 1
@@ -168,54 +171,55 @@ by about 26 ps at SS and 18 ps at FF.
      - SS
      - FF
      - Run
-   * - latest flop or SRAM clock pin from the corner pin (116,872 sinks)
+   * - latest flop or SRAM clock pin from the corner pin (117,133 sinks)
      - 650 (plan 610)
-     - 634.9
-     - 428.8
-     - ``top_final_18``
+     - 601.7
+     - 410.9
+     - ``top_final_20``
    * - skew over the flops and SRAM clock pins of a slice, each slice
      - 60
-     - 56.4
-     - 43.4
-     - ``top_final_18``
+     - 53.6
+     - 39.5
+     - ``top_final_20``
    * - skew across the unit
      - 120
-     - 92.4
-     - 78.0
-     - ``top_final_18``
+     - 86.4
+     - 75.4
+     - ``top_final_20``
    * - slice port registers from their mean, worst slice
      - 25 (working target)
-     - 13.3
-     - 11.7
-     - ``top_final_18``
+     - 8.9
+     - 9.7
+     - ``top_final_20``
    * - slice stations from the port registers' mean, worst slice
      - 25 (working target)
-     - 24.7
-     - 29.9
-     - ``top_final_18``
+     - 24.8
+     - 29.3
+     - ``top_final_20``
    * - port stations from the port registers' mean, worst slice
      - 120 (working target 25)
-     - 70.7
-     - 61.4
-     - ``top_final_18``
+     - 64.3
+     - 55.9
+     - ``top_final_20``
    * - mean clock arrival at the port registers
      -
-     - 612.0 to 613.3
-     - 411.0 to 413.0
-     - ``top_final_18``
+     - 579.5 to 582.6
+     - 388.7 to 391.5
+     - ``top_final_20``
 
 The traversal and result port stations are clocked 35 ps early on purpose,
 for hold at their inputs, and come up to 20 ps earlier still once routed. The
 north writeback port stations take their clock over 175 um M7 wires across the
 north slices and come up to 58 ps late once routed. The final stage moves whole
 lanes (the registers behind one clock gate) back towards the mean by clock
-delay cells, where the lane's hold and setup allow it: in run ``top_final_18``
-four cells came out above late lanes and nine early lanes got one. Most early
+delay cells, where the lane's hold and setup allow it: in run ``top_final_20``
+eight cells came out above late lanes and two early lanes got one. Most early
 traversal lanes keep only 13 to 23 ps of hold at FF at their inputs, and the
-late dispatch and writeback lanes 14 to 31 ps at their outputs, so they stay
-where hold puts them. The port stations therefore stand outside the 25 ps
-working target and, at some lanes, outside sign-off's port skew (35.45 ps, 5%
-of the period), while the skew across the unit stays within its limit. The
+late dispatch and writeback lanes 14 to 31 ps at their outputs (run
+``top_final_17``), so they stay where hold puts them. The port stations
+therefore stand outside the 25 ps working target and, at some lanes, outside
+sign-off's port skew (35.45 ps, 5% of the period), while the skew across the
+unit stays within its limit. The
 integrator must keep the corner pin's arrival and slew as the constraints
 assume them: time zero and the slew of a ``BUFx4_ASAP7_75t_R`` driver.
 
@@ -229,9 +233,9 @@ sender's data must be stable at the pin, and its least delay is the time after
 the edge before which the data must not change. A register in the core that
 sends to a port, or takes from one, must therefore be clocked at that mean, or
 the difference comes off the budget. For example, a traversal record launched
-by a register clocked with the unit's port registers (612.0 to 613.3 ps
-after the corner pin at SS in run ``top_final_18``) must reach its pin within 320 ps of
-that edge at SS, and must not change within 30 ps of it at FF.
+by a register clocked with the unit's port registers (579.5 to 582.6 ps after
+the corner pin at SS in run ``top_final_20``) must reach its pin within 320 ps
+of that edge at SS, and must not change within 30 ps of it at FF.
 
 .. list-table:: Port budgets (ps)
    :header-rows: 1
@@ -355,36 +359,34 @@ view is typical only, and the figures through them are estimates.
    * - core input pin to port station register (traversal, results, credit
        and link inputs)
      - 6,612
-     - +30.3 ps
-     - +25.3 ps
-     - ``top_final_18``
+     - +31.4 ps
+     - +24.7 ps
+     - ``top_final_20``
    * - station to slice port register
      - 6,672
-     - +21.4 ps
-     - +97.0 ps
-     - ``top_final_18``
+     - +32.0 ps
+     - +106.0 ps
+     - ``top_final_20``
    * - slice port register to station
      - 6,340
-     - +56.0 ps
-     - +121.7 ps
-     - ``top_final_18``
+     - +47.3 ps
+     - +102.9 ps
+     - ``top_final_20``
    * - SRAM (register file) inputs in the slices (estimate)
      - 7,680
-     - +11.3 ps
-     - +77.6 ps
-     - ``top_final_18``
+     - +9.6 ps
+     - +76.6 ps
+     - ``top_final_20``
    * - port station to core output pin
      - 6,260
-     - +8.6 ps
-     - +60.4 ps
-     - ``top_final_18``
+     - +3.6 ps
+     - +48.3 ps
+     - ``top_final_20``
 
-Flat timing takes the slices' own netlists. On ``top_final_18`` it meets hold
-at FF by 2.2 ps in both modes, at a path inside slice 1's ingress store (the
-slice's own sign-off meets that class by 0.5 ps); the classes above all keep
-8.6 ps or more. The shift mode gives the same figures at FF. Sign-off's own
-timing of the layout (its extraction, one corner at a time) is in the run
-records.
+Flat timing takes the slices' own netlists. On ``top_final_20`` it meets hold
+at FF by 3.6 ps in both modes, at a dispatch output of slice 2. The shift mode
+gives the same figures at FF. Sign-off's own timing of the layout (its
+extraction, one corner at a time) is in the run records.
 
 .. list-table:: Hold cells
    :header-rows: 1
@@ -395,19 +397,19 @@ records.
      - Where
      - Run
    * - ``hgs_slice``
-     - 10,425
-     - 844.4 um2 of 15,288.5 um2, 5.52%
+     - 8,494
+     - 676.7 um2 of 15,129.9 um2, 4.47%
      - Mostly at the port registers behind the inputs and at scan inputs
        where a chain hops between leaves of the tree
-     - ``slice_route_4``
+     - ``slice_route_5``
    * - ``hgs_top``
-     - 14,441
-     - 930.2 um2 of 17,411.8 um2, 5.34%
+     - 12,313
+     - 744.0 um2 of 17,202.2 um2, 4.33%
      - At the traversal and result port stations' data pins, before the
        dispatch and writeback outputs, at the slice stations' data pins
        behind the port stations, and on scan paths (classes counted on run
        ``top_route_19`` in its record)
-     - ``top_final_18``
+     - ``top_final_20``
 
 These figures hold only while the core keeps to what the constraints assume:
 
@@ -464,8 +466,8 @@ places.
      - Power
      - Run
    * - ``hgs_slice``, each
-     - 296.2 mW
-     - ``slice_signoff_6``
+     - 296.9 mW
+     - ``slice_signoff_7``
    * - ``hgs_top`` alone, without the slices
      - 149.0 mW
      - ``top_signoff_3`` (layout of ``top_final_3``)
@@ -478,7 +480,7 @@ places.
 
 Sign-off takes the activity from the testbench's workload run
 (``test=workload``) at 709 ps, which sustains 8,000 records per 1,000 cycles in
-a slice (run ``slice_signoff_6``) and 32,000 in the unit (run
+a slice (run ``slice_signoff_7``) and 32,000 in the unit (run
 ``top_signoff_3``). It counts each slice in the top at the power of the
 slice's sign-off run, and each register file at its typical view's power with
 the 2 mW added that the specification assumes for a macro at full load.
@@ -496,9 +498,9 @@ shared out as 0.5% for the slice and 2.0% for the top.
      - Run
    * - ``hgs_slice``
      - 0.5%
-     - 0.32% (2.21 mV)
-     - 0.32% (2.21 mV)
-     - ``slice_signoff_2``, ``slice_signoff_5``
+     - 0.32% (2.26 mV)
+     - 0.32% (2.23 mV)
+     - ``slice_signoff_7``
    * - ``hgs_top``
      - 2.0%
      - 1.86% (13.0 mV at ``u_slice1``)
@@ -556,15 +558,15 @@ slices 1 and 3 east of them.
      - Shift clock
      - Source of the count
    * - 0 to 31, ``8s`` to ``8s+7`` through slice ``s``
-     - 22,468 a slice
-     - 2,808 or 2,809
+     - 22,532 a slice
+     - 2,816 or 2,817
      - ``core_clk``
-     - ``slice_route_4``
+     - ``slice_route_5``
    * - 32 to 40
-     - 26,808 of the top
-     - 2,978 or 2,979
+     - 26,813 of the top
+     - 2,979 or 2,980
      - ``core_clk``
-     - synthesis of the frozen RTL (Plan, Size of the top)
+     - ``top_route_30``
    * - 41
      - 632 of the register file
      - 632
@@ -613,15 +615,21 @@ their figures.
      - slew over 320 ps on 44 pins at SS (24 at TT, 18 at FF), worst
        431.5 ps, on writeback wires that detour along the north strip on M6
      - ``top_signoff_11``
+   * - ``clock_budget``
+     - insertion inside the slices 257.0 to 257.4 ps to the flops and 234.4
+       to 234.9 ps to the SRAM clock pins at SS, against 280 and 250 ps
+       +/- 15 ps (the slice clock pins, the latest sink and the skews are
+       within their limits)
+     - ``top_final_20``
    * - ``port_register_offset``
-     - port stations up to 70.7 ps at SS and 61.4 ps at FF from the port
-       registers' mean, against the 25 ps working target (the slice clock
-       pins are within their budget)
-     - ``top_final_18``
+     - port stations up to 64.3 ps at SS and 55.9 ps at FF, and slice
+       stations up to 24.8 ps at SS and 29.3 ps at FF, from the port
+       registers' mean, against the 25 ps working target
+     - ``top_final_20``
 
 Every other check of the whole run ``top_signoff_11`` passed once the rows of
 the items that it found fixed (routing, DRC and static drop) were taken out of
 the pending list: the constraint audits, LVS, the grid, the levels, the drop
 and the timing at every corner in both modes among them. The planted-fault
 check was not applicable. Flat timing meets setup and hold in both modes at
-SS and FF on ``top_final_18``.
+SS and FF on ``top_final_20``.

@@ -285,11 +285,12 @@ before the reset, which reaches a slice through registers, had acted there
 (Top, first whole sign-off run). Synthesis reads none of it. The other two
 change logic: restore takes complete warps in turn (Slice pipeline), and the
 core-in-reset flag is held for 8 core cycles after a core reset (Top level).
-The layouts and runs quoted in this page and the README predate those two. The
-frozen RTL gives the outlines above at 63% utilization: the slice 204.768 x
-170.64 um (63.2% routed, run ``slice_route_3``) and the die 421.524 x 663.12
-um. From the freeze on, CI measures coverage of lines and branches at both
-levels with the function checks.
+The layouts of runs ``slice_route_5`` and ``top_final_20`` are of the RTL with
+both (commit ``a02f404``). The frozen RTL gives the outlines above at 63%
+utilization: the slice 204.768 x 170.64 um (63.2% routed, run
+``slice_route_3``) and the die 421.524 x 663.12 um. From the freeze on, CI
+measures coverage of lines and branches at both levels with the function
+checks.
 
 The slice outline is sized so that the routed slice, not the synthesized one,
 is 63% full. Synthesis gives 13,224 um2 of cells with their scan flops, and the
@@ -318,6 +319,15 @@ cross the die west to east need 245 um at the same density, so the pins bind. Ab
 cross the middle of the die west to east, because the west slices' outputs
 and the east slices' inputs all cross it, and the top can route horizontally
 only in the spine (slices own M1 to M6, and M8 and M9 carry power).
+
+At the two inner corners of the west traversal port stations, where the
+traversal wires turn from the port station into its slice station's band, a
+6 x 6 um placement keep-out (``CORNER_KEEPOUT_UM``) leaves the turn to the
+wires. Cells packed around those corners left router markers there (run
+``top_route_29``). The top's wires over the slices climb to M7 where the router
+finds room, and the final stage puts a buffer at the end of the M7 climb of
+each such net that still misses the slew limit once routed (``slew_splits``,
+3 nets in run ``top_final_20``).
 
 Inside a slice, ingress sits at the west end of the pin edge, the merge
 network and dispatch in the middle and restore at the east end, so that
@@ -388,11 +398,15 @@ The SRAM clock pins lead the flops by 25.6 ps at SS, against the planned
 ``top_cts_1``, global-route estimates) brought the slice clock pins to 412 to
 415 ps, not the 330 ps planned. The routed and extracted tree reaches the pins
 earlier than the tree stage's estimate, so the tree aims 15 ps above the
-budget. On the routed top of run ``top_final_18`` (flat timing, extracted) the
-slice clock pins arrive at 322.6 to 324.3 ps at SS, within the budget, and the
-latest of 116,872 sinks at 634.9 ps from the corner pin, within the 650 ps
-allowed. Skew is 56.4 ps within each slice and 92.4 ps across the unit at SS
-(43.4 and 78.0 ps at FF).
+budget. On the routed top of run ``top_final_20`` (flat timing, extracted) the
+slice clock pins arrive at 319.1 to 322.0 ps at SS, within the budget, and the
+latest of 117,133 sinks at 601.7 ps from the corner pin, within the 650 ps
+allowed. Skew is 53.6 ps within each slice and 86.4 ps across the unit at SS
+(39.5 and 75.4 ps at FF). The slice of run ``slice_route_5`` has a tree 28 ps
+faster than that of run ``slice_route_4``, with its flops 241 to 280 ps from
+its clock pin at SS. In the unit it measures 257.0 to 257.4 ps to the flops
+and 234.4 to 234.9 ps to the SRAM clock pins, so both insertion budgets are
+missed (signoff/pending, ``clock_budget``).
 
 The stations that take traversal records and results from the top's pins are
 clocked 35 ps early, for hold at their inputs, and the writeback stations 10 ps
@@ -403,10 +417,11 @@ buffers to 7.76% (run ``top_route_25``), so the final stage moves whole lanes
 instead, by clock delay cells, where each lane keeps 10 ps of hold and setup
 beyond the move; the rest are held where they are by hold at the ports (13 to
 23 ps at FF at the traversal inputs, 14 to 31 ps at the dispatch and writeback
-outputs, run ``top_final_17``). The port stations then stand up to 70.7 ps at
-SS and 61.4 ps at FF from the port registers' mean (run ``top_final_18``):
-outside the 25 ps working target and, at some lanes, sign-off's port skew of
-5% of the period, and within the 120 ps limit (signoff/pending,
+outputs, run ``top_final_17``). The port stations then stand up to 64.3 ps at
+SS and 55.9 ps at FF from the port registers' mean, and the slice stations up
+to 24.8 and 29.3 ps (run ``top_final_20``). Both miss the 25 ps working target
+at FF, and some port station lanes also miss sign-off's port skew of 5% of the
+period, while all stay within the 120 ps limit (signoff/pending,
 ``port_register_offset``).
 
 Hold at FF by class of path on the same layout (flat timing, functional mode,
@@ -421,31 +436,32 @@ with the 5% derates; ``targets.mk``, ``flat-timing``):
      - At SS
    * - station to slice port register
      - 6,672
-     - +21.4 ps
-     - +97.0 ps
+     - +32.0 ps
+     - +106.0 ps
    * - slice port register to station
      - 6,340
-     - +56.0 ps
-     - +121.7 ps
+     - +47.3 ps
+     - +102.9 ps
    * - SRAM (register file) inputs in the slices
      - 7,680
-     - +11.3 ps
-     - +77.6 ps
+     - +9.6 ps
+     - +76.6 ps
    * - core inputs to port stations
      - 6,612
-     - +30.3 ps
-     - +25.3 ps
+     - +31.4 ps
+     - +24.7 ps
    * - port stations to core outputs
      - 6,260
-     - +8.6 ps
-     - +60.4 ps
+     - +3.6 ps
+     - +48.3 ps
 
 The port stations' hold rests on repair at their inputs and outputs: the
 input budgets count from the registers' mean arrival with no common clock
 path, so the 5% derates on about 400 ps of latency at FF take some 40 ps that
 the 30 ps least input delay and the stations' lead must cover. Flat timing
-meets hold at FF in both modes by 2.2 ps on ``top_final_18``, at a path inside
-slice 1 (in ``top_final_13`` two dispatch outputs of slice 0 missed by 1.5 ps).
+meets hold at FF in both modes by 3.6 ps on ``top_final_20``, at a dispatch
+output of slice 2 (in ``top_final_13`` two dispatch outputs of slice 0 missed
+by 1.5 ps).
 
 The budget is fixed from the slice's first clock tree and the top is built to
 it. Each slice must then measure within 15 ps of it, with skew held to 60 ps

@@ -101,3 +101,7 @@ top_signoff_11,ba33243,top,signoff,24.0,,7.1,,0,117074,17411.8,whole run --recor
 ci_clean_9,1cbc777,both,ci,28.1,,8.2,,0,,,make -j2 ci from a clean clone with an empty HOME in 29 minutes: function checks; both levels through routing and the final stage with lane moves with 0 router markers and a top DEF identical to top_final_18's; flat timing passes; the clock budget's working-target miss listed in signoff/pending (clock_budget)
 slice_route_5,a02f404,slice,route,14.9,0.0,4.6,0,0,,,restore reads complete warps in turn (64 registers more); 0 router markers; flow timing at SS
 slice_signoff_7,dec3378,slice,signoff,23.9,,3.7,,0,72790,15129.9,whole run --record -j 4 (58 minutes beside the top's layout runs): SIGNOFF PASS (28 passed) with the bench's fairness test
+top_route_29,a02f404,top,route,-0.0,,9.1,0,34,,,new RTL (restore in turn and core reset flag held); tree aimed at the slice of slice_route_5; 34 router markers at the west traversal corners (x 40 um y 221 and 442 um); a first route in one make call with both levels aimed at the old slice's insertion left 94 and is not counted
+top_final_19,,top,final,28.0,0.0,8.8,0,34,,,final stage on top_route_29 with slew splits (34 nets) and the markers' nets routed again: 34 markers left (160 and 1310 with every net of a cell within 0.5 and 3 um); slew misses in the flow's view 17 (55 without splits on the uncounted route); not kept
+top_route_30,a65e885,top,route,2.9,,7.7,0,0,,,29 with 6 x 6 um placement keep-outs at the two west traversal corners; 0 router markers; global route tightest (377.3 441.2) 124%
+top_final_20,a65e885,top,final,30.5,0.0,6.6,0,0,116468,17202.2,final stage on top_route_30: lane moves (8 clock delay cells out 2 in) and slew splits (3 nets); 0 router markers; flow slew misses 10; flat setup +14.9 ps SS hold +3.6 ps FF; hold buffers 4.33% top 4.47% slice; slice pins 319.1 to 322.0 ps; slice flop insertion 257.0 ps (budget 280); latest sink 601.7 ps; port stations up to 64.3 ps SS from the mean
