@@ -98,7 +98,12 @@ TOP_CTS_SLICE_SS := $(TOP)/4_cts/hgs_slice_ss.lib
 TOP_CTS_SLICE_FF := $(TOP)/4_cts/hgs_slice_ff.lib
 TOP_CLOCK_ROOT_FF := 2.26
 
+# Make reads the slice's insertion when it starts. A call that also builds the slice's tree would
+# aim the top's tree at the old figures, so the stage stops where they have changed since.
 $(TOP)/sums/cts.sum: FORCE $(TOP)/3_place.odb $(TOP_SLICE_FF)
+	@test '$(SLICE_INSERTION_SS) $(SLICE_INSERTION_FF)' = \
+	  'SLICE_INSERTION_PS=$(call slice_insertion,ss,280) SLICE_INSERTION_PS=$(call slice_insertion,ff,160)' || \
+	  { echo "top: the slice's clock report changed after make started; run make again for the top"; exit 1; }
 	@$(call update_sum,$(TOP)/3_place.odb $(TOP_SLICE_SS) $(TOP_SLICE_FF) $(TOP_SDC_ALL) $(TOP_CTS_SCRIPTS) $(LAYOUT_HOOK_FILES),$(LAYOUT_SETTINGS) $(TOP_LAYOUT_ENV) $(TOP_CLOCK_ENV) $(TOP_CLOCK_ROOT_FF))
 
 $(TOP)/4_cts.odb: $(TOP)/sums/cts.sum
