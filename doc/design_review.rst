@@ -137,7 +137,8 @@ of the top testbench (``top:``), by its plusargs.
        the lines where sign-off joins each slice's current to its supply pins
        (``top_final_13``), VSS then open at a cell on the west edge; with
        M5 pieces at the die's west and east edges in the slice station bands,
-       1.86% and 1.41%, both within 2.0% (``top_signoff_11``)
+       1.86% and 1.41%, both within 2.0% (``top_signoff_11``), and 1.86% and
+       1.61% on the layout of the new RTL (``top_signoff_12``)
    * - R2-1
      - At 8 records a cycle the one-window key buffer is full when a window
        starts to drain. When dispatch stops the network, the 6 beats in flight

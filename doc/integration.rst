@@ -474,9 +474,9 @@ places.
    * - the unit, top and four slices
      - 1,340.1 mW
      - ``top_signoff_4`` (layout of ``top_final_4``)
-   * - the unit on the layout of ``top_final_18``
-     - 1,334 mW
-     - ``top_signoff_11``
+   * - the unit on the layout of ``top_final_20``
+     - 1,340 mW
+     - ``top_signoff_12``
 
 Sign-off takes the activity from the testbench's workload run
 (``test=workload``) at 709 ps, which sustains 8,000 records per 1,000 cycles in
@@ -504,8 +504,8 @@ shared out as 0.5% for the slice and 2.0% for the top.
    * - ``hgs_top``
      - 2.0%
      - 1.86% (13.0 mV at ``u_slice1``)
-     - 1.41% (9.9 mV)
-     - ``top_signoff_11``
+     - 1.61% (11.3 mV)
+     - ``top_signoff_12``
 
 Sign-off joins each slice's current to its M6 supply pins at the pins'
 centres and ends, so the top's M7 straps over those lines carry the slices'
@@ -607,14 +607,15 @@ their figures.
      - Figure
      - Run
    * - ``hgs_top:clocks``
-     - port skew 52.5 ps at SS, 44.2 ps at TT and 39.7 ps at FF against
-       35.45 ps; clock slew 61.0 ps at TT on 7 clock pins of the result port
-       station of slice 1 (limit 60 ps)
-     - ``top_signoff_11``
+     - port skew 45.5 ps at SS, 38.2 ps at TT and 37.7 ps at FF against
+       35.45 ps; clock slew 60.2 ps at TT on 5 clock pins of the writeback
+       port station of slice 2 (limit 60 ps)
+     - ``top_signoff_12``
    * - ``hgs_top:electrical``
-     - slew over 320 ps on 44 pins at SS (24 at TT, 18 at FF), worst
-       431.5 ps, on writeback wires that detour along the north strip on M6
-     - ``top_signoff_11``
+     - slew over 320 ps on 44 pins at SS (21 at TT, 11 at FF), worst
+       516.8 ps, most on writeback wires from the spine to the north strip;
+       the flow's own extraction reads these pins 1.2 to 1.6 times lower
+     - ``top_signoff_12``
    * - ``clock_budget``
      - insertion inside the slices 257.0 to 257.4 ps to the flops and 234.4
        to 234.9 ps to the SRAM clock pins at SS, against 280 and 250 ps
@@ -627,9 +628,8 @@ their figures.
        registers' mean, against the 25 ps working target
      - ``top_final_20``
 
-Every other check of the whole run ``top_signoff_11`` passed once the rows of
-the items that it found fixed (routing, DRC and static drop) were taken out of
-the pending list: the constraint audits, LVS, the grid, the levels, the drop
-and the timing at every corner in both modes among them. The planted-fault
+Every other check of the whole run ``top_signoff_12`` passed: the constraint
+audits, routing, DRC on its sample of windows, LVS, the grid, the levels, the
+drop and the timing at every corner in both modes among them. The planted-fault
 check was not applicable. Flat timing meets setup and hold in both modes at
 SS and FF on ``top_final_20``.

@@ -513,5 +513,5 @@ slice's current to them. The last row of the spine under the north slices is
 fed by M5 straps only, 5.6 um from the nearest ground M6 strap, and at the die's
 edges its rail ran 3.4 to 4.3 um to the first M5 strap of the net; in the slice
 station bands a ground M5 strap 0.5 um inside the west edge and a power M5 strap
-2.3 um inside the east edge now take that current (run ``top_signoff_11``:
-1.86% on VDD and 1.41% on VSS, within the 2.0% share).
+2.3 um inside the east edge now take that current (run ``top_signoff_12``:
+1.86% on VDD and 1.61% on VSS, within the 2.0% share).

@@ -1,5 +1,5 @@
 Slice, whole sign-off with restore's readout in turn: SIGNOFF PASS
-=================================================================
+==================================================================
 
 The slice was laid out again from synthesis at the RTL of commit ``a02f404``, whose restore takes
 complete warps in turn from the warp after the last one read (run ``slice_route_5``: 0 router
