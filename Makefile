@@ -123,13 +123,18 @@ cts-slice: $(SLICE)/4_cts.odb
 SLICE_CTS_SCRIPTS := $(addprefix $(SLICE_FLOW)/,common.tcl clock.tcl cts.tcl)
 SLICE_CORNERS_ENV = LIBS_SS='$(call corner_libs,SS) $(MACRO_LIBS)' LIBS_FF='$(call corner_libs,FF) $(MACRO_LIBS)'
 
+# One LVT BUFx16f between the clock pin and the tree adds 17.5 ps at SS to the insertion
+# inside the slice, whose tree alone measured 257 ps to the flops and 235 ps to the register
+# files in the flat timing of run top_final_20, against the Plan's 280 and 250 ps.
+SLICE_CLOCK_ENV := CLOCK_ROOT_DELAY_CELLS=BUFx16f_ASAP7_75t_L
+
 $(SLICE)/sums/cts.sum: FORCE $(SLICE)/3_place.odb
-	@$(call update_sum,$(SLICE)/3_place.odb $(SLICE_SDC_ALL) $(SLICE_CTS_SCRIPTS) $(LAYOUT_HOOK_FILES),$(LAYOUT_SETTINGS) $(SLICE_LAYOUT_ENV) $(SLICE_CORNERS_ENV))
+	@$(call update_sum,$(SLICE)/3_place.odb $(SLICE_SDC_ALL) $(SLICE_CTS_SCRIPTS) $(LAYOUT_HOOK_FILES),$(LAYOUT_SETTINGS) $(SLICE_LAYOUT_ENV) $(SLICE_CORNERS_ENV) $(SLICE_CLOCK_ENV))
 
 $(SLICE)/4_cts.odb: $(SLICE)/sums/cts.sum
 	@echo 'clock tree: $@'
 	@mkdir -p $(SLICE)/4_cts
-	@$(SLICE_LAYOUT_ENV) $(SLICE_CORNERS_ENV) IN=$(SLICE)/3_place.odb OUT=$@ REPORTS=$(SLICE)/4_cts \
+	@$(SLICE_LAYOUT_ENV) $(SLICE_CORNERS_ENV) $(SLICE_CLOCK_ENV) IN=$(SLICE)/3_place.odb OUT=$@ REPORTS=$(SLICE)/4_cts \
 	  $(call layout,$(SLICE_FLOW)/cts.tcl,$(SLICE)/4_cts/cts.log)
 
 # routing: global route and repair on it, fill, detailed route; the routed database, DEF,

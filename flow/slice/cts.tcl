@@ -34,6 +34,27 @@ hook clock_tree
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
   -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
   {*}$clock_tree_options
+
+# Fixed delay at the clock root, between the clock pin and the tree's root buffer, so that
+# insertion inside the slice meets the Plan's budget (Plan, Clock). The builder makes the
+# tree as fast as it can, and no option of it aims at a latency.
+set root_net [[$block findBTerm core_clk] getNet]
+lassign [[$block findBTerm core_clk] getFirstPinLocation] -> pin_x pin_y
+foreach cell $::env(CLOCK_ROOT_DELAY_CELLS) {
+  set index [incr root_delays]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] clock_root_delay_$index]
+  $inst setLocation $pin_x $pin_y
+  $inst setPlacementStatus PLACED
+  set output [odb::dbNet_create $block clock_root_delay_$index]
+  $output setSigType CLOCK
+  foreach iterm [$root_net getITerms] {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$inst findITerm A] connect $root_net
+  [$inst findITerm Y] connect $output
+}
+puts "clock: [llength $::env(CLOCK_ROOT_DELAY_CELLS)] delay cells at the clock root"
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set ::clock_tree_built 1

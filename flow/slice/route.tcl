@@ -46,6 +46,9 @@ set_routing_layers -signal M2-M6 -clock M5-M6
 global_route -congestion_report_file [file join $reports congestion.rpt] -verbose
 
 # repair on the global routes
+# Hold keeps 10 ps in hand: at 5, scan shift paths between the ingress entries' gated branches
+# came out of extraction 2.4 ps short at FF, once the clock root's delay cell had moved the
+# repairs (run slice_route_6).
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1 > [file join $reports global_route.txt]
 report_worst_slack -min -digits 1 >> [file join $reports global_route.txt]
@@ -53,7 +56,7 @@ report_tns -digits 1 >> [file join $reports global_route.txt]
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 10
 detailed_placement
 global_route -end_incremental
 check_placement -verbose
