@@ -4,7 +4,7 @@
 # command, each run in a folder of its own. The flow runs at full size as far as it
 # reaches at each level, and its layouts are held to the constraints, the floorplan
 # targets, the RTL and the project's own targets. A miss of the project's own checks
-# passes only where signoff/pending lists its key.
+# passes only where signoff/pending lists the key of its target.
 
 CI := build/ci
 UNIT_BENCHES := $(basename $(notdir $(wildcard tb/unit/*_tb.sv)))
@@ -15,9 +15,6 @@ CI_SLICE_STAGES := route-slice views-slice gds-slice
 CI_TOP_STAGE ?= 6_final
 CI_TOP_TARGET := $(if $(filter 6_final,$(CI_TOP_STAGE)),final-top,$(if $(filter 5_route,$(CI_TOP_STAGE)),route-top,cts-top))
 CI_TOP_ROUTED := $(filter 5_route 6_final,$(CI_TOP_STAGE))
-
-# $(call ci_listed,KEY,COMMAND): the command passes, or its miss is listed under KEY
-ci_listed = { $(2); } || { grep -q '^$(1)[[:space:]]' signoff/pending && echo 'miss listed in signoff/pending: $(1)'; }
 
 .PHONY: ci ci-model ci-units ci-function ci-function-slice ci-function-top ci-flow ci-slack \
   ci-layout-checks ci-targets
@@ -80,12 +77,14 @@ ci-layout-checks: ci-flow
 
 # the project's own targets: Vt mix, hold buffers, utilization, flat timing, clock budget
 #
-# The clock budget judges several limits and a working target in one run and reads the pending
-# list itself, key by key, because make's exit status cannot tell one miss from another, or a
-# miss from a run that stopped.
+# Each check judges several targets in one run and reads the pending list itself, key by key,
+# because make's exit status cannot tell one miss from another, or a miss from a run that
+# stopped. The bad cases of each check run first, so that it is seen to fail.
 ci-targets: ci-flow ci-layout-checks
-	@$(call ci_listed,check_targets_slice,$(MAKE) check-targets-slice)
-	@$(call ci_listed,check_targets_top,$(MAKE) check-targets-top)
-	@$(call ci_listed,flat_timing,$(MAKE) flat-timing)
+	@tests/cases/check_targets/run.sh
+	@tests/cases/flat_timing/run.sh
 	@tests/cases/clock_budget/run.sh
-	@$(MAKE) clock-budget CLOCK_BUDGET_PENDING=signoff/pending
+	@$(MAKE) check-targets-slice TARGETS_PENDING=signoff/pending
+	@$(MAKE) check-targets-top TARGETS_PENDING=signoff/pending
+	@$(MAKE) flat-timing TARGETS_PENDING=signoff/pending
+	@$(MAKE) clock-budget TARGETS_PENDING=signoff/pending

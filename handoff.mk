@@ -129,7 +129,9 @@ check-handoff-cases: $(HANDOFF)/hgs_top_func_ss.sdc
 # the slice and then on the top, whose levels and power checks read the slice's run, and the
 # project's own checks. It runs outside CI and takes some five hours. A failure does not stop the
 # steps after it: each is run and its verdict listed in build/signoff/summary.txt, and the target
-# fails unless both levels give SIGNOFF PASS and every own check passes.
+# fails unless both levels give SIGNOFF PASS and every own check passes. The own checks run
+# without the pending list, so a listed miss fails here too, and the summary names the keys of a
+# check's misses, those that signoff/pending lists apart from the others.
 #
 # The slice's views feed the top's first stages through their contents' sums, not as make
 # prerequisites, so the slice is built in a make call of its own before the top.
@@ -152,6 +154,14 @@ signoff_level = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF
   verdict=$$(tail -n 1 $(SIGNOFF_OUT)/$(1).log); echo "$(1): $$verdict" | tee -a $(SIGNOFF_OUT)/summary.txt; \
   case "$$verdict" in "SIGNOFF PASS"*) ;; *) failed="$$failed $(1)";; esac
 
+# $(call signoff_listed,LOG): the keys that a check's log counts as missed, in two groups, those
+# that signoff/pending lists and those that it does not
+signoff_listed = awk 'NR == FNR { if ($$1 !~ /^\#/) pending[$$1] = 1; next } \
+  /^[a-z0-9_]+: .*, [1-9][0-9]* of [0-9]+ missed/ { key = substr($$0, 1, index($$0, ":") - 1); \
+  if (key in pending) listed = listed " " key; else unlisted = unlisted " " key } \
+  END { if (listed) printf " (listed in signoff/pending:%s)", listed; if (unlisted) printf " (not listed:%s)", unlisted }' \
+  signoff/pending $(1)
+
 signoff:
 	$(MAKE) $(SIGNOFF_SLICE_STAGES)
 	$(MAKE) $(SIGNOFF_TOP_STAGES)
@@ -161,11 +171,10 @@ signoff:
 	$(call signoff_level,hgs_slice); \
 	$(call signoff_level,hgs_top); \
 	for check in $(SIGNOFF_OWN_CHECKS); do \
-	  key=$$(echo $$check | tr - _); \
-	  if $(SIGNOFF_MAKE) $$check > $(SIGNOFF_OUT)/$$key.log 2>&1; then verdict=PASS; \
+	  log=$(SIGNOFF_OUT)/$$(echo $$check | tr - _).log; \
+	  if $(SIGNOFF_MAKE) $$check TARGETS_PENDING= > $$log 2>&1; then verdict=PASS; \
 	  else verdict=FAIL; failed="$$failed $$check"; fi; \
-	  grep -q "^$$key[[:space:]]" signoff/pending && verdict="$$verdict (listed in signoff/pending)"; \
-	  echo "$$check: $$verdict" | tee -a $(SIGNOFF_OUT)/summary.txt; \
+	  echo "$$check: $$verdict$$($(call signoff_listed,$$log))" | tee -a $(SIGNOFF_OUT)/summary.txt; \
 	done; \
 	if [ -n "$$failed" ]; then echo "sign-off: not passed:$$failed"; exit 1; fi; \
 	echo 'sign-off: both levels SIGNOFF PASS and every own check passes'

@@ -22,18 +22,27 @@ targets_layout = timeout $(TARGETS_TIMEOUT_S) env $(call layout,$(1),$(2))
 # $(call targets_stage,LEVEL,FOLDER,STAGE): the stage's layout must be there
 targets_stage = test -n '$(3)' -a -f $(2)/$(3).def || { echo '$(1): no layout $(2)/$(3).def'; exit 1; }
 
+# Each check below counts the misses of each of its targets under a key of its own and ends with
+# one line a key. Given a pending list as TARGETS_PENDING, a check passes a miss whose key the
+# list holds, and fails on a row of its own key whose target is met. Without one, every miss
+# fails. A check that cannot judge its input stops with status 2, whatever the list holds.
+TARGETS_PENDING ?=
+targets_pending = $(if $(TARGETS_PENDING),--pending $(TARGETS_PENDING))
+
 .PHONY: targets check-targets-slice check-targets-top flat-timing clock-budget targets-cases
 
 targets: check-targets-slice check-targets-top flat-timing clock-budget
 
 # ---------------------------------------------------------------------------
 # threshold voltage mix, hold buffers and utilization, from the final DEF and the Liberty cell names
+# (keys slice_slvt_share, slice_hold_buffers, slice_utilization, top_slvt_share, top_hold_buffers,
+# top_channel_widths)
 
 check-targets-slice:
 	@$(call targets_stage,slice,$(SLICE),$(TARGETS_SLICE_STAGE))
 	@echo 'targets: slice at $(TARGETS_SLICE_STAGE)'
 	@python3 scripts/check_targets.py --level slice --def $(SLICE)/$(TARGETS_SLICE_STAGE).def \
-	  --lef $(CELL_LEFS) $(MACRO_LEFS) --liberty $(SYNTH_LIBS) $(MACRO_LIBS)
+	  --lef $(CELL_LEFS) $(MACRO_LEFS) --liberty $(SYNTH_LIBS) $(MACRO_LIBS) $(targets_pending)
 
 # Channel widths come from the floorplan check, whose line on them must be there and pass.
 check-targets-top:
@@ -44,11 +53,13 @@ check-targets-top:
 	  --top-plan $(TOP)/2_floorplan/floorplan.json --slice-def $(SLICE)/$(TARGETS_SLICE_STAGE).def \
 	  --slice-lef $(TOP_SLICE_LEF) > $(TARGETS)/floorplan_top.txt 2>&1 || true
 	@python3 scripts/check_targets.py --level top --def $(TOP)/$(TARGETS_TOP_STAGE).def \
-	  --lef $(CELL_LEFS) $(TOP_SLICE_LEF) --liberty $(SYNTH_LIBS) --floorplan-report $(TARGETS)/floorplan_top.txt
+	  --lef $(CELL_LEFS) $(TOP_SLICE_LEF) --liberty $(SYNTH_LIBS) --floorplan-report $(TARGETS)/floorplan_top.txt \
+	  $(targets_pending)
 
 # ---------------------------------------------------------------------------
 # flat timing: the top with its four slices as netlists, each level's parasitics, the top's
-# constraints of each mode, SS and FF in runs of their own
+# constraints of each mode, SS and FF in runs of their own (keys flat_setup_MODE_CORNER and
+# flat_hold_MODE_CORNER, e.g. flat_hold_func_ff)
 
 FLAT := $(TARGETS)/flat_$(TARGETS_TOP_STAGE)
 FLAT_SLICE_NETLIST := $(SLICE)/$(TARGETS_SLICE_STAGE).v
@@ -104,21 +115,19 @@ $(FLAT_REPORTS): $(FLAT)/%.txt: $(FLAT)/sums/%.sum
 	  $(call targets_layout,scripts/flat_timing.tcl,$(@D)/$*.log)
 
 flat-timing: $(FLAT)/func_ss.txt .WAIT $(FLAT)/func_ff.txt .WAIT $(FLAT)/shift_ss.txt .WAIT $(FLAT)/shift_ff.txt
-	@python3 scripts/flat_timing_report.py --stages '$(TARGETS_STAGES)' --table $(TARGETS)/flat_timing.rst $(FLAT_REPORTS)
+	@python3 scripts/flat_timing_report.py --stages '$(TARGETS_STAGES)' --table $(TARGETS)/flat_timing.rst $(FLAT_REPORTS) \
+	  $(targets_pending)
 
 # ---------------------------------------------------------------------------
 # clock budget: arrival and insertion of each slice against the plan, skew in each slice, across
-# the unit and at the port registers across the spine, from the functional flat runs
-#
-# A miss of the budget or of a limit counts under the key clock_budget, and a miss of the 25 ps
-# working target at the port registers under port_register_offset. Given a pending list as
-# CLOCK_BUDGET_PENDING, the check passes a miss whose key the list holds, and no other.
-CLOCK_BUDGET_PENDING ?=
+# the unit and at the port registers across the spine, from the functional flat runs (keys
+# clock_budget_pin, clock_budget_flops, clock_budget_register_files, clock_insertion,
+# clock_slice_skew, clock_unit_skew, port_register_skew, and port_register_offset for the 25 ps
+# working target)
 
 clock-budget: $(FLAT)/func_ss.txt .WAIT $(FLAT)/func_ff.txt
 	@python3 scripts/clock_budget.py --plan doc/plan.rst --ss $(FLAT)/clock_ss.tsv --ff $(FLAT)/clock_ff.tsv \
-	  --stages '$(TARGETS_STAGES)' --table $(TARGETS)/clock_budget.rst \
-	  $(if $(CLOCK_BUDGET_PENDING),--pending $(CLOCK_BUDGET_PENDING))
+	  --stages '$(TARGETS_STAGES)' --table $(TARGETS)/clock_budget.rst $(targets_pending)
 
 # ---------------------------------------------------------------------------
 # bad inputs, on which each check must fail

@@ -27,8 +27,25 @@ CHANNELS = re.compile(r'^(PASS|FAIL) top channel widths: (.*)$', re.M)
 ROW = re.compile(r'^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)\s*;$')
 
 
+# keys of signoff/pending, one a target of each level
+KEYS = {
+    'slice': {
+        'slice_slvt_share': f'SLVT at most {SLVT_MAX_PCT:.0f}% of cells',
+        'slice_hold_buffers': f'hold buffers under {HOLD_MAX_PCT:.0f}% of cell area',
+        'slice_utilization': f'utilization {SLICE_UTILIZATION_PCT:.0f}%',
+    },
+    'top': {
+        'top_slvt_share': f'SLVT at most {SLVT_MAX_PCT:.0f}% of cells',
+        'top_hold_buffers': f'hold buffers under {HOLD_MAX_PCT:.0f}% of cell area',
+        'top_channel_widths': 'channel widths between slices',
+    },
+}
+
+
+# An input that cannot be judged stops the run with status 2, apart from a miss (1).
 def fail(message):
-    raise SystemExit(f'check_targets: {message}')
+    print(f'check_targets: {message}', file=sys.stderr)
+    sys.exit(2)
 
 
 def read(path):
@@ -99,6 +116,15 @@ def def_layout(path):
     return int(units.group(1)), rows, components
 
 
+def pending_keys(path):
+    keys = set()
+    for line in read(path).splitlines():
+        line = line.strip()
+        if line and not line.startswith('#'):
+            keys.add(line.split()[0])
+    return keys
+
+
 def core_area(units, rows, masters):
     """Bounding box of the rows, in um2, as the flow's core area. Row width comes from the step."""
     x0 = min(r[0] for r in rows)
@@ -116,9 +142,12 @@ def main():
     parser.add_argument('--lef', nargs='+', required=True)
     parser.add_argument('--liberty', nargs='+', required=True)
     parser.add_argument('--floorplan-report', help="the floorplan check's output, for the top's channel widths")
+    parser.add_argument('--pending', help='a miss passes where this list holds its key')
     args = parser.parse_args()
     if args.level == 'top' and not args.floorplan_report:
         fail('the top needs --floorplan-report')
+
+    listed = pending_keys(args.pending) if args.pending else set()
 
     masters = lef_masters(args.lef)
     cells = liberty_cells(args.liberty)
@@ -158,30 +187,32 @@ def main():
     if not total:
         fail(f'{args.layout}: no Liberty cell')
 
-    failed = 0
+    keys = KEYS[args.level]
+    judged = dict.fromkeys(keys, 0)
+    missed = dict.fromkeys(keys, 0)
 
-    def judge(ok, name, detail):
-        nonlocal failed
+    def judge(ok, name, detail, key):
         print(f'{"PASS" if ok else "FAIL"} {args.level} {name}: {detail}')
-        failed += not ok
+        judged[key] += 1
+        missed[key] += not ok
 
     # threshold voltage mix
     shares = {flavour: 100.0 * count / total for flavour, count in counts.items()}
     judge(shares['SL'] <= SLVT_MAX_PCT, 'slvt',
           f'{shares["SL"]:.1f}% of {total} cells, at most {SLVT_MAX_PCT:.0f}% '
-          f'(' + ', '.join(f'{FLAVOURS[f]} {shares[f]:.1f}%' for f in FLAVOURS) + ')')
+          f'(' + ', '.join(f'{FLAVOURS[f]} {shares[f]:.1f}%' for f in FLAVOURS) + ')', f'{args.level}_slvt_share')
 
     # hold buffers
     hold_pct = 100.0 * hold_area / cell_area
     judge(hold_pct < HOLD_MAX_PCT, 'hold_buffers',
           f'{hold_pct:.2f}% of {cell_area:.1f} um2 cell area ({hold_count} buffers, {hold_area:.1f} um2), '
-          f'under {HOLD_MAX_PCT:.0f}%')
+          f'under {HOLD_MAX_PCT:.0f}%', f'{args.level}_hold_buffers')
 
     # utilization: cells, taps and blocks over the core, fill and decaps left out
     utilization = 100.0 * (cell_area + other_area['tap'] + other_area['block']) / core_area(units, rows, masters)
     if args.level == 'slice':
         judge(abs(utilization - SLICE_UTILIZATION_PCT) <= UTILIZATION_TOLERANCE, 'utilization',
-              f'{utilization:.1f}%, {SLICE_UTILIZATION_PCT:.0f}% +- {UTILIZATION_TOLERANCE:.0f} point')
+              f'{utilization:.1f}%, {SLICE_UTILIZATION_PCT:.0f}% +- {UTILIZATION_TOLERANCE:.0f} point', 'slice_utilization')
     else:
         print(f'INFO top utilization: {utilization:.1f}% with the slices, no target')
 
@@ -189,7 +220,22 @@ def main():
         channels = CHANNELS.findall(read(args.floorplan_report))
         if len(channels) != 1:
             fail(f'{args.floorplan_report}: {len(channels)} lines on the channel widths, not one')
-        judge(channels[0][0] == 'PASS', 'channel_widths', channels[0][1])
+        judge(channels[0][0] == 'PASS', 'channel_widths', channels[0][1], 'top_channel_widths')
+
+    # verdict of each key, a row whose target is met failing as stale
+    failed = False
+    for key, name in keys.items():
+        verdict = f'{key}: {name}, {missed[key]} of {judged[key]} missed'
+        if missed[key] and key in listed:
+            print(f'{verdict}, listed in {args.pending}')
+        elif missed[key]:
+            print(f'{verdict}, not listed in {args.pending}' if args.pending else verdict)
+            failed = True
+        elif key in listed:
+            print(f'{verdict}, stale row in {args.pending}')
+            failed = True
+        else:
+            print(verdict)
     return 1 if failed else 0
 
 

@@ -16,9 +16,19 @@ PORT_OFFSET_TARGET = 25.0
 PORT_SKEW_MAX = 120.0
 BUDGET_TOLERANCE = 15.0
 
-# keys of signoff/pending: the plan's budget and the specification's limits, and the working target
-LIMITS_KEY = 'clock_budget'
-WORKING_KEY = 'port_register_offset'
+# keys of signoff/pending, one a target
+KEYS = {
+    'clock_budget_pin': "the plan's arrival at each slice's clock pin",
+    'clock_budget_flops': "the plan's insertion in each slice to its flops",
+    'clock_budget_register_files': "the plan's insertion in each slice to its register file clock pins",
+    'clock_insertion': f'{CORNER_INSERTION_MAX:.0f} ps from the corner pin to any flop or register file clock pin',
+    'clock_slice_skew': f'{SLICE_SKEW_MAX:.0f} ps of skew in a slice',
+    'clock_unit_skew': f'{UNIT_SKEW_MAX:.0f} ps of skew across the unit',
+    'port_register_skew': f'{PORT_SKEW_MAX:.0f} ps limit at the port registers',
+    'port_register_offset': f'{PORT_OFFSET_TARGET:.0f} ps working target at the port registers',
+}
+BUDGET_KEYS = {'pin': 'clock_budget_pin', 'flops': 'clock_budget_flops',
+               'register_files': 'clock_budget_register_files'}
 
 # rows of the plan's budget table at SS
 BUDGET_ROWS = {
@@ -159,10 +169,10 @@ def main():
     listed = pending_keys(args.pending) if args.pending else set()
     budget = plan_budget(args.plan)
     corners = {'SS': measure(arrivals(args.ss), args.ss), 'FF': measure(arrivals(args.ff), args.ff)}
-    judged = {LIMITS_KEY: 0, WORKING_KEY: 0}
-    missed = {LIMITS_KEY: 0, WORKING_KEY: 0}
+    judged = dict.fromkeys(KEYS, 0)
+    missed = dict.fromkeys(KEYS, 0)
 
-    def judge(ok, name, detail, key=LIMITS_KEY):
+    def judge(ok, name, detail, key):
         print(f'{"PASS" if ok else "FAIL"} clock {name}: {detail}')
         judged[key] += 1
         missed[key] += not ok
@@ -174,21 +184,23 @@ def main():
             difference = figures[key] - budget[key]
             judge(abs(difference) <= BUDGET_TOLERANCE, f'budget {slice_name} {key}',
                   f'{label} {figures[key]:.1f} ps at SS, budget {budget[key]:.0f} ps, {difference:+.1f} ps '
-                  f'(within {BUDGET_TOLERANCE:.0f})')
+                  f'(within {BUDGET_TOLERANCE:.0f})', BUDGET_KEYS[key])
         print(f'INFO clock budget {slice_name} stations: mean {figures["stations"]:.1f} ps at SS, '
               f'plan {budget["stations"]:.0f} ps')
 
     # insertion from the corner pin, and skew
     judge(corners['SS']['latest'] <= CORNER_INSERTION_MAX, 'insertion SS',
           f'latest of {corners["SS"]["sinks"]} flops and register file clock pins {corners["SS"]["latest"]:.1f} ps '
-          f'from the corner pin, at most {CORNER_INSERTION_MAX:.0f} (plan {budget["corner"]:.0f})')
+          f'from the corner pin, at most {CORNER_INSERTION_MAX:.0f} (plan {budget["corner"]:.0f})', 'clock_insertion')
     print(f'INFO clock insertion FF: latest {corners["FF"]["latest"]:.1f} ps')
     for corner, measured in corners.items():
         for slice_name, figures in measured['slices'].items():
             judge(figures['skew'] <= SLICE_SKEW_MAX, f'skew {slice_name} {corner}',
-                  f'{figures["skew"]:.1f} ps over its flops and register file clock pins, at most {SLICE_SKEW_MAX:.0f}')
+                  f'{figures["skew"]:.1f} ps over its flops and register file clock pins, at most {SLICE_SKEW_MAX:.0f}',
+                  'clock_slice_skew')
         judge(measured['unit_skew'] <= UNIT_SKEW_MAX, f'skew unit {corner}',
-              f'{measured["unit_skew"]:.1f} ps over every flop and register file clock pin, at most {UNIT_SKEW_MAX:.0f}')
+              f'{measured["unit_skew"]:.1f} ps over every flop and register file clock pin, at most {UNIT_SKEW_MAX:.0f}',
+              'clock_unit_skew')
 
     # port registers across the spine: every station and slice port register from the mean of the
     # slice's port registers, which the slice's port budgets count from
@@ -199,9 +211,9 @@ def main():
                       f'port station {figures["port_station_offset"]:.1f} ps from the port registers\' mean '
                       f'{figures["port_mean"]:.1f} ps')
             judge(worst <= PORT_OFFSET_TARGET, f'port registers {slice_name} {corner}',
-                  f'{detail}; working target {PORT_OFFSET_TARGET:.0f}', WORKING_KEY)
+                  f'{detail}; working target {PORT_OFFSET_TARGET:.0f}', 'port_register_offset')
             judge(worst <= PORT_SKEW_MAX, f'port registers {slice_name} {corner} limit',
-                  f'worst {worst:.1f} ps, at most {PORT_SKEW_MAX:.0f}')
+                  f'worst {worst:.1f} ps, at most {PORT_SKEW_MAX:.0f}', 'port_register_skew')
 
     # table for the documents
     with open(args.table, 'w') as table:
@@ -230,19 +242,20 @@ def main():
                     f'({UNIT_SKEW_MAX:.0f} allowed).\n')
     print(f'clock budget: {args.stages}; table in {args.table}')
 
-    # verdict of each key
-    names = {LIMITS_KEY: 'budget and limits',
-             WORKING_KEY: f'{PORT_OFFSET_TARGET:.0f} ps working target at the port registers'}
+    # verdict of each key, a row whose target is met failing as stale
     failed = False
-    for key, name in names.items():
+    for key, name in KEYS.items():
         verdict = f'{key}: {name}, {missed[key]} of {judged[key]} missed'
-        if not missed[key]:
-            print(verdict)
-        elif key in listed:
+        if missed[key] and key in listed:
             print(f'{verdict}, listed in {args.pending}')
-        else:
+        elif missed[key]:
             print(f'{verdict}, not listed in {args.pending}' if args.pending else verdict)
             failed = True
+        elif key in listed:
+            print(f'{verdict}, stale row in {args.pending}')
+            failed = True
+        else:
+            print(verdict)
     return 1 if failed else 0
 
 

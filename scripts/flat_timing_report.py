@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Setup and hold of the flat timing runs, by mode and corner; negative slack fails."""
+"""Setup and hold of the flat timing runs, by mode and corner; negative slack fails, and a run
+with loaded drivers that its parasitics miss stops the check."""
 import argparse
 import os
 import re
@@ -20,8 +21,10 @@ ENDPOINT = re.compile(r'^(\S+) \([\w ]+\)\s+-?[\d.]+\s+-?[\d.]+\s+(-?[\d.]+) \(V
 END_HEADER = re.compile(r'^(No paths found\.|\w+/\w+ group \S+|Required Actual|Endpoint\s+Delay\s+Delay\s+Slack|-+)$')
 
 
+# An input that cannot be judged stops the run with status 2, apart from a miss (1).
 def fail(message):
-    raise SystemExit(f'flat_timing_report: {message}')
+    print(f'flat_timing_report: {message}', file=sys.stderr)
+    sys.exit(2)
 
 
 def read_lines(path):
@@ -65,6 +68,15 @@ def failing_ends(path):
     return levels
 
 
+def pending_keys(path):
+    keys = set()
+    for line in read_lines(path):
+        line = line.strip()
+        if line and not line.startswith('#'):
+            keys.add(line.split()[0])
+    return keys
+
+
 def by_level(levels):
     if not levels:
         return '0'
@@ -76,10 +88,13 @@ def main():
     parser.add_argument('summaries', nargs='+')
     parser.add_argument('--stages', required=True)
     parser.add_argument('--table', required=True)
+    parser.add_argument('--pending', help='a miss passes where this list holds its key')
     args = parser.parse_args()
 
+    listed = pending_keys(args.pending) if args.pending else set()
     rows = []
-    failed = 0
+    targets = {}
+    unannotated = []
     for path in args.summaries:
         run = read_summary(path)
         base = path[:-len('.txt')]
@@ -87,13 +102,17 @@ def main():
         hold_ends = failing_ends(base + '_hold_ends.txt')
         name = f'{run["mode"]} {run["corner"].upper()}'
         for side, ends in (('setup', setup_ends), ('hold', hold_ends)):
+            key = f'flat_{side}_{run["mode"]}_{run["corner"].lower()}'
+            if key in targets:
+                fail(f'{path}: a second run of {name}')
             wns = float(run[f'{side}_wns'])
             ok = wns >= 0 and not ends
-            failed += not ok
+            targets[key] = (f'{side} in {run["mode"]} mode at {run["corner"].upper()}', not ok)
             print(f'{"PASS" if ok else "FAIL"} flat {side} {name}: WNS {wns:+.1f} ps, TNS {float(run[side + "_tns"]):.1f} ps, '
                   f'failing endpoints {by_level(ends)}')
         annotated = run['unannotated'] == '0' and run['partial'] == '0'
-        failed += not annotated
+        if not annotated:
+            unannotated.append(name)
         print(f'{"PASS" if annotated else "FAIL"} flat parasitics {name}: {run["unannotated"]} loaded drivers '
               f'without parasitics, {run["partial"]} in part')
         rows.append((name, run, setup_ends, hold_ends))
@@ -109,6 +128,25 @@ def main():
                                 by_level(hold)] for name, run, setup, hold in rows]:
             table.write('   * - ' + '\n     - '.join(row) + '\n')
     print(f'flat timing: {args.stages}; table in {args.table}')
+
+    # verdict of each key, a row whose target is met failing as stale
+    failed = False
+    for key, (name, miss) in targets.items():
+        verdict = f'{key}: {name}, {int(miss)} of 1 missed'
+        if miss and key in listed:
+            print(f'{verdict}, listed in {args.pending}')
+        elif miss:
+            print(f'{verdict}, not listed in {args.pending}' if args.pending else verdict)
+            failed = True
+        elif key in listed:
+            print(f'{verdict}, stale row in {args.pending}')
+            failed = True
+        else:
+            print(verdict)
+
+    # Slack over nets without parasitics is no figure of the layout, so no row can pass it.
+    if unannotated:
+        fail(f'loaded drivers without parasitics in {", ".join(unannotated)}, so their timing is not judged')
     return 1 if failed else 0
 
 
