@@ -45,7 +45,7 @@ foreach cell $::env(CLOCK_ROOT_DELAY_CELLS) {
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] clock_root_delay_$index]
   $inst setLocation $pin_x $pin_y
   $inst setPlacementStatus PLACED
-  set output [odb::dbNet_create $block clock_root_delay_$index]
+  set output [odb::dbNet_create $block clock_root_$index]
   $output setSigType CLOCK
   foreach iterm [$root_net getITerms] {
     $iterm disconnect
