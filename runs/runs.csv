@@ -107,3 +107,5 @@ top_route_30,a65e885,top,route,2.9,,7.7,0,0,,,29 with 6 x 6 um placement keep-ou
 top_final_20,a65e885,top,final,30.5,0.0,6.6,0,0,116468,17202.2,final stage on top_route_30: lane moves (8 clock delay cells out 2 in) and slew splits (3 nets); 0 router markers; flow slew misses 10; flat setup +14.9 ps SS hold +3.6 ps FF; hold buffers 4.33% top 4.47% slice; slice pins 319.1 to 322.0 ps; slice flop insertion 257.0 ps (budget 280); latest sink 601.7 ps; port stations up to 64.3 ps SS from the mean
 top_signoff_12,a65e885,top,signoff,33.6,,6.5,,0,117074,17202,whole run --record -j 6 on top_final_20 (2 h 18 min): SIGNOFF OPEN hgs_top (27 passed); open clocks (port skew 45.5 ps SS 38.2 TT 37.7 FF; clock slew 60.2 ps at TT on 5 pins) and electrical (slew 44 pins SS; the flow's extraction reads these pins 1.2 to 1.6 times lower); drop 1.86% VDD 1.61% VSS; power 1340 mW; routing drc lvs pass
 ci_clean_10,7355125,both,ci,30.5,,6.6,,0,,,make -j2 ci from a clean clone with an empty HOME in 32 minutes: function checks with the new tests; both levels through routing and the final stage with 0 router markers and a top DEF identical to top_final_20's; scan shift on the routed netlists after their bad copies fail; clock budget misses listed under clock_budget and port_register_offset
+slice_route_6,b35b158,slice,route,24.8,0.0,5.6,0,0,,,slice_route_5's placement with one LVT BUFx16f at the clock root (17.5 ps at SS) and 10 ps of hold in hand at global route (5 ps left shift hold 2.4 ps short at FF); insertion 281.0 ps to flops 257.9 ps to register files in the slice's own view; hold buffers 5.10%
+slice_signoff_8,b35b158,slice,signoff,30.9,,4.3,,0,72790,15240,whole run --record -j 4 (56 minutes beside the top's layout runs): SIGNOFF PASS (28 passed); a first start at 393fa06 stopped in the gate simulation on a net named as its driver

@@ -8,18 +8,18 @@ hgs_slice,bench_records_per_kcycle_min_credits,8000
 hgs_slice,bench_restore_latency_cycles,12
 hgs_slice,bench_restore_latency_lone_cycles,8
 hgs_slice,bench_windows_closed,178
-hgs_slice,cell_area_um2,15129.9
+hgs_slice,cell_area_um2,15240.2
 hgs_slice,core_area_um2,34831
 hgs_slice,die_area_um2,34941.6
 hgs_slice,excepted_endpoints,0
 hgs_slice,exceptions,1
-hgs_slice,hold_slack_ns,0.00365
+hgs_slice,hold_slack_ns,0.00431
 hgs_slice,period_ns,0.709
-hgs_slice,power_mw,296.902
-hgs_slice,setup_slack_ns,0.023937
+hgs_slice,power_mw,297.276
+hgs_slice,setup_slack_ns,0.030859
 hgs_slice,synth_cells,72790
 hgs_slice,timed_endpoints,97254
-hgs_slice,wire_length_um,903738
+hgs_slice,wire_length_um,907292
 hgs_top,bench_cycles,4626
 hgs_top,bench_records_per_kcycle,32000
 hgs_top,bench_records_per_kcycle_min_credits,32000
