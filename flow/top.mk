@@ -131,12 +131,23 @@ route-top: $(TOP)/5_route.odb $(TOP)/5_route.gds $(addprefix $(TOP)/5_route/inse
 
 TOP_ROUTE_SCRIPTS := $(addprefix $(TOP_FLOW)/,common.tcl route.tcl)
 
+# Nets across a slice's band are held to LONG_NET_SLEW_PS in the flow's own timing, which is
+# the limit of 320 ps over the 1.75 times that sign-off read on such nets (flow/top/common.tcl);
+# their drivers grow through LONG_NET_CELLS in the final stage. Grown on the global routes of the
+# route stage (some 2,600 cells, all nets of 150 um and more), they crowded the rows at the
+# slices' pin edges, and the detailed route did not converge (465 and 549 markers in two runs,
+# stopped after 17 passes and more). M3 in the channels loses most of its capacity in global
+# routing.
+TOP_LONG_NET_ENV := LONG_NET_SLEW_PS=180 \
+  LONG_NET_CELLS='BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L'
+TOP_ROUTE_ENV := CHANNEL_LAYER_ADJUSTMENTS='M3 0.9'
+
 $(TOP)/sums/route.sum: FORCE $(TOP)/4_cts.odb
-	@$(call update_sum,$(TOP)/4_cts.odb $(TOP_SLICE_SS) $(TOP_SLICE_FF) $(TOP_SDC_ALL) $(TOP_ROUTE_SCRIPTS) $(LAYOUT_HOOK_FILES),$(LAYOUT_SETTINGS) $(TOP_LAYOUT_ENV))
+	@$(call update_sum,$(TOP)/4_cts.odb $(TOP_SLICE_SS) $(TOP_SLICE_FF) $(TOP_SDC_ALL) $(TOP_ROUTE_SCRIPTS) $(LAYOUT_HOOK_FILES),$(LAYOUT_SETTINGS) $(TOP_LAYOUT_ENV) $(TOP_ROUTE_ENV))
 
 $(TOP)/5_route.odb: $(TOP)/sums/route.sum
 	mkdir -p $(TOP)/5_route
-	$(TOP_LAYOUT_ENV) LIBS='$(SYNTH_LIBS) $(TOP_CTS_SLICE_SS)' FAST_LIBS='$(call corner_libs,FF) $(TOP_CTS_SLICE_FF)' \
+	$(TOP_LAYOUT_ENV) $(TOP_ROUTE_ENV) LIBS='$(SYNTH_LIBS) $(TOP_CTS_SLICE_SS)' FAST_LIBS='$(call corner_libs,FF) $(TOP_CTS_SLICE_FF)' \
 	  IN=$(TOP)/4_cts.odb OUT=$@ REPORTS=$(TOP)/5_route $(call layout,$(TOP_FLOW)/route.tcl,$(TOP)/5_route/route.log)
 	sed -n '/GRT-0096/,/GRT-0018/p' $(TOP)/5_route/route.log > $(TOP)/5_route/congestion.txt
 
@@ -167,8 +178,10 @@ TOP_FINAL_SCRIPTS := $(addprefix $(TOP_FLOW)/,common.tcl eco.tcl eco_fix.tcl)
 # within PORT_SKEW_LIMIT_PS - PORT_LANE_MARGIN_PS and where the lane keeps HOLD_KEEP_PS of hold and
 # SETUP_KEEP_PS of setup beyond the move (flow/top/eco_fix.tcl); only the clock nets at those cells
 # are routed again. Split puts a BUFx6f at the end of the M7 climb of each net over a slice that
-# misses the slew limit, so that the climb and the detours beside it are driven apart.
-TOP_ECO_REPAIRS ?= skew split
+# misses the slew limit, so that the climb and the detours beside it are driven apart. Long grows
+# the drivers of the nets across a slice's band over their own limit (flow/top/common.tcl).
+# Space, double spacing on those that stay over it, is not made (see space_crossings).
+TOP_ECO_REPAIRS ?= long skew split
 
 # Repairs that keep the routing (flow/top/eco_fix.tcl): the grid's M8 and M9 anew at UPPER_STRAPS
 # (width, pitch per net and first power strap's centre, um: M8 and M9 carry no signal, and each
@@ -181,7 +194,7 @@ TOP_ECO_REPAIRS ?= skew split
 TOP_ECO_FIXES ?= grid clock setup slew
 TOP_ECO_ENV = ECO_FIXES='$(TOP_ECO_FIXES)' UPPER_STRAPS='M8 {2.0 6.0 1.0} M9 {2.0 8.0 4.0}' PORT_SKEW_LIMIT_PS=35.45 \
   PORT_SKEW_MARGIN_PS=6 SETUP_MARGIN_PS=30 HOLD_KEEP_PS=10 PORT_LANE_MARGIN_PS=8 SETUP_KEEP_PS=10 CLOCK_DELAY_FAST_SHARE=0.55 \
-  $(TOP_CLOCK_DELAY) SPLIT_MIN_CLIMB_UM=100 SPLIT_CELL=BUFx6f_ASAP7_75t_L
+  $(TOP_CLOCK_DELAY) SPLIT_MIN_CLIMB_UM=100 SPLIT_CELL=BUFx6f_ASAP7_75t_L $(TOP_LONG_NET_ENV)
 
 $(TOP)/sums/final.sum: FORCE $(TOP)/5_route.odb
 	@$(call update_sum,$(TOP)/5_route.odb $(TOP)/5_route/route.txt $(TOP_SLICE_SS) $(TOP_SLICE_FF) $(TOP_SDC_ALL) $(TOP_FINAL_SCRIPTS) $(LAYOUT_HOOK_FILES),$(LAYOUT_SETTINGS) $(TOP_LAYOUT_ENV) $(TOP_ECO_REPAIRS) $(TOP_ECO_ENV))

@@ -180,3 +180,149 @@ proc repair_hold {} {
   unset_clock_uncertainty -hold $far_clock_pins
   set_dont_use $delay_cells
 }
+
+# The gaps between the two slices of each band, as {x0 y0 x1 y1} in um
+proc slice_channels {} {
+  set bands {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      dict lappend bands [[$inst getBBox] yMin] [$inst getBBox]
+    }
+  }
+  set channels {}
+  dict for {y boxes} $bands {
+    lassign [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $boxes] west east
+    lappend channels [list [um [$west xMax]] [um [$west yMin]] [um [$east xMin]] [um [$west yMax]]]
+  }
+  return $channels
+}
+
+# Drivers of the nets across a slice's band whose loads see more than slew_ps grow through the
+# buffers of cells, weakest first, until the loads see no more or the strongest is in; any other
+# driver first gets the weakest beside it, as does a driver under dont_touch, such as a port's
+# buffer. Such a net runs some 175 um over the slice with no room for a buffer. Sign-off's
+# extraction lumps the capacitance of a long straight wire towards its far end, so that these
+# nets read up to 1.75 times the slew that the flow's own extraction gives them, while nets
+# under 150 um read 0.93 to 0.96 times as much on average (run top_final_20); long nets in the
+# spine, mostly on M2 and M4, read less than in the flow, and buffers put on them came out worse
+# (run top_final_22). Returns the counts of cells resized, buffers added, and nets left over the
+# limit or whose driver is a slice or which are under dont_touch themselves.
+proc long_net_repair {slew_ps cells} {
+  set block [ord::get_db_block]
+  set strengths [lmap name $cells { regexp -inline {x\d+} $name }]
+  set bands [slice_bands]
+  set resized 0
+  set added 0
+  set left 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || ![across_bands $net $bands]} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+    if {$driver eq "" || ![llength $loads] || [long_net_slew $loads] <= $slew_ps} {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$net isDoNotTouch]} {
+      incr left
+      continue
+    }
+    if {![string match BUF* [$master getName]] || [$inst isDoNotTouch]} {
+      lassign [$inst getLocation] x y
+      set inst [insert_buffer -load_pins $loads -buffer_cell [get_lib_cells */[lindex $cells 0]] \
+        -location [list [um $x] [um $y]] -buffer_name long_net -net_name long_net]
+      set inst [$block findInst [get_full_name $inst]]
+      incr added
+    }
+    set now [scan [regexp -inline {x(\d+)} [[$inst getMaster] getName]] x%d]
+    foreach name $cells strength $strengths {
+      if {[long_net_slew $loads] <= $slew_ps} {
+        break
+      }
+      if {[scan $strength x%d] > $now} {
+        replace_cell [$inst getName] [get_lib_cells */$name]
+        set now [scan $strength x%d]
+        incr resized
+      }
+    }
+    if {[long_net_slew $loads] > $slew_ps} {
+      incr left
+    }
+  }
+  puts "long_net_repair: $resized resizes, $added buffers added, $left nets left"
+  list $resized $added $left
+}
+
+# Whether a net's pins lie on both sides of one of the bands
+proc across_bands {net bands} {
+  set box [$net getTermBBox]
+  foreach band $bands {
+    lassign $band low high
+    if {[$box yMin] < $low && [$box yMax] > $high} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc long_net_slew {pins} {
+  tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin slew_max }]
+}
+
+# The bands of slices, as {yMin yMax} in database units
+proc slice_bands {} {
+  set bands {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      dict set bands [[$inst getBBox] yMin] [[$inst getBBox] yMax]
+    }
+  }
+  lmap {low high} $bands { list $low $high }
+}
+
+# Signal nets that cross a slice's band run some 175 um of M7 side by side over the slice, with
+# no room for a buffer. Sign-off's extraction lumps such a wire's capacitance, most of it
+# coupling to its neighbours, towards the far end, and read up to 440 ps of slew at the end of
+# these wires behind drivers of 20 ps (run top_final_21). Those whose loads see more than
+# slew_ps get double spacing on M6 and M7 (the rule crossing_spaced), which takes a share of that
+# coupling off. Given to all 2,656 such nets before routing, it overfilled global routing (27%
+# of the die over its capacity); given in the final stage to the 102 nets over the limit, it
+# left the detailed route of the changed nets unconverged (some 2,000 markers after 12 passes,
+# run top_final_23). No stage uses it. Returns the names of the nets given the rule.
+proc space_crossings {slew_ps} {
+  set block [ord::get_db_block]
+  if {[$block findNonDefaultRule crossing_spaced] eq "NULL"} {
+    create_ndr -name crossing_spaced -spacing {M6:M7 *2}
+  }
+  set bands [slice_bands]
+  set spaced {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [$net getNonDefaultRule] ne "NULL"} {
+      continue
+    }
+    if {![across_bands $net $bands]} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+    if {[llength $loads] && [long_net_slew $loads] > $slew_ps} {
+      assign_ndr -ndr crossing_spaced -net [$net getName]
+      lappend spaced [$net getName]
+    }
+  }
+  puts "space_crossings: [llength $spaced] nets across a slice's band given the rule crossing_spaced"
+  return $spaced
+}

@@ -140,9 +140,10 @@ if {[llength $fixes]} {
   flush $figures
 }
 
-# The repairs that this run makes, from ECO_REPAIRS: any of design (slew, load and fanout), setup
-# and hold, or none. Without one, the routing stays as the route stage left it, and its counts of
-# router and antenna faults (ROUTE_COUNTS) stand.
+# The repairs that this run makes, from ECO_REPAIRS: any of long (drivers of the nets across a
+# slice's band, see long_net_repair), space (double spacing on such wires, see space_crossings),
+# design (slew, load and fanout), setup and hold, or none. Without one, the routing stays as the
+# route stage left it, and its counts of router and antenna faults (ROUTE_COUNTS) stand.
 set repairs [expr {[info exists ::env(ECO_REPAIRS)] ? $::env(ECO_REPAIRS) : "design setup hold"}]
 puts $figures "repairs [expr {[llength $repairs] ? $repairs : "none"}]"
 
@@ -157,6 +158,17 @@ if {[llength $repairs]} {
   remove_fillers
   global_route -start_incremental
   hook global_routes
+  set joined {}
+  if {"long" in $repairs} {
+    puts $figures "long drivers_resized,buffers_added,nets_left [long_net_repair $::env(LONG_NET_SLEW_PS) $::env(LONG_NET_CELLS)]"
+    flush $figures
+  }
+  if {"space" in $repairs} {
+    set spaced [space_crossings $::env(LONG_NET_SLEW_PS)]
+    puts $figures "space nets_spaced [llength $spaced]"
+    flush $figures
+    set joined [concat $joined $spaced]
+  }
   if {"design" in $repairs} {
     repair_design
   }
@@ -166,7 +178,6 @@ if {[llength $repairs]} {
   if {"hold" in $repairs} {
     repair_hold
   }
-  set joined {}
   if {"skew" in $repairs} {
     source [file join $::env(FLOW) eco_fix.tcl]
     lassign [port_lane_moves $::env(PORT_SKEW_LIMIT_PS) $::env(PORT_LANE_MARGIN_PS)] moves lane_nets

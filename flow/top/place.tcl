@@ -9,24 +9,34 @@ set block [ord::get_db_block]
 set reports $::env(REPORTS)
 hook place
 
-# Keep-outs at the inner corners of the west traversal port stations, where the traversal
-# wires turn from the port station into its slice station's band. Cells packed on both sides of
-# that corner left router markers there (run top_route_29).
+# Keep-outs at the inner corners of the port stations that meet their slice station's band: the
+# west traversal stations of slices 0 and 2 and the east result stations of slices 1 and 3,
+# where the wires turn from the port station into the slice station's band. Cells packed on both
+# sides of such a corner left router markers there (runs top_route_29 at the west corners and
+# top_route_31 at the east ones).
 set keepout [dbu $::env(CORNER_KEEPOUT_UM)]
+set centre [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
 foreach region [$block getRegions] {
-  if {![regexp {^trv(\d)_port$} [$region getName] -> slice]} {
+  if {![regexp {^(trv|res)(\d)_port$} [$region getName] -> bus slice]} {
     continue
   }
-  set station [$block findRegion trv${slice}_slice]
+  set station [$block findRegion ${bus}${slice}_slice]
   if {$station eq "NULL"} {
     continue
   }
   set port_box [lindex [$region getBoundaries] 0]
   set station_box [lindex [$station getBoundaries] 0]
-  if {[$station_box xMin] > [$port_box xMax]} {
-    continue
+  if {[$port_box xMax] < $centre} {
+    if {[$station_box xMin] > [$port_box xMax]} {
+      continue
+    }
+    set x [$port_box xMax]
+  } else {
+    if {[$station_box xMax] < [$port_box xMin]} {
+      continue
+    }
+    set x [$port_box xMin]
   }
-  set x [$port_box xMax]
   set y [expr {[$station_box yMin] >= [$port_box yMax] ? [$port_box yMax] : [$port_box yMin]}]
   odb::dbBlockage_create $block [expr {$x - $keepout}] [expr {$y - $keepout}] [expr {$x + $keepout}] [expr {$y + $keepout}]
   puts "place: keep-out at the corner of [$region getName], ([um $x], [um $y])"

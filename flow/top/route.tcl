@@ -10,7 +10,15 @@ set block [ord::get_db_block]
 set reports $::env(REPORTS)
 
 # global route
+# Vertical wires in the channels between the slices keep off M3 as far as the router can: M3
+# there costs 36 ohm/um against 19 on M5 and 12.5 on M7, and nets across a band of 175 um on M3
+# missed the slew limit at sign-off by up to 197 ps (run top_signoff_12).
 routing_layers
+foreach channel [slice_channels] {
+  foreach {layer share} $::env(CHANNEL_LAYER_ADJUSTMENTS) {
+    set_global_routing_region_adjustment $channel -layer $layer -adjustment $share
+  }
+}
 global_route -congestion_report_file [file join $reports congestion.rpt] -verbose -allow_congestion
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1 > [file join $reports global_route.txt]
