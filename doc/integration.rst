@@ -107,61 +107,60 @@ below. The budget is set at SS, and the FF figures serve hold.
      - Plan, Clock
    * - ``u_slice0``
      - SS
-     - 322.0
-     - 257.4 (241.1 to 279.8)
-     - 234.9 (226.2 to 242.4)
-     - ``top_final_20``
+     - 324.8
+     - 275.5 (258.8 to 299.2)
+     - 252.8 (244.0 to 261.6)
+     - ``top_final_24``
    * - ``u_slice1``
      - SS
-     - 319.1
-     - 257.4 (241.1 to 279.7)
-     - 234.8 (226.1 to 242.4)
-     - ``top_final_20``
+     - 321.0
+     - 275.4 (258.7 to 299.1)
+     - 252.6 (243.9 to 261.4)
+     - ``top_final_24``
    * - ``u_slice2``
      - SS
-     - 321.7
-     - 257.0 (240.7 to 279.3)
-     - 234.4 (225.7 to 241.9)
-     - ``top_final_20``
+     - 322.5
+     - 275.0 (258.3 to 298.7)
+     - 252.2 (243.5 to 261.0)
+     - ``top_final_24``
    * - ``u_slice3``
      - SS
-     - 319.2
-     - 257.1 (240.9 to 279.5)
-     - 234.6 (225.9 to 242.1)
-     - ``top_final_20``
+     - 320.0
+     - 274.9 (258.2 to 298.6)
+     - 252.2 (243.4 to 261.0)
+     - ``top_final_24``
    * - ``u_slice0``
      - FF
-     - 230.6
-     - 160.3 (148.9 to 180.3)
-     - 146.0 (140.8 to 152.5)
-     - ``top_final_20``
+     - 233.0
+     - 171.3 (159.6 to 192.3)
+     - 156.9 (151.1 to 164.4)
+     - ``top_final_24``
    * - ``u_slice1``
      - FF
-     - 227.9
-     - 160.3 (148.9 to 180.3)
-     - 146.0 (140.8 to 152.5)
-     - ``top_final_20``
+     - 229.8
+     - 171.3 (159.5 to 192.2)
+     - 156.8 (151.0 to 164.4)
+     - ``top_final_24``
    * - ``u_slice2``
      - FF
-     - 230.7
-     - 160.1 (148.6 to 180.1)
-     - 145.8 (140.6 to 152.3)
-     - ``top_final_20``
+     - 231.3
+     - 171.0 (159.3 to 192.0)
+     - 156.6 (150.8 to 164.1)
+     - ``top_final_24``
    * - ``u_slice3``
      - FF
-     - 228.2
-     - 160.2 (148.7 to 180.2)
-     - 145.9 (140.7 to 152.4)
-     - ``top_final_20``
+     - 229.2
+     - 171.0 (159.2 to 192.0)
+     - 156.5 (150.7 to 164.1)
+     - ``top_final_24``
 
 Each figure is midway between the early and late arrival, from flat timing
-with the slices' own netlists and parasitics (``make clock-budget``). The
-slice clock pins arrive within 15 ps of their budget at SS, while insertion
-inside the slices does not. The slice of run ``slice_route_5`` has a tree
-28 ps faster than that of run ``slice_route_4``, so its flops come 22.6 to
-23.0 ps and its SRAM clock pins 15.1 to 15.6 ps under their budgets (Open
-items). The SRAM clock pins lead the flops by about 23 ps at SS and 14 ps at
-FF.
+with the slices' own netlists and parasitics (``make clock-budget``). Every
+figure at SS is within 15 ps of its budget. The slice's tree is built as fast
+as the tree builder makes it, and one LVT ``BUFx16f`` between the slice's clock
+pin and the tree's root buffer adds 17.5 ps at SS and 11 ps at FF (run
+``slice_route_6``). The SRAM clock pins lead the flops by about 23 ps at SS
+and 14 ps at FF.
 
 .. list-table:: Insertion from the corner pin and skew (ps)
    :header-rows: 1
@@ -173,47 +172,47 @@ FF.
      - Run
    * - latest flop or SRAM clock pin from the corner pin (117,133 sinks)
      - 650 (plan 610)
-     - 601.7
-     - 410.9
-     - ``top_final_20``
+     - 624.0
+     - 425.3
+     - ``top_final_24``
    * - skew over the flops and SRAM clock pins of a slice, each slice
      - 60
-     - 53.6
-     - 39.5
-     - ``top_final_20``
+     - 55.2
+     - 41.3
+     - ``top_final_24``
    * - skew across the unit
      - 120
-     - 86.4
-     - 75.4
-     - ``top_final_20``
+     - 78.1
+     - 78.0
+     - ``top_final_24``
    * - slice port registers from their mean, worst slice
      - 25 (working target)
-     - 8.9
+     - 10.3
      - 9.7
-     - ``top_final_20``
+     - ``top_final_24``
    * - slice stations from the port registers' mean, worst slice
      - 25 (working target)
-     - 24.8
-     - 29.3
-     - ``top_final_20``
+     - 24.3
+     - 26.6
+     - ``top_final_24``
    * - port stations from the port registers' mean, worst slice
      - 120 (working target 25)
-     - 64.3
-     - 55.9
-     - ``top_final_20``
+     - 54.4
+     - 56.1
+     - ``top_final_24``
    * - mean clock arrival at the port registers
      -
-     - 579.5 to 582.6
-     - 388.7 to 391.5
-     - ``top_final_20``
+     - 598.9 to 604.3
+     - 401.2 to 405.4
+     - ``top_final_24``
 
 The traversal and result port stations are clocked 35 ps early on purpose,
 for hold at their inputs, and come up to 20 ps earlier still once routed. The
 north writeback port stations take their clock over 175 um M7 wires across the
 north slices and come up to 58 ps late once routed. The final stage moves whole
 lanes (the registers behind one clock gate) back towards the mean by clock
-delay cells, where the lane's hold and setup allow it: in run ``top_final_20``
-eight cells came out above late lanes and two early lanes got one. Most early
+delay cells, where the lane's hold and setup allow it: in run ``top_final_24``
+eight cells came out above late lanes and seven early lanes got one. Most early
 traversal lanes keep only 13 to 23 ps of hold at FF at their inputs, and the
 late dispatch and writeback lanes 14 to 31 ps at their outputs (run
 ``top_final_17``), so they stay where hold puts them. The port stations
@@ -233,8 +232,8 @@ sender's data must be stable at the pin, and its least delay is the time after
 the edge before which the data must not change. A register in the core that
 sends to a port, or takes from one, must therefore be clocked at that mean, or
 the difference comes off the budget. For example, a traversal record launched
-by a register clocked with the unit's port registers (579.5 to 582.6 ps after
-the corner pin at SS in run ``top_final_20``) must reach its pin within 320 ps
+by a register clocked with the unit's port registers (598.9 to 604.3 ps after
+the corner pin at SS in run ``top_final_24``) must reach its pin within 320 ps
 of that edge at SS, and must not change within 30 ps of it at FF.
 
 .. list-table:: Port budgets (ps)
@@ -359,32 +358,32 @@ view is typical only, and the figures through them are estimates.
    * - core input pin to port station register (traversal, results, credit
        and link inputs)
      - 6,612
-     - +31.4 ps
-     - +24.7 ps
-     - ``top_final_20``
+     - +26.9 ps
+     - +19.8 ps
+     - ``top_final_24``
    * - station to slice port register
      - 6,672
-     - +32.0 ps
-     - +106.0 ps
-     - ``top_final_20``
+     - +34.7 ps
+     - +105.2 ps
+     - ``top_final_24``
    * - slice port register to station
      - 6,340
-     - +47.3 ps
-     - +102.9 ps
-     - ``top_final_20``
+     - +49.7 ps
+     - +112.3 ps
+     - ``top_final_24``
    * - SRAM (register file) inputs in the slices (estimate)
      - 7,680
-     - +9.6 ps
-     - +76.6 ps
-     - ``top_final_20``
+     - +10.5 ps
+     - +74.8 ps
+     - ``top_final_24``
    * - port station to core output pin
      - 6,260
-     - +3.6 ps
-     - +48.3 ps
-     - ``top_final_20``
+     - +3.2 ps
+     - +60.7 ps
+     - ``top_final_24``
 
-Flat timing takes the slices' own netlists. On ``top_final_20`` it meets hold
-at FF by 3.6 ps in both modes, at a dispatch output of slice 2. The shift mode
+Flat timing takes the slices' own netlists. On ``top_final_24`` it meets hold
+at FF by 3.2 ps in both modes, at a dispatch output of slice 2. The shift mode
 gives the same figures at FF. Sign-off's own timing of the layout (its
 extraction, one corner at a time) is in the run records.
 
@@ -397,19 +396,18 @@ extraction, one corner at a time) is in the run records.
      - Where
      - Run
    * - ``hgs_slice``
-     - 8,494
-     - 676.7 um2 of 15,129.9 um2, 4.47%
+     - 9,526
+     - 777.0 um2 of 15,240.2 um2, 5.10%
      - Mostly at the port registers behind the inputs and at scan inputs
        where a chain hops between leaves of the tree
-     - ``slice_route_5``
+     - ``slice_route_6``
    * - ``hgs_top``
-     - 12,313
-     - 744.0 um2 of 17,202.2 um2, 4.33%
+     - 22,975
+     - 1,402.7 um2 of 18,174.1 um2, 7.72%, over the limit (Open items)
      - At the traversal and result port stations' data pins, before the
-       dispatch and writeback outputs, at the slice stations' data pins
-       behind the port stations, and on scan paths (classes counted on run
-       ``top_route_19`` in its record)
-     - ``top_final_20``
+       dispatch outputs and on the dispatch output ports, at the slice
+       stations' data pins behind the port stations, and on scan paths
+     - ``top_final_24``
 
 These figures hold only while the core keeps to what the constraints assume:
 
@@ -466,8 +464,8 @@ places.
      - Power
      - Run
    * - ``hgs_slice``, each
-     - 296.9 mW
-     - ``slice_signoff_7``
+     - 297.3 mW
+     - ``slice_signoff_8``
    * - ``hgs_top`` alone, without the slices
      - 149.0 mW
      - ``top_signoff_3`` (layout of ``top_final_3``)
@@ -480,7 +478,7 @@ places.
 
 Sign-off takes the activity from the testbench's workload run
 (``test=workload``) at 709 ps, which sustains 8,000 records per 1,000 cycles in
-a slice (run ``slice_signoff_7``) and 32,000 in the unit (run
+a slice (run ``slice_signoff_8``) and 32,000 in the unit (run
 ``top_signoff_3``). It counts each slice in the top at the power of the
 slice's sign-off run, and each register file at its typical view's power with
 the 2 mW added that the specification assumes for a macro at full load.
@@ -498,9 +496,9 @@ shared out as 0.5% for the slice and 2.0% for the top.
      - Run
    * - ``hgs_slice``
      - 0.5%
-     - 0.32% (2.26 mV)
-     - 0.32% (2.23 mV)
-     - ``slice_signoff_7``
+     - 0.31% (2.2 mV)
+     - 0.34% (2.4 mV)
+     - ``slice_signoff_8``
    * - ``hgs_top``
      - 2.0%
      - 1.86% (13.0 mV at ``u_slice1``)
@@ -561,12 +559,12 @@ slices 1 and 3 east of them.
      - 22,532 a slice
      - 2,816 or 2,817
      - ``core_clk``
-     - ``slice_route_5``
+     - ``slice_route_6``
    * - 32 to 40
      - 26,813 of the top
      - 2,979 or 2,980
      - ``core_clk``
-     - ``top_route_30``
+     - ``top_route_32``
    * - 41
      - 632 of the register file
      - 632
@@ -607,29 +605,27 @@ their figures.
      - Figure
      - Run
    * - ``hgs_top:clocks``
-     - port skew 45.5 ps at SS, 38.2 ps at TT and 37.7 ps at FF against
-       35.45 ps; clock slew 60.2 ps at TT on 5 clock pins of the writeback
-       port station of slice 2 (limit 60 ps)
-     - ``top_signoff_12``
+     - port skew 48.1 ps at SS, 44.8 ps at TT and 40.9 ps at FF against
+       35.45 ps, worst at the north-west writeback port station of slice 2;
+       clock slew at TT met
+     - ``top_signoff_13``
    * - ``hgs_top:electrical``
-     - slew over 320 ps on 44 pins at SS (21 at TT, 11 at FF), worst
-       516.8 ps, most on writeback wires from the spine to the north strip;
-       the flow's own extraction reads these pins 1.2 to 1.6 times lower
-     - ``top_signoff_12``
-   * - ``clock_budget``
-     - insertion inside the slices 257.0 to 257.4 ps to the flops and 234.4
-       to 234.9 ps to the SRAM clock pins at SS, against 280 and 250 ps
-       +/- 15 ps (the slice clock pins, the latest sink and the skews are
-       within their limits)
-     - ``top_final_20``
+     - slew over 320 ps on 42 pins at SS (27 at TT, 23 at FF), worst
+       499.8 ps, on wires across the north band to the writeback stations,
+       where sign-off reads up to 1.75 times the flow's slew, and on spine
+       nets routed along M2
+     - ``top_signoff_13``
+   * - ``top_hold_buffers``
+     - hold buffers 7.72% of the top's cell area against less than 7%
+     - ``top_final_24``
    * - ``port_register_offset``
-     - port stations up to 64.3 ps at SS and 55.9 ps at FF, and slice
-       stations up to 24.8 ps at SS and 29.3 ps at FF, from the port
+     - port stations up to 54.4 ps at SS and 56.1 ps at FF, and slice
+       stations up to 24.3 ps at SS and 26.6 ps at FF, from the port
        registers' mean, against the 25 ps working target
-     - ``top_final_20``
+     - ``top_final_24``
 
-Every other check of the whole run ``top_signoff_12`` passed: the constraint
-audits, routing, DRC on its sample of windows, LVS, the grid, the levels, the
-drop and the timing at every corner in both modes among them. The planted-fault
-check was not applicable. Flat timing meets setup and hold in both modes at
-SS and FF on ``top_final_20``.
+Sign-off's whole run ``top_signoff_13`` had passed routing, DRC on its sample
+of windows, the grid, the drop, the power, the gate simulation and the timing
+at every corner in both modes when these notes were written; its last checks
+had not ended. Flat timing meets setup and hold in both modes at SS and FF on
+``top_final_24``.

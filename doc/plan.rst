@@ -285,7 +285,7 @@ before the reset, which reaches a slice through registers, had acted there
 (Top, first whole sign-off run). Synthesis reads none of it. The other two
 change logic: restore takes complete warps in turn (Slice pipeline), and the
 core-in-reset flag is held for 8 core cycles after a core reset (Top level).
-The layouts of runs ``slice_route_5`` and ``top_final_20`` are of the RTL with
+The layouts of runs ``slice_route_6`` and ``top_final_24`` are of the RTL with
 both (commit ``a02f404``). The frozen RTL gives the outlines above at 63%
 utilization: the slice 204.768 x 170.64 um (63.2% routed, run
 ``slice_route_3``) and the die 421.524 x 663.12 um. From the freeze on, CI
@@ -320,14 +320,21 @@ cross the middle of the die west to east, because the west slices' outputs
 and the east slices' inputs all cross it, and the top can route horizontally
 only in the spine (slices own M1 to M6, and M8 and M9 carry power).
 
-At the two inner corners of the west traversal port stations, where the
-traversal wires turn from the port station into its slice station's band, a
-6 x 6 um placement keep-out (``CORNER_KEEPOUT_UM``) leaves the turn to the
-wires. Cells packed around those corners left router markers there (run
-``top_route_29``). The top's wires over the slices climb to M7 where the router
-finds room, and the final stage puts a buffer at the end of the M7 climb of
-each such net that still misses the slew limit once routed (``slew_splits``,
-3 nets in run ``top_final_20``).
+At the inner corners of the west traversal port stations and of the east
+result port stations, where their wires turn from the port station into its
+slice station's band, a 6 x 6 um placement keep-out (``CORNER_KEEPOUT_UM``)
+leaves the turn to the wires. Cells packed around those corners left router
+markers there (runs ``top_route_29`` and ``top_route_31``). The top's wires
+over the slices climb to M7 where the router finds room, and global routing
+keeps them off M3 in the channels between the slices (36 ohm/um against 12.5
+on M7). A net across a slice's band runs some 175 um with no room for a
+buffer, and sign-off's extraction, which puts most of a long straight wire's
+capacitance at its far end, reads up to 1.75 times the slew that the flow's
+reads there. The final stage therefore grows the drivers of those nets to
+180 ps in the flow's timing (``long_net_repair``), and puts a buffer at the end
+of the M7 climb of each net over a slice that still misses the slew limit
+(``slew_splits``, 8 nets in run ``top_final_24``). Even behind the strongest
+buffer, some of those wires still read over 320 ps there (run ``top_signoff_13``).
 
 Inside a slice, ingress sits at the west end of the pin edge, the merge
 network and dispatch in the middle and restore at the east end, so that
@@ -371,8 +378,10 @@ SRAM inputs and setup on the read path.
    * - station registers
      - 610 ps
 
-The routed slice (run ``slice_route_3``) measured the inside of the
-budget:
+The slice's tree is built as fast as the tree builder makes it, and one LVT
+``BUFx16f`` between the clock pin and the tree's root buffer brings the inside
+of the slice to the budget: 17.5 ps at SS and 11 ps at FF. The routed slice
+(run ``slice_route_6``) measures in its own timing:
 
 .. list-table::
    :header-rows: 1
@@ -381,32 +390,30 @@ budget:
      - SS
      - FF
    * - clock pin to flops, mean
-     - 280.1 ps
-     - 174.5 ps
+     - 281.0 ps
+     - 173.7 ps
    * - clock pin to SRAM clock pins, mean
-     - 254.5 ps
-     - 156.0 ps
+     - 257.9 ps
+     - 159.2 ps
    * - port registers from their mean
-     - 11.5 ps
-     - 12.1 ps
+     - 10.3 ps
+     - 9.7 ps
    * - skew over flops and SRAM clock pins
-     - 50.9 ps
-     - 42.7 ps
+     - 55.2 ps
+     - 41.3 ps
 
-The SRAM clock pins lead the flops by 25.6 ps at SS, against the planned
-30 ps, because the tree builder's skew bound of 45 ps keeps the tree small. The top tree is built to these figures. Its first build (run
-``top_cts_1``, global-route estimates) brought the slice clock pins to 412 to
-415 ps, not the 330 ps planned. The routed and extracted tree reaches the pins
-earlier than the tree stage's estimate, so the tree aims 15 ps above the
-budget. On the routed top of run ``top_final_20`` (flat timing, extracted) the
-slice clock pins arrive at 319.1 to 322.0 ps at SS, within the budget, and the
-latest of 117,133 sinks at 601.7 ps from the corner pin, within the 650 ps
-allowed. Skew is 53.6 ps within each slice and 86.4 ps across the unit at SS
-(39.5 and 75.4 ps at FF). The slice of run ``slice_route_5`` has a tree 28 ps
-faster than that of run ``slice_route_4``, with its flops 241 to 280 ps from
-its clock pin at SS. In the unit it measures 257.0 to 257.4 ps to the flops
-and 234.4 to 234.9 ps to the SRAM clock pins, so both insertion budgets are
-missed (signoff/pending, ``clock_budget``).
+The SRAM clock pins lead the flops by 23.1 ps at SS, against the planned
+30 ps, because the tree builder's skew bound of 45 ps keeps the tree small.
+The top tree is built to these figures. Its first build (run ``top_cts_1``,
+global-route estimates) brought the slice clock pins to 412 to 415 ps, not the
+330 ps planned. The routed and extracted tree reaches the pins earlier than
+the tree stage's estimate, so the tree aims 15 ps above the budget. On the
+routed top of run ``top_final_24`` (flat timing, extracted) the slice clock
+pins arrive at 320.0 to 324.8 ps at SS, and each slice measures 274.9 to
+275.5 ps to its flops and 252.2 to 252.8 ps to its SRAM clock pins, all within
+15 ps of the budget. The latest of 117,133 sinks is 624.0 ps from the corner
+pin, within the 650 ps allowed, and skew is 55.2 ps within each slice and
+78.1 ps across the unit at SS (41.3 and 78.0 ps at FF).
 
 The stations that take traversal records and results from the top's pins are
 clocked 35 ps early, for hold at their inputs, and the writeback stations 10 ps
@@ -417,9 +424,9 @@ buffers to 7.76% (run ``top_route_25``), so the final stage moves whole lanes
 instead, by clock delay cells, where each lane keeps 10 ps of hold and setup
 beyond the move; the rest are held where they are by hold at the ports (13 to
 23 ps at FF at the traversal inputs, 14 to 31 ps at the dispatch and writeback
-outputs, run ``top_final_17``). The port stations then stand up to 64.3 ps at
-SS and 55.9 ps at FF from the port registers' mean, and the slice stations up
-to 24.8 and 29.3 ps (run ``top_final_20``). Both miss the 25 ps working target
+outputs, run ``top_final_17``). The port stations then stand up to 54.4 ps at
+SS and 56.1 ps at FF from the port registers' mean, and the slice stations up
+to 24.3 and 26.6 ps (run ``top_final_24``). Both miss the 25 ps working target
 at FF, and some port station lanes also miss sign-off's port skew of 5% of the
 period, while all stay within the 120 ps limit (signoff/pending,
 ``port_register_offset``).
@@ -436,32 +443,34 @@ with the 5% derates; ``targets.mk``, ``flat-timing``):
      - At SS
    * - station to slice port register
      - 6,672
-     - +32.0 ps
-     - +106.0 ps
+     - +34.7 ps
+     - +105.2 ps
    * - slice port register to station
      - 6,340
-     - +47.3 ps
-     - +102.9 ps
+     - +49.7 ps
+     - +112.3 ps
    * - SRAM (register file) inputs in the slices
      - 7,680
-     - +9.6 ps
-     - +76.6 ps
+     - +10.5 ps
+     - +74.8 ps
    * - core inputs to port stations
      - 6,612
-     - +31.4 ps
-     - +24.7 ps
+     - +26.9 ps
+     - +19.8 ps
    * - port stations to core outputs
      - 6,260
-     - +3.6 ps
-     - +48.3 ps
+     - +3.2 ps
+     - +60.7 ps
 
 The port stations' hold rests on repair at their inputs and outputs: the
 input budgets count from the registers' mean arrival with no common clock
 path, so the 5% derates on about 400 ps of latency at FF take some 40 ps that
 the 30 ps least input delay and the stations' lead must cover. Flat timing
-meets hold at FF in both modes by 3.6 ps on ``top_final_20``, at a dispatch
+meets hold at FF in both modes by 3.2 ps on ``top_final_24``, at a dispatch
 output of slice 2 (in ``top_final_13`` two dispatch outputs of slice 0 missed
-by 1.5 ps).
+by 1.5 ps). On ``top_final_24`` that repair takes 7.72% of the top's cell
+area in hold buffers, over the 7% allowed (signoff/pending,
+``top_hold_buffers``).
 
 The budget is fixed from the slice's first clock tree and the top is built to
 it. Each slice must then measure within 15 ps of it, with skew held to 60 ps

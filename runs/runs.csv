@@ -109,3 +109,13 @@ top_signoff_12,a65e885,top,signoff,33.6,,6.5,,0,117074,17202,whole run --record 
 ci_clean_10,7355125,both,ci,30.5,,6.6,,0,,,make -j2 ci from a clean clone with an empty HOME in 32 minutes: function checks with the new tests; both levels through routing and the final stage with 0 router markers and a top DEF identical to top_final_20's; scan shift on the routed netlists after their bad copies fail; clock budget misses listed under clock_budget and port_register_offset
 slice_route_6,b35b158,slice,route,24.8,0.0,5.6,0,0,,,slice_route_5's placement with one LVT BUFx16f at the clock root (17.5 ps at SS) and 10 ps of hold in hand at global route (5 ps left shift hold 2.4 ps short at FF); insertion 281.0 ps to flops 257.9 ps to register files in the slice's own view; hold buffers 5.10%
 slice_signoff_8,b35b158,slice,signoff,30.9,,4.3,,0,72790,15240,whole run --record -j 4 (56 minutes beside the top's layout runs): SIGNOFF PASS (28 passed); a first start at 393fa06 stopped in the gate simulation on a net named as its driver
+top_route_31,,top,route,,,,,39,,,slice of slice_route_6; M3 in the channels cut by 90% in global routing; 39 router markers at the east result corner (x 375 to 381 um y 442 um)
+top_final_21,,top,final,,,,,44,,,final stage on top_route_31 with drivers of nets of 150 um and more grown (2000 resizes 210 buffers); 44 markers at the east result corner; not kept
+top_route_32,74d6605,top,route,,,,0,0,,,31 with placement keep-outs at the east result corners too; 0 router markers
+top_final_22,,top,final,29.6,0.0,5.8,0,0,,,final stage on top_route_32 with drivers of nets of 150 um and more grown: buffers after logic drivers of spine nets routed up to 122 um on M2; not kept
+top_final_23,,top,final,,,,,,,,final stage on top_route_32 with double spacing on the 102 nets across a slice's band over 180 ps: some 2000 markers after 12 passes; stopped
+top_final_24,74d6605,top,final,31.1,0.0,5.8,0,0,124772,18174.1,final stage on top_route_32 with drivers grown on nets across a band only (633 resizes 5 buffers); 0 router markers; flat setup +23.7 ps SS hold +3.2 ps FF; slice flops 274.9 to 275.5 ps register files 252.2 to 252.8 ps (budget 280 250); latest sink 624.0 ps; port stations up to 54.4 ps SS 56.1 FF; hold buffers 7.72% (over 7%); SLVT 14.7%; flow slew misses 25
+top_final_25,,top,final,-6.7,,5.8,0,22,,,final stage on top_route_32 as 24 with the flow's slew and load repair: 22 markers and setup -6.7 ps; not kept
+top_route_33,74d6605,top,route,,,,0,0,,,make final-top at 74d6605 from placement: its final stage gave a DEF identical to top_final_24
+top_signoff_13,74d6605,top,signoff,,,,,0,,,whole run --record -j 6 on top_final_24: not ended when recorded (2 h 33 min); slack met everywhere; open electrical (slew 42 pins SS 27 TT 23 FF worst 499.8 ps) and clocks (port skew 48.1 ps SS 44.8 TT 40.9 FF; clock slew at TT met); routing drc ir power gatesim mutants pass
+ci_clean_11,f6d4478,both,ci,31.1,,5.8,,0,,,make -j2 ci from a clean clone with an empty HOME in 57 minutes beside the top's sign-off: function checks; both levels through routing and the final stage with DEFs identical to slice_route_6's and top_final_24's; own checks with per-target keys; top_hold_buffers and port_register_offset listed
