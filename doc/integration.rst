@@ -624,8 +624,7 @@ their figures.
        registers' mean, against the 25 ps working target
      - ``top_final_24``
 
-Sign-off's whole run ``top_signoff_13`` had passed routing, DRC on its sample
-of windows, the grid, the drop, the power, the gate simulation and the timing
-at every corner in both modes when these notes were written; its last checks
-had not ended. Flat timing meets setup and hold in both modes at SS and FF on
+Every other check of the whole run ``top_signoff_13`` passed: the constraint
+audits, routing, DRC on its sample of windows, LVS, the grid, the levels, the
+drop and the timing at every corner in both modes among them. Flat timing meets setup and hold in both modes at SS and FF on
 ``top_final_24``.

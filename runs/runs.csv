@@ -117,5 +117,5 @@ top_final_23,,top,final,,,,,,,,final stage on top_route_32 with double spacing o
 top_final_24,74d6605,top,final,31.1,0.0,5.8,0,0,124772,18174.1,final stage on top_route_32 with drivers grown on nets across a band only (633 resizes 5 buffers); 0 router markers; flat setup +23.7 ps SS hold +3.2 ps FF; slice flops 274.9 to 275.5 ps register files 252.2 to 252.8 ps (budget 280 250); latest sink 624.0 ps; port stations up to 54.4 ps SS 56.1 FF; hold buffers 7.72% (over 7%); SLVT 14.7%; flow slew misses 25
 top_final_25,,top,final,-6.7,,5.8,0,22,,,final stage on top_route_32 as 24 with the flow's slew and load repair: 22 markers and setup -6.7 ps; not kept
 top_route_33,74d6605,top,route,,,,0,0,,,make final-top at 74d6605 from placement: its final stage gave a DEF identical to top_final_24
-top_signoff_13,74d6605,top,signoff,,,,,0,,,whole run --record -j 6 on top_final_24: not ended when recorded (2 h 33 min); slack met everywhere; open electrical (slew 42 pins SS 27 TT 23 FF worst 499.8 ps) and clocks (port skew 48.1 ps SS 44.8 TT 40.9 FF; clock slew at TT met); routing drc ir power gatesim mutants pass
+top_signoff_13,74d6605,top,signoff,29.3,,5.8,,0,58185,18174.1,whole run --record -j 6 on top_final_24 (2 h 36 min): SIGNOFF OPEN hgs_top (27 passed); slack met everywhere; drop 1.86% VDD 1.67% VSS; power 1346 mW; lvs pass; open electrical (slew 42 pins SS 27 TT 23 FF worst 499.8 ps) and clocks (port skew 48.1 ps SS 44.8 TT 40.9 FF; clock slew at TT met); routing drc ir power gatesim mutants pass
 ci_clean_11,f6d4478,both,ci,31.1,,5.8,,0,,,make -j2 ci from a clean clone with an empty HOME in 57 minutes beside the top's sign-off: function checks; both levels through routing and the final stage with DEFs identical to slice_route_6's and top_final_24's; own checks with per-target keys; top_hold_buffers and port_register_offset listed
