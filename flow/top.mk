@@ -180,8 +180,15 @@ TOP_FINAL_SCRIPTS := $(addprefix $(TOP_FLOW)/,common.tcl eco.tcl eco_fix.tcl)
 # are routed again. Split puts a BUFx6f at the end of the M7 climb of each net over a slice that
 # misses the slew limit, so that the climb and the detours beside it are driven apart. Long grows
 # the drivers of the nets across a slice's band over their own limit (flow/top/common.tcl).
-# Space, double spacing on those that stay over it, is not made (see space_crossings).
-TOP_ECO_REPAIRS ?= long skew split
+# Space, double spacing on those that stay over it, is not made (see space_crossings). Mid puts a
+# buffer halfway along each spine net of MID_MIN_SPAN_UM and more between its driver and a load
+# over the slew limit. Unhold takes out the hold cells that the extracted layout does not need:
+# those whose output keeps HOLD_KEEP_PS plus twice their own delay and 5 ps of hold, at most one
+# of a chain a round, up to TOP_UNHOLD_COUNT in all, none within TOP_UNHOLD_CORNER_UM of the
+# outer corners of the port station columns (flow/top/eco_fix.tcl).
+TOP_ECO_REPAIRS ?= long skew split mid unhold
+TOP_UNHOLD_COUNT ?= 100000
+TOP_UNHOLD_CORNER_UM ?= 20
 
 # Repairs that keep the routing (flow/top/eco_fix.tcl): the grid's M8 and M9 anew at UPPER_STRAPS
 # (width, pitch per net and first power strap's centre, um: M8 and M9 carry no signal, and each
@@ -194,7 +201,8 @@ TOP_ECO_REPAIRS ?= long skew split
 TOP_ECO_FIXES ?= grid clock setup slew
 TOP_ECO_ENV = ECO_FIXES='$(TOP_ECO_FIXES)' UPPER_STRAPS='M8 {2.0 6.0 1.0} M9 {2.0 8.0 4.0}' PORT_SKEW_LIMIT_PS=35.45 \
   PORT_SKEW_MARGIN_PS=6 SETUP_MARGIN_PS=30 HOLD_KEEP_PS=10 PORT_LANE_MARGIN_PS=8 SETUP_KEEP_PS=10 CLOCK_DELAY_FAST_SHARE=0.55 \
-  $(TOP_CLOCK_DELAY) SPLIT_MIN_CLIMB_UM=100 SPLIT_CELL=BUFx6f_ASAP7_75t_L $(TOP_LONG_NET_ENV)
+  $(TOP_CLOCK_DELAY) SPLIT_MIN_CLIMB_UM=100 SPLIT_CELL=BUFx6f_ASAP7_75t_L $(TOP_LONG_NET_ENV) \
+  MID_MIN_SPAN_UM=100 MID_CELL=BUFx6f_ASAP7_75t_L UNHOLD_COUNT=$(TOP_UNHOLD_COUNT) UNHOLD_WEST_X=0 UNHOLD_CORNER_UM=$(TOP_UNHOLD_CORNER_UM)
 
 $(TOP)/sums/final.sum: FORCE $(TOP)/5_route.odb
 	@$(call update_sum,$(TOP)/5_route.odb $(TOP)/5_route/route.txt $(TOP_SLICE_SS) $(TOP_SLICE_FF) $(TOP_SDC_ALL) $(TOP_FINAL_SCRIPTS) $(LAYOUT_HOOK_FILES),$(LAYOUT_SETTINGS) $(TOP_LAYOUT_ENV) $(TOP_ECO_REPAIRS) $(TOP_ECO_ENV))

@@ -191,9 +191,15 @@ if {[llength $repairs]} {
     puts $figures "split buffers,pins_skipped $split $skipped"
     flush $figures
   }
+  if {"mid" in $repairs} {
+    source [file join $::env(FLOW) eco_fix.tcl]
+    lassign [midpoint_buffers [file join $reports electrical_before.txt] $::env(MID_MIN_SPAN_UM) $::env(MID_CELL)] mid mid_skipped
+    puts $figures "mid buffers,pins_skipped $mid $mid_skipped"
+    flush $figures
+  }
   if {"unhold" in $repairs} {
     source [file join $::env(FLOW) eco_fix.tcl]
-    lassign [hold_unbuffer $::env(UNHOLD_COUNT) $::env(UNHOLD_WEST_X)] unheld unheld_nets unhold_worst
+    lassign [hold_unbuffer $::env(UNHOLD_COUNT) $::env(UNHOLD_WEST_X) $::env(UNHOLD_CORNER_UM)] unheld unheld_nets unhold_worst
     set joined [concat $joined $unheld_nets]
     puts $figures "unhold cells_removed $unheld nets_joined [llength $unheld_nets] worst_hold_shift_inputs [format %.1f $unhold_worst]"
   }

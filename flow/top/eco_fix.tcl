@@ -1,7 +1,9 @@
-# Repairs of the routed top that keep every signal wire where the router put it, sourced by
-# flow/top/eco.tcl. Cells change only to their twins of another threshold voltage (or, for hold
-# cells, to the buffer of the same width), whose outlines and pins are the same, so no cell moves
-# and no wire is touched; the grid's M8 and M9, which carry no signal, are drawn anew.
+# Repairs of the routed top, sourced by flow/top/eco.tcl. The fixes (ECO_FIXES: grid, clock,
+# setup, slew) keep every signal wire where the router put it: cells change only to their twins of
+# another threshold voltage (or, for hold cells, to the buffer of the same width), whose outlines
+# and pins are the same, and the grid's M8 and M9, which carry no signal, are drawn anew. The
+# repairs further down (ECO_REPAIRS: port lane moves, splits, midpoint buffers, hold cells taken
+# out) add or remove cells, and eco.tcl routes the nets that they change again.
 #
 # Why here: every change that was made before routing instead (the valid inputs' port buffers at
 # their pins, a denser grid at the floorplan, other clock aims, less hold padding) moved the
@@ -478,56 +480,231 @@ proc upper_bumps {file m9} {
   close $out
 }
 
-# Hold cells that the layout no longer needs: the repairs pad ends against the wires still to
-# come, and the routed layout left hold at many padded ends far above the margin (the result and
-# traversal slice stations' data pins met hold by 24 to 27 ps at FF at the least and by 95 ps at
-# the median, sign-off's slack of run top_signoff_7's layout). Up to $count hold cells, outside
-# the west traversal corners, whose output meets hold by more than HOLD_KEEP_PS plus twice the
-# cell's own delay at FF, with the shift mode's inputs, are taken out one by one, each on the
-# timing that the earlier ones left; returns the nets that join across them, to be routed again.
-proc hold_unbuffer {count west_x} {
+# Hold cells that the layout no longer needs: the repairs behind the clock tree and on the global
+# routes pad ends against the wires still to come, and on the routed layout's own extraction many
+# padded ends meet hold far above the margin (the traversal port stations' data pins met hold by
+# 36 ps at FF on average and by 10.4 ps at the least, sign-off's slack of run top_signoff_13,
+# with 6,884 hold cells ahead of them). A hold cell goes where its output meets hold by more than
+# HOLD_KEEP_PS plus twice the cell's own delay at FF plus 5 ps, with the shift mode's inputs, so
+# that two such cells taken off one path still leave HOLD_KEEP_PS and the slow corner, where the
+# cell is slower and hold is wider, keeps as much. Each round takes at most one cell of a chain of
+# hold cells in series and times again; up to $count cells at or east of west_x um go in all.
+# Cells within corner_um of the outer corners of the port station columns stay (the traversal
+# stations' in the west, the result and dispatch stations' in the east, where the columns meet the
+# slice stations' bands): the wires turn there into those bands, and the route of the joined nets
+# left 35 router markers at those corners when their cells went too (run top_final_27). Returns
+# the count, the nets that join across the cells, to be routed again, and the worst hold slack
+# after, with the shift mode's inputs.
+proc hold_chain_tail {inst} {
+  set seen {}
+  while {1} {
+    dict set seen [$inst getName] 1
+    set next ""
+    set net [[$inst findITerm Y] getNet]
+    if {$net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^hold\d+$} [$load getName]] && ![dict exists $seen [$load getName]]} {
+          set next $load
+          break
+        }
+      }
+    }
+    if {$next eq ""} {
+      return [$inst getName]
+    }
+    set inst $next
+  }
+}
+
+# The outer corners of the west column of traversal port stations and of the east column of
+# result and dispatch port stations, where the columns meet the slice stations' bands above and
+# below the spine, as {x0 x1 y} in dbu: the column's width, at its lower and its upper edge
+proc port_station_corners {} {
+  set block [ord::get_db_block]
+  set centre [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
+  set columns {}
+  foreach region [$block getRegions] {
+    if {![regexp {^(trv|res|dsp)\d_port$} [$region getName]]} {
+      continue
+    }
+    foreach box [$region getBoundaries] {
+      set side [expr {[$box xMax] < $centre ? "west" : "east"}]
+      set now [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {[dict exists $columns $side]} {
+        lassign [dict get $columns $side] x0 y0 x1 y1
+        set now [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+          [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+      }
+      dict set columns $side $now
+    }
+  }
+  set corners {}
+  dict for {side box} $columns {
+    lassign $box x0 y0 x1 y1
+    lappend corners [list $x0 $x1 $y0] [list $x0 $x1 $y1]
+  }
+  return $corners
+}
+
+proc hold_unbuffer {count west_x corner_um} {
   set block [ord::get_db_block]
   set keep $::env(HOLD_KEEP_PS)
+  set corners [port_station_corners]
+  set reach [dbu $corner_um]
   shift_inputs 1
-  set candidates {}
-  foreach inst [$block getInsts] {
-    if {![regexp {^hold\d+$} [$inst getName]] || [$inst isDoNotTouch]} {
-      continue
-    }
-    lassign [$inst getLocation] x y
-    if {[um $x] < $west_x} {
-      continue
-    }
-    set out [get_pins [$inst getName]/Y]
-    lappend candidates [list [$inst getName] [get_property $out slack_min]]
-  }
   set removed 0
   set joined {}
-  foreach entry [lsort -real -decreasing -index 1 $candidates] {
-    if {$removed >= $count} {
+  for {set round 0} {$round < 4 && $removed < $count} {incr round} {
+    set candidates {}
+    foreach inst [$block getInsts] {
+      if {![regexp {^hold\d+$} [$inst getName]] || [$inst isDoNotTouch]} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      if {[um $x] < $west_x} {
+        continue
+      }
+      set near 0
+      foreach corner $corners {
+        lassign $corner x0 x1 cy
+        if {$x >= $x0 - $reach && $x <= $x1 + $reach && abs($y - $cy) <= $reach} {
+          set near 1
+          break
+        }
+      }
+      if {$near} {
+        continue
+      }
+      set name [$inst getName]
+      set out [get_pins $name/Y]
+      set slack [get_property $out slack_min]
+      set delay [expr {abs([get_property $out arrival_min_rise] - [get_property [get_pins $name/A] arrival_min_rise])}]
+      if {$slack >= $keep + 2 * $delay + 5} {
+        lappend candidates [list $name $slack $inst]
+      }
+    }
+    set chains {}
+    set chosen {}
+    foreach entry [lsort -real -decreasing -index 1 $candidates] {
+      if {$removed + [llength $chosen] >= $count} {
+        break
+      }
+      lassign $entry name slack inst
+      set tail [hold_chain_tail $inst]
+      if {[dict exists $chains $tail]} {
+        continue
+      }
+      dict set chains $tail 1
+      lappend chosen $name
+      foreach pin {A Y} {
+        dict set joined [[[$inst findITerm $pin] getNet] getName] 1
+      }
+    }
+    puts "hold_unbuffer: round $round, [llength $candidates] cells with room, [llength $chosen] taken out"
+    if {![llength $chosen]} {
       break
     }
-    lassign $entry name
-    set in [get_pins $name/A]
-    set out [get_pins $name/Y]
-    set delay [expr {[get_property $out arrival_min_rise] - [get_property $in arrival_min_rise]}]
-    set slack [get_property $out slack_min]
-    if {$slack < $keep + 2 * abs($delay) + 5} {
-      continue
-    }
-    set in_net [get_full_name [get_nets -of_objects $in]]
-    set out_net [get_full_name [get_nets -of_objects $out]]
-    remove_buffers [get_cells $name]
-    incr removed
-    foreach net [list $in_net $out_net] {
-      if {[$block findNet $net] ne "NULL"} {
-        dict set joined $net 1
+    # remove_buffers with no instances would take out every buffer of the design; it keeps the
+    # cells between a port and a register, which are not counted
+    remove_buffers [get_cells $chosen]
+    foreach name $chosen {
+      if {[$block findInst $name] eq "NULL"} {
+        incr removed
       }
+    }
+  }
+  set nets {}
+  foreach net [dict keys $joined] {
+    if {[$block findNet $net] ne "NULL"} {
+      lappend nets $net
     }
   }
   set worst [worst min]
   shift_inputs 0
-  return [list $removed [dict keys $joined] $worst]
+  return [list $removed $nets $worst]
+}
+
+# Spine nets that run 100 um and more between stations in the flow's extraction of the routed
+# layout: the route put some of them up to 122 um on M2 near slice 3's dispatch station, behind
+# the buffer that repair had put at one end, and sign-off read up to 499.8 ps of slew at their
+# ends (run top_signoff_13). For each input over the slew limit in the named report whose net
+# crosses no slice's band and whose driver stands at least min_span um from it, a buffer goes
+# at the midpoint between them, and drives the loads beyond it. Nets across a band are left to
+# long_net_repair and slew_splits. Returns the counts of buffers added and of pins skipped.
+proc midpoint_buffers {report min_span cell_name} {
+  set block [ord::get_db_block]
+  set cell [[ord::get_db] findMaster $cell_name]
+  set bands [slice_bands]
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  set section [lindex [regexp -inline {max slew(.*?)(max capacitance|max fanout|$)} $text] 1]
+  set added 0
+  set skipped 0
+  set nets {}
+  foreach line [split $section \n] {
+    if {![regexp {^(\S+)/(\w+)\s.*VIOLATED} $line -> inst_name pin_name]} {
+      continue
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+      incr skipped
+      continue
+    }
+    set load [$inst findITerm $pin_name]
+    set net [$load getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $nets [$net getName]] || \
+      [llength [$net getBTerms]] || [across_bands $net $bands]} {
+      incr skipped
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]} {
+      incr skipped
+      continue
+    }
+    lassign [box_middle [[$driver getInst] getBBox]] driver_x driver_y
+    lassign [box_middle [$inst getBBox]] load_x load_y
+    set span [expr {abs($load_x - $driver_x) + abs($load_y - $driver_y)}]
+    if {$span < [dbu $min_span]} {
+      incr skipped
+      continue
+    }
+    set mid_x [expr {($driver_x + $load_x) / 2}]
+    set mid_y [expr {($driver_y + $load_y) / 2}]
+    set name slew_mid_$added
+    set buffer [odb::dbInst_create $block $cell $name]
+    set out [odb::dbNet_create $block ${name}_net]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $out
+    # the loads on the far side of the midpoint
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getInst] eq $buffer} {
+        continue
+      }
+      lassign [box_middle [[$iterm getInst] getBBox]] x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $span / 2} {
+        $iterm disconnect
+        $iterm connect $out
+      }
+    }
+    $buffer setLocation [expr {$mid_x - [$cell getWidth] / 2}] $mid_y
+    $buffer setPlacementStatus PLACED
+    dict set nets [$net getName] 1
+    incr added
+  }
+  global_connect
+  return [list $added $skipped]
+}
+
+proc box_middle {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
 # Port skew by lanes, on the routed database: sign-off holds every port register within
@@ -540,7 +717,10 @@ proc hold_unbuffer {count west_x} {
 #   where every lane below it stays within the bound, then the lane's own;
 # - an early lane gets delay cells (CLOCK_DELAY_CELL) ahead of its gate's clock pin.
 # A move is made only where the setup and hold slack of the lane's registers and gate, as capture
-# and as launch, keep HOLD_KEEP_PS (or SETUP_KEEP_PS) beyond the delay moved, at SS and FF. A delay
+# and as launch, keep HOLD_KEEP_PS (or SETUP_KEEP_PS) beyond the delay moved, at SS and FF; a late
+# lane's launch hold counts only the paths that end outside the lanes below the cell, since the
+# scan paths inside them move at both ends (the north-west writeback lanes' own scan paths had
+# held their shared delay cell, 47 ps at SS, at 26.8 ps of hold, run top_final_24). A delay
 # cell's delay at FF is taken as CLOCK_DELAY_FAST_SHARE of its delay at SS (BUFx4f: 24.7 and
 # 10.7 ps, run top_final_17). The traversal and result lanes that come early are mostly held there
 # by hold at their inputs, and the late dispatch and writeback lanes by hold at their outputs.
@@ -628,6 +808,40 @@ proc clock_unbuffer {inst} {
   return [$in_net getName]
 }
 
+# Hold of the paths that start at the registers of the given lanes and end outside them, in ps:
+# a cell above all these lanes moves launch and capture alike on the paths among them (the scan
+# paths inside a lane), whose hold it leaves as it is. The worst paths from the lanes are taken
+# one per end, enough of them to pass every end inside; if none ends outside, those that do meet
+# hold by no less than the last one found.
+proc outside_launch_hold {lanes gates} {
+  set inside {}
+  set regs {}
+  foreach gate $gates {
+    dict set inside $gate 1
+    foreach reg [dict get $lanes $gate] {
+      dict set inside $reg 1
+      lappend regs $reg
+    }
+  }
+  set count [expr {3 * [llength $regs] + 50}]
+  set ends [find_timing_paths -from [get_cells $regs] -path_delay min -group_path_count $count -endpoint_path_count 1]
+  set worst 1e6
+  set last -1e6
+  foreach end $ends {
+    set slack [get_property $end slack]
+    set last [expr {max($last, $slack)}]
+    set pin [get_property $end endpoint]
+    set owner [get_cells -quiet -of_objects $pin]
+    if {$owner eq "" || ![dict exists $inside [get_full_name $owner]]} {
+      set worst [expr {min($worst, $slack)}]
+    }
+  }
+  if {$worst == 1e6 && [llength $ends] >= $count} {
+    set worst $last
+  }
+  return $worst
+}
+
 proc port_lane_moves {limit margin} {
   set block [ord::get_db_block]
   set keep_hold $::env(HOLD_KEEP_PS)
@@ -672,6 +886,8 @@ proc port_lane_moves {limit margin} {
   # stay within the bound and keep its slack
   set removed {}
   set joined {}
+  set outside_hold {}
+  set lane_shift {}
   for {set round 0} {$round < 8} {incr round} {
     set users {}
     dict for {gate cells} $lane_cells {
@@ -686,9 +902,19 @@ proc port_lane_moves {limit margin} {
       set late 0
       set fits 1
       lassign [cell_delays [$block findInst $name]] slow fast
+      if {![dict exists $outside_hold $name]} {
+        dict set outside_hold $name [outside_launch_hold $lanes $gates]
+      }
+      set shift 0.0
+      foreach gate $gates {
+        if {[dict exists $lane_shift $gate]} {
+          set shift [expr {max($shift, [dict get $lane_shift $gate])}]
+        }
+      }
+      set launch_hold [expr {[dict get $outside_hold $name] - $shift}]
       foreach gate $gates {
         lassign [dict get $lane_span $gate] first last
-        lassign [dict get $lane_slack $gate] cap_setup cap_hold launch_setup launch_hold
+        lassign [dict get $lane_slack $gate] cap_setup cap_hold launch_setup
         if {$last - $mean > $high} {
           incr late
         }
@@ -716,6 +942,7 @@ proc port_lane_moves {limit margin} {
       lassign [dict get $lane_slack $gate] cap_setup cap_hold launch_setup launch_hold
       dict set lane_slack $gate [list [expr {$cap_setup - $slow}] [expr {$cap_hold + $fast}] \
         [expr {$launch_setup + $slow}] [expr {$launch_hold - $fast}]]
+      dict set lane_shift $gate [expr {([dict exists $lane_shift $gate] ? [dict get $lane_shift $gate] : 0.0) + $fast}]
     }
     dict set removed $best [list $slow $fast [llength [dict get $users $best]]]
   }
