@@ -718,8 +718,8 @@ proc box_middle {box} {
 # - an early lane gets delay cells (CLOCK_DELAY_CELL) ahead of its gate's clock pin.
 # A move is made only where the setup and hold slack of the lane's registers and gate, as capture
 # and as launch, keep HOLD_KEEP_PS (or SETUP_KEEP_PS) beyond the delay moved, at SS and FF; a late
-# lane's launch hold counts only the paths that end outside the lanes below the cell, since the
-# scan paths inside them move at both ends (the north-west writeback lanes' own scan paths had
+# lane's launch hold counts only the paths that end at registers outside the cell's fanout, since
+# the paths among those move at both ends (the north-west writeback lanes' own scan paths had
 # held their shared delay cell, 47 ps at SS, at 26.8 ps of hold, run top_final_24). A delay
 # cell's delay at FF is taken as CLOCK_DELAY_FAST_SHARE of its delay at SS (BUFx4f: 24.7 and
 # 10.7 ps, run top_final_17). The traversal and result lanes that come early are mostly held there
@@ -808,22 +808,51 @@ proc clock_unbuffer {inst} {
   return [$in_net getName]
 }
 
-# Hold of the paths that start at the registers of the given lanes and end outside them, in ps:
-# a cell above all these lanes moves launch and capture alike on the paths among them (the scan
-# paths inside a lane), whose hold it leaves as it is. The worst paths from the lanes are taken
-# one per end, enough of them to pass every end inside; if none ends outside, those that do meet
-# hold by no less than the last one found.
-proc outside_launch_hold {lanes gates} {
-  set inside {}
+# Registers and clock gates that the clock reaches through the given cell of the tree: its
+# fanout down to the clock pins, through buffers and clock gates
+proc clocked_below {name} {
+  set block [ord::get_db_block]
+  set found {}
+  set nets [list [[[$block findInst $name] findITerm Y] getNet]]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        dict set found [string map {\\ {}} [$inst getName]] 1
+        if {[sequential_or_block $inst] && ![string match ICG* [[$inst getMaster] getName]]} {
+          continue
+        }
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend next [$out getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $found
+}
+
+# Hold of the paths that start at the registers of the given lanes and end at registers that the
+# clock does not reach through the cell, in ps: the cell moves launch and capture alike on the
+# paths among the registers below it (the scan paths inside a lane and into its station's control
+# registers), whose hold it leaves as it is. The worst paths from the lanes are taken one per
+# end, enough of them to pass every end below the cell; if none ends elsewhere, those that do
+# meet hold by no less than the last one found.
+proc outside_launch_hold {lanes gates cell} {
+  set inside [clocked_below $cell]
   set regs {}
   foreach gate $gates {
-    dict set inside $gate 1
     foreach reg [dict get $lanes $gate] {
-      dict set inside $reg 1
       lappend regs $reg
     }
   }
-  set count [expr {3 * [llength $regs] + 50}]
+  set count [expr {3 * [dict size $inside] + 50}]
   set ends [find_timing_paths -from [get_cells $regs] -path_delay min -group_path_count $count -endpoint_path_count 1]
   set worst 1e6
   set last -1e6
@@ -903,7 +932,7 @@ proc port_lane_moves {limit margin} {
       set fits 1
       lassign [cell_delays [$block findInst $name]] slow fast
       if {![dict exists $outside_hold $name]} {
-        dict set outside_hold $name [outside_launch_hold $lanes $gates]
+        dict set outside_hold $name [outside_launch_hold $lanes $gates $name]
       }
       set shift 0.0
       foreach gate $gates {
