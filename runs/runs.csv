@@ -119,3 +119,10 @@ top_final_25,,top,final,-6.7,,5.8,0,22,,,final stage on top_route_32 as 24 with 
 top_route_33,74d6605,top,route,,,,0,0,,,make final-top at 74d6605 from placement: its final stage gave a DEF identical to top_final_24
 top_signoff_13,74d6605,top,signoff,29.3,,5.8,,0,58185,18174.1,whole run --record -j 6 on top_final_24 (2 h 36 min): SIGNOFF OPEN hgs_top (27 passed); slack met everywhere; drop 1.86% VDD 1.67% VSS; power 1346 mW; lvs pass; open electrical (slew 42 pins SS 27 TT 23 FF worst 499.8 ps) and clocks (port skew 48.1 ps SS 44.8 TT 40.9 FF; clock slew at TT met); routing drc ir power gatesim mutants pass
 ci_clean_11,f6d4478,both,ci,31.1,,5.8,,0,,,make -j2 ci from a clean clone with an empty HOME in 57 minutes beside the top's sign-off: function checks; both levels through routing and the final stage with DEFs identical to slice_route_6's and top_final_24's; own checks with per-target keys; top_hold_buffers and port_register_offset listed
+top_final_26,,top,final,16.0,0.0,5.8,0,0,,,final stage on top_route_32 with spine nets of 100 um and more buffered midway (25) and hold cells with room taken out everywhere (9105): 0 router markers; probe slew 28 pins at SS worst 395.2 ps; hold buffers 4.88%; not kept
+top_final_27,,top,final,15.9,0.0,5.8,0,35,,,as 26 with late lanes judged by their hold outside the lanes (north-west writeback lanes' shared delay cell out): 35 router markers at the outer corners of the traversal and east port station columns; not kept
+top_final_28,cc2b9e2,top,final,19.7,0.0,5.8,0,0,118817,17824.3,as 27 with no hold cell taken within 20 um of those corners (5980 out): 0 router markers; hold buffers 5.89%; probe slew 20/11/11 pins SS/TT/FF worst 396.8 ps; probe port skew 51.6/46.7/43.8 ps; not kept
+top_final_29,,top,final,15.9,0.0,5.8,0,0,,,as 28 at 30 um from the corners (4859 out): 0 router markers; not kept
+top_final_30,3beae32,top,final,12.1,0.0,5.8,0,0,118961,17833.4,make final-top: as 28 with a lane's inside taken as every register below its delay cell (north-west and north-east writeback lanes' shared cells out; 5841 hold cells out); 0 router markers; flat setup +23.1 ps SS hold +5.6 ps FF; hold buffers 5.93%; SLVT 13.1%; port stations up to 54.5 ps SS 56.0 FF; probe slew 36/20/17 pins worst 413.1 ps; probe port skew 34.0/33.5/35.8 ps
+ci_clean_12,9d6bdcd,both,ci,12.1,,5.8,,0,,,make -j2 ci from a clean clone with an empty HOME in 48 minutes beside the top's sign-off: function checks; both levels through routing and the final stage with DEFs identical to slice_route_6's and top_final_30's; own checks; port_register_offset listed; a first start stopped in the top's mutant check on the sign-off command's own error (a proof's log not found) and was run again
+top_signoff_14,9d6bdcd,top,signoff,32.4,,5.8,,0,58185,17833.4,whole run --record -j 6 on top_final_30 (2 h 20 min): SIGNOFF OPEN hgs_top (27 passed); slack met everywhere; drop 1.86% VDD 1.67% VSS; power 1345 mW; lvs pass; open electrical (slew 36 pins SS 20 TT 17 FF worst 413.1 ps) and clocks (port skew 40.4 ps SS at an early traversal lane; 34.7 TT and 33.4 FF met); routing drc ir power gatesim mutants pass

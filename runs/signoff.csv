@@ -23,16 +23,16 @@ hgs_slice,wire_length_um,907292
 hgs_top,bench_cycles,4626
 hgs_top,bench_records_per_kcycle,32000
 hgs_top,bench_records_per_kcycle_min_credits,32000
-hgs_top,cell_area_um2,18174.1
+hgs_top,cell_area_um2,17833.4
 hgs_top,core_area_um2,278611
 hgs_top,die_area_um2,279521
 hgs_top,excepted_endpoints,2064
 hgs_top,exceptions,24
-hgs_top,hold_slack_ns,0.005803
+hgs_top,hold_slack_ns,0.005788
 hgs_top,max_delays_ns,0.709
 hgs_top,period_ns,0.709
-hgs_top,power_mw,1345.62
-hgs_top,setup_slack_ns,0.0293
+hgs_top,power_mw,1345.05
+hgs_top,setup_slack_ns,0.032446
 hgs_top,synth_cells,58185
 hgs_top,timed_endpoints,136180
-hgs_top,wire_length_um,4.69408e+06
+hgs_top,wire_length_um,4.69233e+06
