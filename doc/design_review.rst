@@ -86,14 +86,14 @@ of the top testbench (``top:``), by its plusargs.
        subtrees built like the slice's tree, SRAM clocks ahead of the flops,
        write masks tied high.
      - ``make flat-timing`` at FF and ``make check-targets-slice
-       check-targets-top`` (runs ``slice_route_6``, ``top_final_24``). FF
-       hold is met in flat timing (+3.2 ps); hold buffers are 5.10% of the
-       slice's cell area and 7.72% of the top's, over the 7% allowed
-       (``top_hold_buffers``). Port stations up to 56.1 ps at FF and slice
-       stations up to 26.6 ps at FF from the port registers' mean stay open
-       at the top (``port_register_offset``). The
-       port stations are clocked early or late on purpose, for hold at the
-       input ports and for the wires across the north slices
+       check-targets-top`` (runs ``slice_route_6``, ``top_final_30``). FF
+       hold is met in flat timing (+5.6 ps), and hold buffers are 5.10% of
+       the slice's cell area and 5.93% of the top's, both within the 7%
+       allowed. Port stations up to 56.0 ps at FF and slice stations up to
+       26.6 ps at FF from the port registers' mean stay open at the top
+       (``port_register_offset``). The port stations are clocked early or
+       late on purpose, for hold at the input ports and for the wires across
+       the north slices
    * - DR-8
      - 18,000 scan flops and buffers make about 12,500 um2 of cells, which at
        63% needs 31,000 um2, against 27,200 planned. Upright macros face only
@@ -118,11 +118,11 @@ of the top testbench (``top:``), by its plusargs.
      - medium
      - 330 ps of arrival on M6 and M7 with an SLVT trunk and LVT branches,
        280 ps in the slice, 610 ps in all.
-     - ``make clock-budget`` (runs ``slice_cts_1``, ``top_final_24``): the
-       slice pins arrive at 320.0 to 324.8 ps at SS, and inside the slice of
+     - ``make clock-budget`` (runs ``slice_cts_1``, ``top_final_30``): the
+       slice pins arrive at 320.1 to 324.7 ps at SS, and inside the slice of
        ``slice_route_6``, with a fixed delay at its clock root, 274.9 to 275.5
        ps to the flops and 252.2 to 252.8 ps to the SRAM clock pins, all
-       within 15 ps of the budget; the latest sink at 624.0 ps
+       within 15 ps of the budget; the latest sink at 623.9 ps
    * - DR-11
      - A slice draws 78 to 118 mW, 3 to 4 W/mm2. The top's drop then comes
        to 1.5 to 2.3%, against its share of 1.5%.

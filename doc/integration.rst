@@ -107,52 +107,52 @@ below. The budget is set at SS, and the FF figures serve hold.
      - Plan, Clock
    * - ``u_slice0``
      - SS
-     - 324.8
+     - 324.7
      - 275.5 (258.8 to 299.2)
      - 252.8 (244.0 to 261.6)
-     - ``top_final_24``
+     - ``top_final_30``
    * - ``u_slice1``
      - SS
-     - 321.0
+     - 321.1
      - 275.4 (258.7 to 299.1)
      - 252.6 (243.9 to 261.4)
-     - ``top_final_24``
+     - ``top_final_30``
    * - ``u_slice2``
      - SS
-     - 322.5
+     - 322.6
      - 275.0 (258.3 to 298.7)
      - 252.2 (243.5 to 261.0)
-     - ``top_final_24``
+     - ``top_final_30``
    * - ``u_slice3``
      - SS
-     - 320.0
+     - 320.1
      - 274.9 (258.2 to 298.6)
      - 252.2 (243.4 to 261.0)
-     - ``top_final_24``
+     - ``top_final_30``
    * - ``u_slice0``
      - FF
-     - 233.0
+     - 232.9
      - 171.3 (159.6 to 192.3)
      - 156.9 (151.1 to 164.4)
-     - ``top_final_24``
+     - ``top_final_30``
    * - ``u_slice1``
      - FF
-     - 229.8
-     - 171.3 (159.5 to 192.2)
+     - 229.9
+     - 171.2 (159.5 to 192.2)
      - 156.8 (151.0 to 164.4)
-     - ``top_final_24``
+     - ``top_final_30``
    * - ``u_slice2``
      - FF
      - 231.3
      - 171.0 (159.3 to 192.0)
      - 156.6 (150.8 to 164.1)
-     - ``top_final_24``
+     - ``top_final_30``
    * - ``u_slice3``
      - FF
-     - 229.2
+     - 229.3
      - 171.0 (159.2 to 192.0)
      - 156.5 (150.7 to 164.1)
-     - ``top_final_24``
+     - ``top_final_30``
 
 Each figure is midway between the early and late arrival, from flat timing
 with the slices' own netlists and parasitics (``make clock-budget``). Every
@@ -172,52 +172,54 @@ and 14 ps at FF.
      - Run
    * - latest flop or SRAM clock pin from the corner pin (117,133 sinks)
      - 650 (plan 610)
-     - 624.0
+     - 623.9
      - 425.3
-     - ``top_final_24``
+     - ``top_final_30``
    * - skew over the flops and SRAM clock pins of a slice, each slice
      - 60
      - 55.2
      - 41.3
-     - ``top_final_24``
+     - ``top_final_30``
    * - skew across the unit
      - 120
-     - 78.1
      - 78.0
-     - ``top_final_24``
+     - 77.9
+     - ``top_final_30``
    * - slice port registers from their mean, worst slice
      - 25 (working target)
      - 10.3
      - 9.7
-     - ``top_final_24``
+     - ``top_final_30``
    * - slice stations from the port registers' mean, worst slice
      - 25 (working target)
-     - 24.3
+     - 24.2
      - 26.6
-     - ``top_final_24``
+     - ``top_final_30``
    * - port stations from the port registers' mean, worst slice
      - 120 (working target 25)
-     - 54.4
-     - 56.1
-     - ``top_final_24``
+     - 54.5
+     - 56.0
+     - ``top_final_30``
    * - mean clock arrival at the port registers
      -
-     - 598.9 to 604.3
-     - 401.2 to 405.4
-     - ``top_final_24``
+     - 599.0 to 604.2
+     - 401.3 to 405.3
+     - ``top_final_30``
 
 The traversal and result port stations are clocked 35 ps early on purpose,
 for hold at their inputs, and come up to 20 ps earlier still once routed. The
 north writeback port stations take their clock over 175 um M7 wires across the
 north slices and come up to 58 ps late once routed. The final stage moves whole
 lanes (the registers behind one clock gate) back towards the mean by clock
-delay cells, where the lane's hold and setup allow it: in run ``top_final_24``
-eight cells came out above late lanes and seven early lanes got one. Most early
-traversal lanes keep only 13 to 23 ps of hold at FF at their inputs, and the
-late dispatch and writeback lanes 14 to 31 ps at their outputs (run
-``top_final_17``), so they stay where hold puts them. The port stations
-therefore stand outside the 25 ps working target and, at some lanes, outside
-sign-off's port skew (35.45 ps, 5% of the period), while the skew across the
+delay cells, where the lane's hold and setup allow it: in run ``top_final_30``
+three cells came out above late lanes, among them the shared cells above the
+16 north-west and the 16 north-east writeback lanes, and seven early lanes got
+one. Most early traversal lanes keep only 13 to 23 ps of hold at FF at their
+inputs, and the late dispatch and writeback lanes 14 to 31 ps at their outputs
+(run ``top_final_17``), so they stay where hold puts them. The port stations
+therefore stand outside the 25 ps working target and, at some early traversal
+lanes at SS, outside sign-off's port skew (35.45 ps, 5% of the period; 40.4 ps
+at SS in run ``top_signoff_14``, met at TT and FF), while the skew across the
 unit stays within its limit. The
 integrator must keep the corner pin's arrival and slew as the constraints
 assume them: time zero and the slew of a ``BUFx4_ASAP7_75t_R`` driver.
@@ -232,8 +234,8 @@ sender's data must be stable at the pin, and its least delay is the time after
 the edge before which the data must not change. A register in the core that
 sends to a port, or takes from one, must therefore be clocked at that mean, or
 the difference comes off the budget. For example, a traversal record launched
-by a register clocked with the unit's port registers (598.9 to 604.3 ps after
-the corner pin at SS in run ``top_final_24``) must reach its pin within 320 ps
+by a register clocked with the unit's port registers (599.0 to 604.2 ps after
+the corner pin at SS in run ``top_final_30``) must reach its pin within 320 ps
 of that edge at SS, and must not change within 30 ps of it at FF.
 
 .. list-table:: Port budgets (ps)
@@ -358,34 +360,34 @@ view is typical only, and the figures through them are estimates.
    * - core input pin to port station register (traversal, results, credit
        and link inputs)
      - 6,612
-     - +26.9 ps
-     - +19.8 ps
-     - ``top_final_24``
+     - +27.1 ps
+     - +18.3 ps
+     - ``top_final_30``
    * - station to slice port register
      - 6,672
      - +34.7 ps
      - +105.2 ps
-     - ``top_final_24``
+     - ``top_final_30``
    * - slice port register to station
      - 6,340
-     - +49.7 ps
-     - +112.3 ps
-     - ``top_final_24``
+     - +49.6 ps
+     - +112.6 ps
+     - ``top_final_30``
    * - SRAM (register file) inputs in the slices (estimate)
      - 7,680
      - +10.5 ps
      - +74.8 ps
-     - ``top_final_24``
+     - ``top_final_30``
    * - port station to core output pin
      - 6,260
-     - +3.2 ps
-     - +60.7 ps
-     - ``top_final_24``
+     - +7.7 ps
+     - +36.1 ps
+     - ``top_final_30``
 
-Flat timing takes the slices' own netlists. On ``top_final_24`` it meets hold
-at FF by 3.2 ps in both modes, at a dispatch output of slice 2. The shift mode
-gives the same figures at FF. Sign-off's own timing of the layout (its
-extraction, one corner at a time) is in the run records.
+Flat timing takes the slices' own netlists. On ``top_final_30`` it meets hold
+at FF by 5.6 ps in both modes, on scan paths between ingress registers inside
+the slices. The shift mode gives the same figures at FF. Sign-off's own timing
+of the layout (its extraction, one corner at a time) is in the run records.
 
 .. list-table:: Hold cells
    :header-rows: 1
@@ -402,12 +404,12 @@ extraction, one corner at a time) is in the run records.
        where a chain hops between leaves of the tree
      - ``slice_route_6``
    * - ``hgs_top``
-     - 22,975
-     - 1,402.7 um2 of 18,174.1 um2, 7.72%, over the limit (Open items)
+     - 17,134
+     - 1,057.8 um2 of 17,833.4 um2, 5.93%
      - At the traversal and result port stations' data pins, before the
        dispatch outputs and on the dispatch output ports, at the slice
        stations' data pins behind the port stations, and on scan paths
-     - ``top_final_24``
+     - ``top_final_30``
 
 These figures hold only while the core keeps to what the constraints assume:
 
@@ -472,9 +474,9 @@ places.
    * - the unit, top and four slices
      - 1,340.1 mW
      - ``top_signoff_4`` (layout of ``top_final_4``)
-   * - the unit on the layout of ``top_final_20``
-     - 1,340 mW
-     - ``top_signoff_12``
+   * - the unit on the layout of ``top_final_30``
+     - 1,345 mW
+     - ``top_signoff_14``
 
 Sign-off takes the activity from the testbench's workload run
 (``test=workload``) at 709 ps, which sustains 8,000 records per 1,000 cycles in
@@ -502,8 +504,8 @@ shared out as 0.5% for the slice and 2.0% for the top.
    * - ``hgs_top``
      - 2.0%
      - 1.86% (13.0 mV at ``u_slice1``)
-     - 1.61% (11.3 mV)
-     - ``top_signoff_12``
+     - 1.67% (11.7 mV)
+     - ``top_signoff_14``
 
 Sign-off joins each slice's current to its M6 supply pins at the pins'
 centres and ends, so the top's M7 straps over those lines carry the slices'
@@ -604,27 +606,25 @@ their figures.
    * - Item
      - Figure
      - Run
-   * - ``hgs_top:clocks``
-     - port skew 48.1 ps at SS, 44.8 ps at TT and 40.9 ps at FF against
-       35.45 ps, worst at the north-west writeback port station of slice 2;
-       clock slew at TT met
-     - ``top_signoff_13``
-   * - ``hgs_top:electrical``
-     - slew over 320 ps on 42 pins at SS (27 at TT, 23 at FF), worst
-       499.8 ps, on wires across the north band to the writeback stations,
-       where sign-off reads up to 1.75 times the flow's slew, and on spine
-       nets routed along M2
-     - ``top_signoff_13``
-   * - ``top_hold_buffers``
-     - hold buffers 7.72% of the top's cell area against less than 7%
-     - ``top_final_24``
+   * - ``hgs_top:clocks:port_skew/func/SS/core_clk``
+     - port skew 40.4 ps at SS against 35.45 ps, at an early traversal lane
+       (216 of 12,810 port registers over); met at TT (34.7 ps) and FF
+       (33.4 ps)
+     - ``top_signoff_14``
+   * - ``hgs_top:electrical:slew/*``
+     - slew over 320 ps on 36 pins at SS (20 at TT, 17 at FF), worst
+       413.1 ps, all but four at TT and two at FF on the wires across the
+       north band to the writeback stations' data pins, where sign-off reads
+       up to 1.75 times the flow's slew
+     - ``top_signoff_14``
    * - ``port_register_offset``
-     - port stations up to 54.4 ps at SS and 56.1 ps at FF, and slice
-       stations up to 24.3 ps at SS and 26.6 ps at FF, from the port
+     - port stations up to 54.5 ps at SS and 56.0 ps at FF, and slice
+       stations up to 24.2 ps at SS and 26.6 ps at FF, from the port
        registers' mean, against the 25 ps working target
-     - ``top_final_24``
+     - ``top_final_30``
 
-Every other check of the whole run ``top_signoff_13`` passed: the constraint
-audits, routing, DRC on its sample of windows, LVS, the grid, the levels, the
-drop and the timing at every corner in both modes among them. Flat timing meets setup and hold in both modes at SS and FF on
-``top_final_24``.
+Every other check of the whole run ``top_signoff_14`` on ``top_final_30``
+passed: the constraint audits, routing, DRC on its sample of windows, LVS, the
+grid, the levels, the drop and the timing at every corner in both modes among
+them. Flat timing meets setup and hold in both modes at SS and FF on
+``top_final_30``.

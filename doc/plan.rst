@@ -285,7 +285,7 @@ before the reset, which reaches a slice through registers, had acted there
 (Top, first whole sign-off run). Synthesis reads none of it. The other two
 change logic: restore takes complete warps in turn (Slice pipeline), and the
 core-in-reset flag is held for 8 core cycles after a core reset (Top level).
-The layouts of runs ``slice_route_6`` and ``top_final_24`` are of the RTL with
+The layouts of runs ``slice_route_6`` and ``top_final_30`` are of the RTL with
 both (commit ``a02f404``). The frozen RTL gives the outlines above at 63%
 utilization: the slice 204.768 x 170.64 um (63.2% routed, run
 ``slice_route_3``) and the die 421.524 x 663.12 um. From the freeze on, CI
@@ -333,8 +333,16 @@ capacitance at its far end, reads up to 1.75 times the slew that the flow's
 reads there. The final stage therefore grows the drivers of those nets to
 180 ps in the flow's timing (``long_net_repair``), and puts a buffer at the end
 of the M7 climb of each net over a slice that still misses the slew limit
-(``slew_splits``, 8 nets in run ``top_final_24``). Even behind the strongest
-buffer, some of those wires still read over 320 ps there (run ``top_signoff_13``).
+(``slew_splits``, 8 nets in run ``top_final_30``). It also puts a buffer
+halfway between driver and load on each spine net of 100 um or more that
+crosses no slice's band and still misses the limit (``midpoint_buffers``,
+25 nets in run ``top_final_30``). These are the nets from the dispatch
+stations that the route lays up to 122 um along M2 behind a buffer at one end.
+
+Even behind the strongest buffer, some wires across the north band still read
+over 320 ps: sign-off reads 36 pins over the limit at SS on ``top_final_30``,
+worst 413.1 ps, all on the wires across the north band to the writeback
+stations' data pins (run ``top_signoff_14``).
 
 Inside a slice, ingress sits at the west end of the pin edge, the merge
 network and dispatch in the middle and restore at the east end, so that
@@ -408,12 +416,12 @@ The top tree is built to these figures. Its first build (run ``top_cts_1``,
 global-route estimates) brought the slice clock pins to 412 to 415 ps, not the
 330 ps planned. The routed and extracted tree reaches the pins earlier than
 the tree stage's estimate, so the tree aims 15 ps above the budget. On the
-routed top of run ``top_final_24`` (flat timing, extracted) the slice clock
-pins arrive at 320.0 to 324.8 ps at SS, and each slice measures 274.9 to
+routed top of run ``top_final_30`` (flat timing, extracted) the slice clock
+pins arrive at 320.1 to 324.7 ps at SS, and each slice measures 274.9 to
 275.5 ps to its flops and 252.2 to 252.8 ps to its SRAM clock pins, all within
-15 ps of the budget. The latest of 117,133 sinks is 624.0 ps from the corner
+15 ps of the budget. The latest of 117,133 sinks is 623.9 ps from the corner
 pin, within the 650 ps allowed, and skew is 55.2 ps within each slice and
-78.1 ps across the unit at SS (41.3 and 78.0 ps at FF).
+78.0 ps across the unit at SS (41.3 and 77.9 ps at FF).
 
 The stations that take traversal records and results from the top's pins are
 clocked 35 ps early, for hold at their inputs, and the writeback stations 10 ps
@@ -424,12 +432,17 @@ buffers to 7.76% (run ``top_route_25``), so the final stage moves whole lanes
 instead, by clock delay cells, where each lane keeps 10 ps of hold and setup
 beyond the move; the rest are held where they are by hold at the ports (13 to
 23 ps at FF at the traversal inputs, 14 to 31 ps at the dispatch and writeback
-outputs, run ``top_final_17``). The port stations then stand up to 54.4 ps at
-SS and 56.1 ps at FF from the port registers' mean, and the slice stations up
-to 24.3 and 26.6 ps (run ``top_final_24``). Both miss the 25 ps working target
-at FF, and some port station lanes also miss sign-off's port skew of 5% of the
-period, while all stay within the 120 ps limit (signoff/pending,
-``port_register_offset``).
+outputs, run ``top_final_17``). For a late lane, the hold of the paths that it
+launches counts only where they end at registers that its delay cell does not
+clock, since the paths among those move at both ends. The shared delay cells
+above the north-west and north-east writeback lanes (47 ps at SS each)
+therefore come out in run ``top_final_30``. The port stations then stand up to
+54.5 ps at SS and 56.0 ps at FF from the port registers' mean, and the slice
+stations up to 24.2 and 26.6 ps (run ``top_final_30``). Both miss the 25 ps
+working target at FF, while all stay within the 120 ps limit (signoff/pending,
+``port_register_offset``). Sign-off's port skew, against the mean of every
+register, is 40.4 ps at SS at an early traversal lane, over its 5% of the
+period, and within it at TT and FF (34.7 and 33.4 ps, run ``top_signoff_14``).
 
 Hold at FF by class of path on the same layout (flat timing, functional mode,
 with the 5% derates; ``targets.mk``, ``flat-timing``):
@@ -447,30 +460,35 @@ with the 5% derates; ``targets.mk``, ``flat-timing``):
      - +105.2 ps
    * - slice port register to station
      - 6,340
-     - +49.7 ps
-     - +112.3 ps
+     - +49.6 ps
+     - +112.6 ps
    * - SRAM (register file) inputs in the slices
      - 7,680
      - +10.5 ps
      - +74.8 ps
    * - core inputs to port stations
      - 6,612
-     - +26.9 ps
-     - +19.8 ps
+     - +27.1 ps
+     - +18.3 ps
    * - port stations to core outputs
      - 6,260
-     - +3.2 ps
-     - +60.7 ps
+     - +7.7 ps
+     - +36.1 ps
 
 The port stations' hold rests on repair at their inputs and outputs: the
 input budgets count from the registers' mean arrival with no common clock
 path, so the 5% derates on about 400 ps of latency at FF take some 40 ps that
 the 30 ps least input delay and the stations' lead must cover. Flat timing
-meets hold at FF in both modes by 3.2 ps on ``top_final_24``, at a dispatch
-output of slice 2 (in ``top_final_13`` two dispatch outputs of slice 0 missed
-by 1.5 ps). On ``top_final_24`` that repair takes 7.72% of the top's cell
-area in hold buffers, over the 7% allowed (signoff/pending,
-``top_hold_buffers``).
+meets hold at FF in both modes by 5.6 ps on ``top_final_30``, on scan paths
+between ingress registers inside the slices (in ``top_final_13`` two dispatch
+outputs of slice 0 missed by 1.5 ps). The repairs behind the tree and on the
+global routes also pad ends that meet hold narrowly, so the final stage takes
+out the hold cells whose output keeps 10 ps plus twice the cell's own delay
+at FF plus 5 ps of hold. Cells within 20 um of the outer corners of the port
+station columns stay, because the route of the joined nets left router
+markers there (run ``top_final_27``). On ``top_final_30`` it takes out 5,841
+cells, and hold buffers take 5.93% of the top's cell area, within the 7%
+allowed.
 
 The budget is fixed from the slice's first clock tree and the top is built to
 it. Each slice must then measure within 15 ps of it, with skew held to 60 ps
@@ -522,5 +540,5 @@ slice's current to them. The last row of the spine under the north slices is
 fed by M5 straps only, 5.6 um from the nearest ground M6 strap, and at the die's
 edges its rail ran 3.4 to 4.3 um to the first M5 strap of the net; in the slice
 station bands a ground M5 strap 0.5 um inside the west edge and a power M5 strap
-2.3 um inside the east edge now take that current (run ``top_signoff_12``:
-1.86% on VDD and 1.61% on VSS, within the 2.0% share).
+2.3 um inside the east edge now take that current (run ``top_signoff_14``:
+1.86% on VDD and 1.67% on VSS, within the 2.0% share).
