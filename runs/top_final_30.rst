@@ -12,7 +12,7 @@ insertion and the clock pins stand as there (320.1 to 324.7 ps at the slice cloc
 
 Slew and port skew figures marked *probe* come from OpenROAD's own extraction and timing of the
 final DEF, with the via resistances that sign-off sets, run outside the project as a diagnostic;
-on ``top_final_20`` and ``top_final_24`` it gave sign-off's slew exactly. Its port skew is taken
+on ``top_final_20``, ``top_final_24`` and ``top_final_30`` it gave sign-off's slew exactly. Its port skew is taken
 against the port registers' own mean, which stands 4 to 6 ps earlier than sign-off's: on
 ``top_final_24`` it read 52.5, 50.4 and 47.2 ps at SS, TT and FF over the port stations'
 registers where ``top_signoff_13`` read 48.1, 44.8 and 40.9 ps.
@@ -26,8 +26,8 @@ stations' data pins, against 1,524 with the slice views of ``slice_route_5`` and
 flow. The tree stage aims each tap's registers at SS only. At SS the west stations stood about
 41 ps before the registers' mean with either slice view; at FF they came 26.8 ps before it in
 the stage's placement estimate, against 34.1 ps with the earlier views. Their inputs count from
-that mean, so 2,890 ends missed hold behind the tree (1,017 before). The
-repair on the route stage's global routes then put in 8,008 cells for 7 ends that missed hold:
+that mean, so 2,890 ends missed hold behind the tree (1,017 before). The repair on the route
+stage's global routes then put in 8,008 cells for 7 ends that missed hold:
 the repair pads ends that meet hold narrowly as well. On the routed layout's extraction most of
 those ends meet hold far above the margin: the traversal port stations' data pins met hold by
 36 ps at FF on average in ``top_signoff_13``.
